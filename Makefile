@@ -1,0 +1,147 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include flow/kit.mk
+include tools/tools.mk
+
+STAGE       := flow/stage.sh
+OPENROAD    := openroad
+RTL_INCLUDE := rtl
+SYNTH_LIBS   = $(call kit_libs,SS) $(MACRO_LIB)
+KIT_LEFS     = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Every stage runs through $(STAGE), which redoes it when the content of its
+# inputs changes. The do- targets do the work unconditionally.
+FLOW_COMMON  = tools/tools.mk flow/kit.mk flow/stage.sh
+
+.PHONY: all synth-port floorplan-port place-port report-port check-port abstract-port report-top \
+        synth-top floorplan-top place-top ci-flow test-checks clean
+
+all: report-port check-port report-top
+
+# SYNTHESIS
+# $(1) level, $(2) modules kept as black boxes
+define synth_recipe
+	mkdir -p build/synth/$(1)
+	tclsh flow/file_list.tcl designs/$(1).json > build/synth/$(1)/files.f
+	$(call synth_run,$(1),build/synth/$(1)/files.f,constraints/$(1).flow.sdc,build/synth/$(1),$(2)) \
+	  || { tail -20 build/synth/$(1)/synth.log; exit 1; }
+	grep -h "FLOW-040" build/synth/$(1)/synth.log
+endef
+
+synth-port:
+	$(STAGE) build/synth/qos_port.stamp designs/qos_port.json rtl constraints \
+	  tools/synth.tcl flow/file_list.tcl Makefile $(FLOW_COMMON) -- $(MAKE) --no-print-directory do-synth-port
+do-synth-port:
+	$(call synth_recipe,qos_port,)
+
+synth-top:
+	$(STAGE) build/synth/qos_regulator.stamp designs/qos_regulator.json rtl constraints \
+	  tools/synth.tcl flow/file_list.tcl Makefile $(FLOW_COMMON) -- $(MAKE) --no-print-directory do-synth-top
+do-synth-top:
+	$(call synth_recipe,qos_regulator,qos_port)
+
+# PLACE AND ROUTE
+# The stock flow's Makefile runs the steps, with the router and the level's
+# settings. $(1) level
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/flow/$(1) \
+  $(PNR_FLOW_VARS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+results = build/flow/$(1)/results/asap7/$(1)/base
+reports = build/flow/$(1)/reports/asap7/$(1)/base
+
+floorplan-port: synth-port
+	$(STAGE) build/flow/qos_port/floorplan.stamp build/synth/qos_port.stamp constraints \
+	  flow/scan_swap.tcl $(addprefix flow/qos_port/,config.mk outline.tcl macros.tcl \
+	  pins.tcl taps.tcl pdn.tcl) $(FLOW_COMMON) -- \
+	  $(call orfs,qos_port) do-yosys do-1_synth do-floorplan
+
+place-port: floorplan-port
+	$(STAGE) build/flow/qos_port/place.stamp build/flow/qos_port/floorplan.stamp \
+	  flow/scan_stitch.tcl flow/write_def.tcl $(addprefix flow/qos_port/,config.mk \
+	  blockages.tcl scan.tcl) $(FLOW_COMMON) -- \
+	  $(call orfs,qos_port) do-place
+
+# Abstract and timing views of the placed partition for the top, one corner a
+# session, since a session with both corners loaded gives the fast view the
+# slow clock-to-output.
+abstract-port: place-port
+	$(STAGE) build/flow/qos_port/abstract.stamp build/flow/qos_port/place.stamp \
+	  flow/abstract.tcl constraints Makefile -- \
+	  $(MAKE) --no-print-directory do-abstract-port
+do-abstract-port:
+	for corner in slow fast; do \
+	  libs="$(call kit_libs,SS) $(MACRO_LIB)"; [ $$corner = fast ] && libs="$(call kit_libs,FF) $(MACRO_LIB)"; \
+	  PLATFORM_DIR=$(KIT_DIR) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(call results,qos_port)/3_place.odb \
+	  VIEW_SDC=constraints/qos_port.views.sdc VIEW_DIR=$(call results,qos_port) \
+	    $(call pnr_run,flow/abstract.tcl) > $(call reports,qos_port)/abstract_$$corner.log || exit 1; \
+	done
+
+floorplan-top: synth-top abstract-port
+	$(STAGE) build/flow/qos_regulator/floorplan.stamp build/synth/qos_regulator.stamp \
+	  build/flow/qos_port/abstract.stamp constraints flow/scan_swap.tcl \
+	  $(addprefix flow/qos_regulator/,config.mk outline.tcl partitions.tcl pins.tcl \
+	  taps.tcl pdn.tcl scan_swap.tcl) $(FLOW_COMMON) -- \
+	  $(call orfs,qos_regulator) do-yosys do-1_synth do-floorplan
+
+place-top: floorplan-top
+	$(STAGE) build/flow/qos_regulator/place.stamp build/flow/qos_regulator/floorplan.stamp \
+	  flow/scan_stitch.tcl flow/write_def.tcl $(addprefix flow/qos_regulator/,config.mk \
+	  scan.tcl) $(FLOW_COMMON) -- \
+	  $(call orfs,qos_regulator) do-place
+
+# Timing at the slow and fast corners in the functional mode, and a picture.
+# $(1) level, $(2) its own views of hardened blocks: Liberty at SS, at FF, LEF
+define report_recipe
+	PLATFORM_DIR=$(KIT_DIR) REPORT_DB=$(call results,$(1))/3_place.odb REPORT_SDC=constraints/$(1).func.sdc \
+	REPORT_OUT=$(call reports,$(1))/place_timing.rpt \
+	SLOW_LIBS="$(call kit_libs,SS) $(word 1,$(2))" FAST_LIBS="$(call kit_libs,FF) $(word 2,$(2))" \
+	  $(call pnr_run,flow/report_timing.tcl) > $(call reports,$(1))/place_timing.log
+	grep -A4 "^slow\|^fast" $(call reports,$(1))/place_timing.rpt
+	VIEW_LEFS="$(KIT_LEFS) $(word 3,$(2))" VIEW_DEF=$(call results,$(1))/3_place.def \
+	VIEW_IMAGE=$(call reports,$(1))/place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(call reports,$(1))/picture.log 2>&1
+endef
+PORT_VIEWS = $(call results,qos_port)/qos_port_slow.lib $(call results,qos_port)/qos_port_fast.lib \
+             $(call results,qos_port)/qos_port.lef
+
+report-port: place-port
+	$(STAGE) build/flow/qos_port/report.stamp build/flow/qos_port/place.stamp \
+	  flow/report_timing.tcl flow/picture.tcl constraints Makefile -- $(MAKE) --no-print-directory do-report-port
+do-report-port:
+	$(call report_recipe,qos_port,$(MACRO_LIB) $(MACRO_LIB) $(MACRO_LEF))
+
+report-top: place-top
+	$(STAGE) build/flow/qos_regulator/report.stamp build/flow/qos_regulator/place.stamp \
+	  flow/report_timing.tcl flow/picture.tcl constraints Makefile -- $(MAKE) --no-print-directory do-report-top
+do-report-top:
+	$(call report_recipe,qos_regulator,$(PORT_VIEWS))
+
+# CHECKS
+# The placed partition and the flow's settings against the floorplan and scan
+# targets.
+check_floorplan = CHECK_LEFS="$(KIT_LEFS) $(MACRO_LEF)" CHECK_DEF=$(call results,qos_port)/3_place.def \
+  CHECK_CONFIG=flow/qos_port/config.mk $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+check-port: place-port
+	$(check_floorplan) > $(call reports,qos_port)/check_floorplan.log 2>&1 \
+	  || { grep "FAIL\|rror" $(call reports,qos_port)/check_floorplan.log; exit 1; }
+	grep "PASS" $(call reports,qos_port)/check_floorplan.log
+
+# Each case in tests/cases edits the placed layout into a bad one, which the
+# check must fail with the message that the case expects.
+test-checks: place-port
+	for edit in tests/cases/floorplan_*.tcl; do \
+	  expected=$$(sed -n 's/^# Expect: //p' $$edit); \
+	  log=$(call reports,qos_port)/$$(basename $$edit .tcl).log; \
+	  if CHECK_EDIT=$$edit $(check_floorplan) > $$log 2>&1; then \
+	    echo "$$edit: the check passed a bad layout"; exit 1; \
+	  fi; \
+	  grep -F "$$expected" $$log || { echo "$$edit: no '$$expected' in $$log"; exit 1; }; \
+	done
+
+ci-flow: report-port check-port test-checks
+
+clean:
+	rm -rf build/synth build/flow

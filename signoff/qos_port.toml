@@ -1,0 +1,49 @@
+include = "signoff/qos_port.limits.toml"
+design = "designs/qos_port.json"
+
+[files]
+synth = "build/synth/qos_port/qos_port.v"
+def = "build/flow/qos_port/results/asap7/qos_port/base/6_final.def"
+gds = "build/flow/qos_port/results/asap7/qos_port/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qos_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qos_port.shift.sdc"]
+
+# Partition budgets, derived from the top's wires in the specification
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "link_req_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "link_cpl_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
