@@ -42,11 +42,15 @@ the other. The minimum assertion length is 64 cycles of ``link_clk`` for
 ``link_rst_n`` and 32 cycles of ``hclk`` for ``hresetn``. Shorter pulses are
 not supported.
 
-While the link domain is in reset, and until the reset has passed through the
-distribution stages, every link-side port is closed:
-``net_req_ready``, ``link_cpl_ready``, ``net_cpl_valid`` and
-``link_req_valid`` are low. While ``hresetn`` is asserted ``ahb_hreadyout``
-is high and ``ahb_hresp`` is OKAY, as AHB-Lite requires.
+A reset reaches the logic on the fifth rising edge of its clock after the
+pin changes, in both directions: three synchronizer stages and two
+distribution stages. From then until the fifth edge after the pin rises,
+every link-side port is closed (``net_req_ready``, ``link_cpl_ready``,
+``net_cpl_valid`` and ``link_req_valid`` are low), and the AHB slave holds
+``ahb_hreadyout`` high with an OKAY response, as AHB-Lite requires.
+``net_req_ready`` rises one cycle after the link logic leaves reset.
+``TOP_STATUS.LINK_RESET`` stays set for 16 ``link_clk`` cycles after the link
+logic leaves reset, so it covers the partitions' own reset stages.
 
 Link drain
 ~~~~~~~~~~
@@ -60,7 +64,9 @@ drain and wait in their queues. The link layer must deliver every completion
 of a request issued before a link reset within 1,024 cycles after the reset
 ends. The status bit ``STATUS.DRAIN`` is set during the drain.
 
-A link reset alone does not reset the AHB side. An AHB access to a link-side
+A link reset alone does not reset the AHB side. A fabric reset alone does not
+reset the link side: a register write that had already crossed to the link
+side when ``hresetn`` fell may still land there. An AHB access to a link-side
 address while the link domain is in reset ends with an ERROR response and
 reaches nothing (see the register bridge below).
 
@@ -445,7 +451,7 @@ descriptor is issued until its completion is accepted. No two outstanding
 descriptors of one port share a tag, and which free tag is chosen is free. A
 port has at most 128 descriptors outstanding. The first completion that
 arrives with an outstanding tag ends that tag, whatever its order against
-other completions. The tag may be issued again in the cycle after its
+other completions. The tag may be allocated again in the cycle after its
 completion is accepted on ``link_cpl``.
 
 The block's round trip of a descriptor is counted from the cycle before it is
@@ -455,12 +461,19 @@ after it accepted the descriptor, the round trip is ``L + 2``, and a port
 sustains one descriptor per cycle while ``L + 2`` is 128 or less.
 
 Completions leave the partition in the order they were accepted on
-``link_cpl``. The completion merge takes one completion per cycle into each
-network port, in round-robin order over the partitions. Completions from one
+``link_cpl``. Uncontended, a completion presented on a partition's
+``cpl_out`` in cycle ``c`` is presented on ``net_cpl`` in cycle ``c + 4``
+(``MERGE_CYCLES``). The completion merge takes one completion per cycle into
+each network port, in round-robin order over the partitions. Completions from one
 partition to one network port keep their order, and between partitions the
 order is free. The merge queues completions for every pair of partition and
-network port separately, so a completion waiting for one network port never
-holds completions for another.
+network port separately (four places each), so a completion waiting for one
+network port never holds completions for another. When the partitions return
+completions in the order descriptors arrived, the merge carries eight per
+cycle. When backlogged tenants reorder them, each network port is still loaded
+at one per cycle on average, and collisions that the queues cannot absorb cost
+some rate: about 7.9 per cycle with one standing descriptor per tenant, and
+about 7.4 per cycle with uniform random network ports.
 
 A full tenant queue holds ``req_in_ready`` low until a place frees, which also
 holds the descriptors of other tenants behind it on that port.
@@ -546,7 +559,8 @@ Top registers (``haddr[15:12] = 8``)
      - 0
      - no function
 
-Other offsets in the top block read as zero and ignore writes.
+Other offsets in the top block read as zero and ignore writes, with an OKAY
+response. A write to ``TIMESTAMP`` is ignored with an OKAY response.
 
 Partition registers (``haddr[15:12] = p``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -653,7 +667,7 @@ Tenant settings, at ``0x400 + 0x20·t``:
    * - +0x10
      - ``WIN_MAX``
      - 15:0
-     - 32768
+     - 65535
      - highest window in bytes
    * - +0x14
      - ``AIMD``
@@ -681,7 +695,7 @@ Tenant status, at ``0x800 + 0x20·t``:
      - ``WINDOW``
      - RW
      - 15:0
-     - 32768
+     - 65535
      - current window in bytes; a write sets it
    * - +0x04
      - ``TOKENS``
@@ -716,8 +730,8 @@ Tenant status, at ``0x800 + 0x20·t``:
 
 A settings write and a pick, completion or window update of the same tenant
 in the same cycle both take effect: the write lands on the settings, and the
-state update uses the old settings in that cycle. A ``WINDOW`` write in the
-same cycle as an epoch update of that tenant wins over the update.
+state update uses the old settings in that cycle. A ``WINDOW`` write wins over
+an epoch update of that tenant in the same cycle or already in flight.
 
 Partition control port
 ~~~~~~~~~~~~~~~~~~~~~~

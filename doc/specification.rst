@@ -130,7 +130,7 @@ Per-tenant state
      - picks not yet settled
    * - ``window``
      - 16
-     - 32,768
+     - 65,535
      - window, set by the AIMD update
    * - ``rtt_avg``
      - 16
@@ -139,13 +139,17 @@ Per-tenant state
 
 A tenant's descriptor length is stored in the bank and is not known at the
 pick. The pick therefore reserves 256 bytes against the tenant's tokens,
-outstanding bytes and deficit, and the settlement two cycles later, once the
-bank read has returned the true length ``len``, gives back ``256 - len``.
+outstanding bytes and deficit, and the settlement three cycles later, once the
+bank read has returned the true length ``len`` into the data register, gives
+back ``256 - len``. Settling from the data register keeps the bank read and
+the per-tenant adders in different cycles.
 
 Every cycle the state moves as follows, all from registered values:
 
-* Refill: ``tokens`` becomes ``min(tokens + RATE, BURST)``; a bucket above
-  ``BURST`` (after a ``BURST`` write) is left alone.
+* Refill: ``tokens`` becomes ``min(tokens + RATE, BURST)``; a bucket at or
+  above ``BURST`` is left alone. The settlement is added after the refill, so
+  a bucket can stand above ``BURST`` by up to 255 bytes for each settlement in
+  flight, and then takes no refill until it is spent.
 * Accept (the ingress decodes a descriptor of this tenant): ``count`` and
   ``queued`` grow by one and by ``len``.
 * Pick (this tenant wins): ``count`` falls by one, ``reserved`` grows by one,
@@ -168,6 +172,11 @@ A tenant is **ready** when ``count`` is not zero and both of these hold:
 The second form of each rule keeps a tenant ready while all its accepted and
 unsettled bytes fit its bucket and window without the reservations, so a
 short burst within budget is not slowed by the 256-byte reservations.
+
+The registered vectors leave out the settlement of their own cycle. A
+settlement never changes the second form of either rule and only loosens the
+first, so a bit can lag one cycle behind a settlement but never allows a pick
+that the rules forbid.
 
 A tenant is **eligible** when it is ready and its ``deficit`` is above zero.
 
@@ -230,9 +239,10 @@ is held in reserve for the floorplan.
    * - 3
      - winner's head row to the bank read address; read on the closing edge
    * - 4
-     - read data, bank mux, data register; settlement with the true length
+     - read data, bank mux, data register
    * - 5
-     - tag allocated, tag-table write registered, east output register loaded
+     - settlement with the true length; tag allocated, tag-table write
+       registered, east output register loaded
    * - 6
      - ``link_req_valid`` high: issue
 
@@ -243,8 +253,8 @@ The tag table holds 128 entries. An entry holds the issue timestamp (20
 bits), tenant, length, source network port, the write bit and the transaction
 id. Free tags are a 128-bit vector. Its find-first is computed on the next
 value of the vector (with this cycle's allocation cleared) and registered, so
-a tag is never handed out twice. A tag released by a completion is handed to
-the allocator in the cycle it is released. A tag's lifetime is therefore the
+a tag is never handed out twice. When no other tag is free, a tag released by
+a completion is handed to the allocator in the cycle it is released. A tag's lifetime is therefore the
 round trip that the block measures: from the cycle the tag is allocated with
 its timestamp to the cycle the completion releases it, ``L + 2`` cycles for a
 link latency of ``L``. With 128 tags a port carries one descriptor per cycle
@@ -264,7 +274,9 @@ A completion's round trip ``rtt`` (the timestamp difference modulo
 
 ``rtt_avg = rtt_avg + ((rtt - rtt_avg) >>> 3)``
 
-with a signed difference and an arithmetic shift.
+with a signed difference and an arithmetic shift. The shift rounds down, so
+under a steady round trip the average settles up to 7 cycles below it (a
+steady 128 reads between 121 and 128).
 
 The epoch counter counts ``EPOCH`` cycles (at least 256, twice the longest
 round trip that the block is sized for, so that each update sees the effect of
@@ -274,7 +286,8 @@ tenants in order, one per cycle:
 * if ``rtt_avg <= RTT_TARGET``, ``window = min(window + AI_STEP, WIN_MAX)``;
 * otherwise ``window = max(window - (window >> MD_SHIFT), WIN_MIN)``.
 
-``WIN_MIN`` is at least 256, so a tenant can always issue.
+``WIN_MIN`` is at least 256, so a tenant can always issue. A ``WINDOW`` write
+cancels an update of that tenant that is already in flight.
 
 Resets and drain
 ----------------
@@ -308,3 +321,190 @@ w1); down (r1, w0); up (r0). The test owns the macros' ports while it runs,
 and the port accepts and issues nothing. Queue and tag-table contents are lost,
 so software runs it only on an idle port. ``MBIST_STATUS`` holds the result
 until the next start.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``steer_xbar``
+     - two-entry skid at each network port, registered stages up the spine,
+       the eight output arbiters (8-way round robin) and muxes together at
+       mid-spine, registered stages down to each partition's west edge
+   * - ``cpl_merge``
+     - per pair of partition and network port a completion queue; per
+       network port an 8-way round robin over the partitions
+   * - ``ahb_slave``
+     - 32-bit AHB-Lite slave on ``hclk``, one transfer at a time, wait states
+       while the bridge works
+   * - ``ctl_bridge``
+     - four-phase request and acknowledge with held data between ``hclk``
+       and ``link_clk``, then a registered request to one partition's control
+       port or to the top's link-side registers
+   * - ``timestamp``
+     - 32-bit free-running counter on ``link_clk``, with registered copies of
+       equal depth to every partition
+   * - ``reset_sync``
+     - three-flop synchronizer, one per clock
+
+Every long spine wire runs between registers, and every ready is taken from a
+skid's count register, so no request and grant loop is longer than the
+mid-spine arbiter block (about 2 x 350 um). Every top port on the west edge
+goes straight to or from a register beside its pin, because a 0.45 ns budget
+leaves about 0.52 ns inside the cycle after uncertainty. The ``link_req`` and
+``link_cpl`` ports connect straight to the partitions' east pins, whose own
+registers sit at the partition's east edge.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Logic
+   * - ``link_clk``
+     - ``link_clk``
+     - 1.0 ns
+     - 10 ns
+     - partitions, crossbar, merge, timestamp, link side of the bridge
+   * - ``hclk``
+     - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - AHB-Lite slave, fabric side of the bridge
+
+* ``link_clk`` and ``hclk`` are asynchronous. The only crossings are the
+  register bridge's two handshake lines, its held data (qualified by the
+  handshake), the link reset state into ``hclk``, and the reset synchronizers.
+* ``func`` holds ``scan_en`` at 0. ``shift`` holds it at 1 with both clocks
+  driven by the tester at 100 MHz. There is no clock mux, and no chain mixes
+  the two clocks or ends on a synchronizer's first stage.
+* Uncertainty is 30 ps for setup and 8 ps for hold in both modes. OCV is 5%
+  early and late on cells and nets, and 10% on the macro, which has only a
+  typical view.
+* Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V,
+  0 C). Power and IR use TT.
+* Clock gates are ICG cells behind the wrapper ``clock_gate``, with the test
+  enable on ``scan_en``.
+
+Port budgets
+------------
+
+The top's budgets are the specification's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top prefix
+     - Direction
+     - Budget outside the block
+     - Clock
+     - Edge
+   * - ``net_req_``
+     - descriptors in, ready out
+     - 0.45 ns
+     - ``link_clk``
+     - west
+   * - ``net_cpl_``
+     - completions out, ready in
+     - 0.45 ns
+     - ``link_clk``
+     - west
+   * - ``link_req_``
+     - descriptors and tags out, ready in
+     - 0.40 ns
+     - ``link_clk``
+     - east
+   * - ``link_cpl_``
+     - completions in, ready out
+     - 0.40 ns
+     - ``link_clk``
+     - east
+   * - ``ahb_``
+     - AHB-Lite both ways
+     - 1.0 ns
+     - ``hclk``
+     - west
+   * - ``scan_``
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 2.0 ns
+     - both, in ``shift``
+     - west
+
+The partition's budgets are the team's and follow from the top's wires. Its
+east ports connect straight to top pins, so they take the top's 0.40 ns
+budgets. Its west ports connect to crossbar, merge and bridge registers in the
+spine, about 100 um away. A flop's clock-to-output, a repeated 100 um wire and
+the partition's pin buffer come to about 0.25 ns at SS, so the west ports are
+budgeted at 0.35 ns outside the partition, with 0.1 ns kept as margin.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The outline is twice as wide as tall at 53% utilization, where utilization is
+standard cells, taps and macros over the core. The first estimate was 26,000
+instances at about 0.14 um\ :sup:`2` each (a fifth are scan flops at
+0.36 um\ :sup:`2`), or 3,600 um\ :sup:`2`, plus 2,530 um\ :sup:`2` of macros
+(nine of 8.36 x 33.6 um). At 53% that is a core of about 11,600 um\ :sup:`2`,
+or 152 x 76 um. The outline is recomputed from the synthesized netlist and
+fixed at RTL freeze.
+
+* The nine macros form one row along the south edge, all in orientation R180,
+  so that their pins face east and their read data sit at the north end next
+  to the logic: banks 0 to 3 from west to east (low half, then high half), and
+  the tag table at the east end beside the completion logic. Channels of about
+  8 um between macros carry only routing. Hold buffers for macro inputs sit at
+  the channel mouths.
+* Logic fills the north half, flowing west to east: ingress and write path,
+  then tenant state and the arbiter, then the bank mux, tag allocation, egress
+  and completion.
+* Descriptors enter on the west edge and leave on the east edge; completions
+  travel the other way.
+* The grid has M1 and M2 rails and M5 and M6 straps, with extra straps and
+  vias over the macro row. Supply pins are the M6 straps. Signals route
+  through M6.
+
+Top
+~~~
+
+The eight partitions are stacked in one column, ``u_port0`` at the south,
+with channels of 12 um or less, and the spine on the west. The column is
+8 x 76 + 7 x 12 = 692 um tall at the widest channels. The spine's width is set
+by its vertical buses: about 1,500 wires on M5 and M7 (36 tracks per um
+together), using at most half of the tracks left beside the straps, so about
+100 um. The top is then roughly 255 x 700 um. Network ports sit on the west
+edge at the height of their partition, and link ports on the east edge in line
+with their partition's pins. Over the partitions the top uses M7 for straps
+and signals. M8 and M9 carry power only, fed from VDD and VSS bumps on a 50 um
+checkerboard.
+
+Power and IR drop
+-----------------
+
+Static drop is linear in current, so 3% at 1.25 times the power-virus power
+is 2.4% at that power. The levels' drops add, so the partition is given 0.5%
+and the top 1.9%. Each SRAM macro is taken at 1.5 mW at the power-virus load,
+an estimate, since the macros have no characterized power. The power-virus
+workload is the bench's ``workload`` run: every port and tenant issues back to
+back with random descriptor bits and a new destination permutation every
+cycle, so each cycle one bank of each port is written and another read.
+
+Scan
+----
+
+Full scan: every flop but the synchronizers' first stages is a scan flop. The
+partition has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), the top
+sixteen of its own, fifteen on ``link_clk`` and one on ``hclk``. Chains are
+stitched by location after global placement and hold about 1,500 flops or
+fewer each. ASAP7's scan flop has only an inverted output, so a chain inverts
+at every odd stage; the shift test accounts for it.

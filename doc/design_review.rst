@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by people
+who had only the requirements and the plan. Each review worked concrete cases
+through the plan and reported only faults it could show with a failing case.
+The table keeps each finding, the fix that went into the specification, and
+the bench run or implementation run that covers it. Bench runs are named by
+their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The deficit round restarted one cycle after the last pick. With 16
+       tenants at quantum 256 and 256-byte descriptors, each round lost a
+       cycle (0.94 per port), a lone tenant ran at 0.5 per cycle, and a lone
+       descriptor after reset issued in cycle 7 or 8.
+     - high
+     - A second registered vector (ready). With no eligible tenant the
+       arbiter picks among ready ones in the same cycle, and every ready
+       tenant takes its quantum in that update.
+     - ``workload``, ``single_tenant``, ``latency``
+   * - R2
+     - A crossbar input with one register and a registered ready accepted
+       every second cycle (4.0 per block), and a combinational ready from the
+       mid-spine arbiter needed 1.19 ns. ``link_cpl`` had the same fault.
+     - high
+     - Two-entry skids with ready from their count register at every
+       crossbar and merge input and at ``link_cpl``; registered spine stages;
+       all eight output arbiters at mid-spine.
+     - ``workload`` (8.0 per cycle, completion rate); placed timing of the
+       arbiter loop at the slow corner
+   * - R3
+     - Backlogged tenants held by window or tokens collected a quantum at
+       every restart, so a 24-bit deficit wrapped in about 20 us, or with
+       saturation all weights were lost.
+     - high
+     - Quanta only to ready tenants; deficit held at quantum plus 256;
+       deficit cleared when the queue empties.
+     - ``shares`` (shares against the model, deficit bound read back)
+   * - R4
+     - The pick counted neither tags nor east space. With completions held
+       for over 125 cycles, picks in flight found no tag; one cycle of
+       ``link_req_ready`` low broke the east register.
+     - high
+     - Pick gated by port credit. After the second review the credit counts
+       only the egress queue, and descriptors wait there for a tag (S2).
+     - ``tags``
+   * - R5
+     - Uniform random destinations through an input-queued 8x8 crossbar
+       saturate at about 0.62 per output, so a virus run with random
+       destinations misses 8.0 and understates power.
+     - high
+     - The workload run drives a new destination permutation every cycle; the
+       interface note states head-of-line blocking and the expected rate.
+     - ``workload``, ``random_dest`` (rate printed)
+   * - R6
+     - A registered find-first of the free-tag vector gave one tag to two
+       descriptors in consecutive cycles after reset.
+     - medium
+     - Find-first on the next value of the vector, with this cycle's
+       allocation cleared.
+     - scoreboard tag check in every run
+   * - R7
+     - The source network port had no path to the tag table, so a completion
+       could not find its way back.
+     - medium
+     - The crossbar writes its input number into the port field; the
+       partition keeps it in the tag table.
+     - scoreboard completion routing in every run
+   * - R8
+     - A link reset alone left an AHB read waiting for the whole reset; a
+       short ``hresetn`` mid-handshake let the next read return old data.
+     - medium
+     - Link reset state synchronized into ``hclk``, link-side accesses answered
+       with ERROR; each side resets its copy of the other's line to busy;
+       minimum reset lengths cover the return.
+     - ``resets``, ``ahb``
+   * - R9
+     - A minimum window of 0 let AIMD cut a window to 0, after which the
+       tenant never issued and its full queue held the west port.
+     - medium
+     - ``WIN_MIN`` writes below 256 are raised to 256.
+     - ``aimd``
+   * - R10
+     - The spine was sized at 50 um (82% of the M5 and M7 tracks), and the
+       column is 692 um tall, not 640.
+     - medium
+     - Spine about 100 um, top about 255 x 700 um, recomputed from the first
+       top floorplan.
+     - top global route; floorplan check
+   * - R11
+     - A tag-table write of a new owner on the allocation edge met the
+       completion's read of the same row, making the lifetime L + 3.
+     - low
+     - The write is registered and lands one edge later; lifetime L + 2.
+     - ``workload`` at L = 126; ``tags`` at L = 127 (128 issues in 129
+       cycles)
+   * - R12
+     - In a south row the macros' read data sat at the far end from the
+       logic, about 130 um from bank 0 to the mux.
+     - low
+     - All nine macros in R180, pins east, read data at the north end.
+     - placed timing of the bank read; floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a link reset alone, a completion of a request issued before the
+       reset found its tag outstanding again and ended a new request early.
+       The tag check cannot see this, and a longer reset does not help.
+     - high
+     - Each partition drains for 1,024 cycles after a link reset: it issues
+       nothing and discards every completion. The link layer must return old
+       completions within that time.
+     - ``resets`` (requests in flight across a link reset)
+   * - S2
+     - A pick credit of free tags less picks in flight refused picks at a
+       128-cycle round trip, giving 128/131 = 0.977 per cycle.
+     - high
+     - Tags removed from the credit. An 8-entry egress queue sits ahead of tag
+       allocation, bypassed when empty; descriptors wait there for a tag.
+     - ``workload`` (1.0 per port at a 128-cycle round trip)
+   * - S3
+     - With backlogged tenants the completions of one cycle no longer form a
+       permutation of network ports, and a merge with head-of-line blocking
+       passes about 5 per cycle, which then throttles issue.
+     - high
+     - The merge queues completions per pair of partition and network port.
+     - ``cpl_backlog``
+   * - S4
+     - An ``hresetn`` during a register write cleared the held bus while the
+       link side was still capturing it, which could write a partly cleared
+       address and data into another tenant's setting.
+     - medium
+     - The bridge's held address, control and data registers have no reset
+       and change only when a new handshake may start.
+     - ``resets`` (``hresetn`` at each cycle of a bridge write)
+   * - S5
+     - The 256-byte reservation delayed the fourth of four 64-byte
+       descriptors within budget to 10 cycles.
+     - medium
+     - Each tenant counts its queued and unsettled bytes; while they fit its
+       tokens and window without reservations, it stays ready.
+     - ``latency`` (burst of four within budget)
+   * - S6
+     - Quanta below 256 bytes made weighted sharing plain round robin and let
+       a deficit fall without bound.
+     - medium
+     - ``QUANTUM`` writes below 256 are raised to 256, reset value 256;
+       weights are ratios above that floor.
+     - ``shares`` (1:3 with quanta 256 and 768), ``latency``
