@@ -46,8 +46,12 @@ A reset reaches the logic on the fifth rising edge of its clock after the
 pin changes, in both directions: three synchronizer stages and two
 distribution stages. From then until the fifth edge after the pin rises,
 every link-side port is closed (``net_req_ready``, ``link_cpl_ready``,
-``net_cpl_valid`` and ``link_req_valid`` are low), and the AHB slave holds
-``ahb_hreadyout`` high with an OKAY response, as AHB-Lite requires.
+``net_cpl_valid`` and ``link_req_valid`` are low). While ``hresetn`` is low
+the AHB slave holds ``ahb_hreadyout`` high with an OKAY response, as AHB-Lite
+requires. From the rise of ``hresetn`` until the slave's logic leaves reset,
+a transfer presented to the slave ends with a two-cycle ERROR response and
+has no effect, so no transfer is taken while the logic behind it is in
+reset.
 ``net_req_ready`` rises one cycle after the link logic leaves reset.
 ``TOP_STATUS.LINK_RESET`` stays set for 16 ``link_clk`` cycles after the link
 logic leaves reset, so it covers the partitions' own reset stages.

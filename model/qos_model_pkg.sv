@@ -6,11 +6,12 @@ package qos_model_pkg;
   localparam int MAX_TENANTS    = 24;
   localparam int QUEUE_ROWS     = 512;
   localparam int XBAR_CYCLES    = 4;
-  localparam int PORT_CYCLES    = 6;
   localparam int PORT_BOUND     = 7;
   localparam int DRAIN_CYCLES   = 1024;
   localparam int LINK_RESET_MIN = 64;  // link_clk cycles
   localparam int HCLK_RESET_MIN = 32;  // hclk cycles
+  localparam int RESET_STAGES   = 5;   // edges from a reset pin to the logic's reset input
+  localparam int SETTLE_CYCLES  = 3;   // pick to settlement
   localparam int RESERVATION    = 256;
   localparam int RTT_CAP        = 65535;
 
@@ -72,14 +73,6 @@ package qos_model_pkg;
 
   function automatic int desc_len(logic [127:0] desc);
     return int'(desc[15:8]) + 1;
-  endfunction
-
-  function automatic logic desc_write(logic [127:0] desc);
-    return desc[16];
-  endfunction
-
-  function automatic logic [15:0] desc_txn(logic [127:0] desc);
-    return desc[47:32];
   endfunction
 
   function automatic logic [127:0] desc_with_port(logic [127:0] desc, int port);
@@ -148,7 +141,7 @@ package qos_model_pkg;
     int rate       = 256;
     int burst      = 4096;
     int win_min    = 256;
-    int win_max    = 32768;
+    int win_max    = 65535;
     int ai_step    = 256;
     int md_shift   = 1;
     int rtt_target = 512;
@@ -184,7 +177,7 @@ package qos_model_pkg;
       epoch = 256;
       for (int tenant = 0; tenant < MAX_TENANTS; tenant++) begin
         settings[tenant] = new();
-        window[tenant] = 32768;
+        window[tenant] = 65535;
         rtt_average[tenant] = 0;
         window_known[tenant] = 1'b1;
         tokens_known[tenant] = 1'b1;
@@ -318,9 +311,10 @@ package qos_model_pkg;
       if (tenant >= 0) begin
         field = int'(offset - STATE_BASE) % TENANT_STRIDE;
         case (field)
+          // Below WIN_MAX the window moves at epoch ends the bench cannot see.
           WINDOW: begin
             value = 32'(window[tenant]);
-            return window_known[tenant];
+            return window_known[tenant] && window[tenant] == settings[tenant].win_max;
           end
           TOKENS: begin
             value = 32'(settings[tenant].burst);
@@ -345,17 +339,20 @@ package qos_model_pkg;
       return 1'b1;
     endfunction
 
-    // Bytes a read may sit above the expected value. The refill stops at
-    // BURST, but the two settlements still in flight after the last pick
-    // each return 256 - len, so an idle bucket rests up to 510 above BURST.
+    // Bytes a read may sit above the expected value. An idle bucket rests
+    // up to 255 above BURST for each settlement that was in flight after the
+    // last pick.
     function int read_slack(logic [11:0] offset);
-      if (tenant_of(offset, STATE_BASE) >= 0 && (int'(offset - STATE_BASE) % TENANT_STRIDE) == TOKENS) return 510;
+      if (tenant_of(offset, STATE_BASE) >= 0 && (int'(offset - STATE_BASE) % TENANT_STRIDE) == TOKENS) begin
+        return 255 * SETTLE_CYCLES;
+      end
       return 0;
     endfunction
 
     function void completion(int tenant, int rtt);
       cpl_count++;
       rtt_average[tenant] = rtt_average_next(rtt_average[tenant], rtt);
+      if (rtt_average[tenant] > settings[tenant].rtt_target) window_known[tenant] = 1'b0;
     endfunction
 
     // Windows of a tenant whose round-trip average sits on one side of its
@@ -399,7 +396,7 @@ package qos_model_pkg;
       deficit = 0;
       queued = 0;
       reserved = 0;
-      window = 32768;
+      window = 65535;
     endfunction
 
     function bit ready();
@@ -430,7 +427,7 @@ package qos_model_pkg;
     pending_t settles[$];
     pending_t releases[$];
 
-    function new(int tenants, int settle_delay = 2, int release_delay = 132);
+    function new(int tenants, int settle_delay = SETTLE_CYCLES, int release_delay = 130);
       this.tenants = tenants;
       this.settle_delay = settle_delay;
       this.release_delay = release_delay;
@@ -451,9 +448,9 @@ package qos_model_pkg;
       target.lengths.push_back(bytes);
     endfunction
 
-    // One cycle: settlements and releases that are due, the pick over the
-    // state at the start of the cycle, then the refill. Returns the winner
-    // or -1.
+    // One cycle: the pick over the state at the start of the cycle, the
+    // refill, then the settlements and releases that are due. Returns the
+    // winner or -1.
     function int step();
       bit ready[MAX_TENANTS];
       bit eligible[MAX_TENANTS];
@@ -472,6 +469,16 @@ package qos_model_pkg;
       for (int tenant = 0; tenant < tenants; tenant++) begin
         any_eligible |= eligible[tenant];
         any_ready |= ready[tenant];
+      end
+
+      // the refill works on the bucket at the start of the cycle
+      for (int tenant = 0; tenant < tenants; tenant++) begin
+        if (state[tenant].tokens < settings[tenant].burst) begin
+          state[tenant].tokens += settings[tenant].rate;
+          if (state[tenant].tokens > settings[tenant].burst) begin
+            state[tenant].tokens = settings[tenant].burst;
+          end
+        end
       end
 
       winner = -1;
@@ -528,12 +535,6 @@ package qos_model_pkg;
       end
 
       for (int tenant = 0; tenant < tenants; tenant++) begin
-        if (state[tenant].tokens < settings[tenant].burst) begin
-          state[tenant].tokens += settings[tenant].rate;
-          if (state[tenant].tokens > settings[tenant].burst) begin
-            state[tenant].tokens = settings[tenant].burst;
-          end
-        end
         if (state[tenant].count == 0 && state[tenant].reserved == 0) state[tenant].deficit = 0;
         if (state[tenant].deficit > settings[tenant].quantum + RESERVATION) begin
           state[tenant].deficit = settings[tenant].quantum + RESERVATION;

@@ -43,6 +43,24 @@ module ahb_slave (
 
   assign accept = ahb_hsel && ahb_hready && ahb_htrans[1] && ahb_hreadyout;
 
+  // REFUSAL DURING RESET
+  // The slave leaves reset a few cycles after the pin, through its
+  // synchronizer. A transfer that starts in that window gets a two-cycle
+  // ERROR instead of being dropped with OKAY. These flops need no reset,
+  // because they are loaded from the inputs in every cycle.
+  logic hreadyout_q;
+  logic hresp_q;
+  logic refuse_first;
+  logic refuse_second;
+
+  always_ff @(posedge clk) begin
+    refuse_first  <= !rst_n && ahb_hsel && ahb_hready && ahb_htrans[1] && !refuse_first;
+    refuse_second <= refuse_first;
+  end
+
+  assign ahb_hreadyout = hreadyout_q && !refuse_first;
+  assign ahb_hresp     = hresp_q || refuse_first || refuse_second;
+
   always_ff @(posedge clk) begin
     if (accept) begin
       address <= ahb_haddr;
@@ -83,24 +101,24 @@ module ahb_slave (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= IDLE;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp     <= 1'b0;
+      hreadyout_q <= 1'b1;
+      hresp_q     <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          ahb_hresp <= 1'b0;
+          hresp_q <= 1'b0;
           if (accept) begin
             state         <= DECODE;
-            ahb_hreadyout <= 1'b0;
+            hreadyout_q <= 1'b0;
           end
         end
         DECODE: begin
           if (illegal || !local_target && link_reset) begin
             state     <= ERROR;
-            ahb_hresp <= 1'b1;
+            hresp_q <= 1'b1;
           end else if (local_target) begin
             state         <= IDLE;
-            ahb_hreadyout <= 1'b1;
+            hreadyout_q <= 1'b1;
           end else if (start_ready) begin
             state <= LINK;
           end else begin
@@ -110,7 +128,7 @@ module ahb_slave (
         PENDING: begin
           if (link_reset) begin
             state     <= ERROR;
-            ahb_hresp <= 1'b1;
+            hresp_q <= 1'b1;
           end else if (start_ready) begin
             state <= LINK;
           end
@@ -118,15 +136,15 @@ module ahb_slave (
         LINK: begin
           if (bridge_response_valid && bridge_response_error) begin
             state     <= ERROR;
-            ahb_hresp <= 1'b1;
+            hresp_q <= 1'b1;
           end else if (bridge_response_valid) begin
             state         <= IDLE;
-            ahb_hreadyout <= 1'b1;
+            hreadyout_q <= 1'b1;
           end
         end
         default: begin
           state         <= IDLE;
-          ahb_hreadyout <= 1'b1;
+          hreadyout_q <= 1'b1;
         end
       endcase
     end

@@ -44,13 +44,15 @@ module completion #(
   localparam int OUT_DEPTH = 4;
 
   // SKID
-  // Each entry keeps only the tag, the status and two flags: reserved bits
-  // set, and accepted during the drain.
+  // Each entry keeps the tag, the status, the timestamp of its acceptance and
+  // two flags: reserved bits set, and accepted during the drain. The round
+  // trip ends at acceptance, not when the entry leaves a backed-up skid.
   typedef struct packed {
-    logic       discard;
-    logic       bad;
-    logic [1:0] status;
-    logic [6:0] tag;
+    logic        discard;
+    logic        bad;
+    logic [1:0]  status;
+    logic [6:0]  tag;
+    logic [19:0] arrival;
   } skid_entry_t;
 
   skid_entry_t incoming;
@@ -66,6 +68,7 @@ module completion #(
   assign incoming.bad     = |link_cpl_data[31:9];
   assign incoming.status  = link_cpl_data[8:7];
   assign incoming.tag     = link_cpl_data[6:0];
+  assign incoming.arrival = ts_value;
 
   assign head_valid      = skid_count != 2'd0;
   assign push            = link_cpl_valid && link_cpl_ready;
@@ -135,7 +138,7 @@ module completion #(
 
   always_ff @(posedge clk) begin
     read_status <= head.status;
-    read_time   <= ts_value;
+    read_time   <= head.arrival + 20'd1;
   end
 
   // ROUND TRIP

@@ -1,0 +1,1977 @@
+`timescale 1ns/1ps
+
+module tb;
+  import qos_model_pkg::*;
+
+  // CLOCKS
+  real  period_ns;
+  logic link_clk;
+  logic hclk;
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    link_clk = 1'b0;
+    forever #(period_ns / 2.0) link_clk = ~link_clk;
+  end
+
+  // The fabric clock runs 0.2% slow against its 2.0 ns, so its phase to
+  // link_clk walks through every value about every 250 hclk cycles.
+  initial begin
+    hclk = 1'b0;
+    #0.37;
+    forever #1.002 hclk = ~hclk;
+  end
+
+  // DUT
+  logic          link_rst_n;
+  logic          hresetn;
+  logic [7:0]    net_req_valid;
+  logic [7:0]    net_req_ready;
+  logic [1023:0] net_req_desc;
+  logic [7:0]    net_cpl_valid;
+  logic [7:0]    net_cpl_ready;
+  logic [255:0]  net_cpl_data;
+  logic [7:0]    link_req_valid;
+  logic [7:0]    link_req_ready;
+  logic [1023:0] link_req_desc;
+  logic [55:0]   link_req_tag;
+  logic [7:0]    link_cpl_valid;
+  logic [7:0]    link_cpl_ready;
+  logic [255:0]  link_cpl_data;
+  logic          ahb_hsel;
+  logic [15:0]   ahb_haddr;
+  logic [1:0]    ahb_htrans;
+  logic          ahb_hwrite;
+  logic [2:0]    ahb_hsize;
+  logic [31:0]   ahb_hwdata;
+  logic          ahb_hready;
+  logic          ahb_hreadyout;
+  logic          ahb_hresp;
+  logic [31:0]   ahb_hrdata;
+  logic          scan_en;
+  logic [47:0]   scan_in;
+  logic [47:0]   scan_out;
+
+  qos_regulator dut (
+    .link_clk       (link_clk),
+    .hclk           (hclk),
+    .link_rst_n     (link_rst_n),
+    .hresetn        (hresetn),
+    .net_req_valid  (net_req_valid),
+    .net_req_ready  (net_req_ready),
+    .net_req_desc   (net_req_desc),
+    .net_cpl_valid  (net_cpl_valid),
+    .net_cpl_ready  (net_cpl_ready),
+    .net_cpl_data   (net_cpl_data),
+    .link_req_valid (link_req_valid),
+    .link_req_ready (link_req_ready),
+    .link_req_desc  (link_req_desc),
+    .link_req_tag   (link_req_tag),
+    .link_cpl_valid (link_cpl_valid),
+    .link_cpl_ready (link_cpl_ready),
+    .link_cpl_data  (link_cpl_data),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_hrdata     (ahb_hrdata),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // A single slave on the bus, so the bus ready is the slave's own.
+  assign ahb_hready = ahb_hreadyout;
+
+  // RUN STATE
+  localparam int TENANT_CODES = 32;
+
+  // Loop bounds are variables so that the simulator keeps the loops rolled.
+  int     port_count = PORTS;
+  int     tag_count = TAGS;
+  int     code_count = TENANT_CODES;
+
+  string  test_name;
+  int     errors;
+  int     max_errors = 20;
+  longint cycle;
+  int     tenants;
+  partition_model regs[PORTS];
+  logic [31:0]    scratch_model;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL: %0d errors, run %s stopped", errors, test_name);
+      $finish;
+    end
+  endfunction
+
+  // SCOREBOARD STATE
+  typedef struct {
+    logic [127:0] desc;
+    longint       accept_cycle;
+    bit           timed;
+  } sent_t;
+
+  typedef struct {
+    logic [127:0] desc;
+    bit           timed;
+  } script_t;
+
+  typedef struct {
+    bit           valid;
+    logic [127:0] desc;
+    longint       present_cycle;
+  } tag_entry_t;
+
+  typedef struct {
+    logic [31:0] data;
+    longint      due;
+    bit          stale;
+  } link_cpl_t;
+
+  sent_t       expected_desc[PORTS][PORTS][TENANT_CODES][$];  // [source][link port][tenant]
+  int          inflight[PORTS][TENANT_CODES];                 // presented or accepted, not issued
+  tag_entry_t  tag_table[PORTS][TAGS];
+  int          outstanding_bytes[PORTS][TENANT_CODES];
+  int          outstanding_peak[PORTS][TENANT_CODES];
+  logic [31:0] expected_cpl[PORTS][PORTS][$];                 // [link port][network port]
+  longint      issues_total[PORTS];
+  longint      last_issue_cycle[PORTS];
+  longint      rtt_cross_cycle[PORTS][TENANT_CODES];
+
+  // uncontended latency, from acceptance on net_req to issue, less the crossbar
+  int          latency_max;
+  int          latency_count;
+  longint      timed_accepts[$];
+
+  // measurement window [window_first, window_last)
+  longint      window_first;
+  longint      window_last;
+  int          window_issues[PORTS];
+  int          window_completions[PORTS];
+  int          window_tenant_issues[PORTS][TENANT_CODES];
+
+  // SOURCES
+  localparam int DEST_FIXED       = 0;
+  localparam int DEST_PERMUTATION = 1;
+  localparam int DEST_RANDOM      = 2;
+
+  bit      source_stream[PORTS];
+  int      source_dest_mode[PORTS];
+  int      source_dest[PORTS];
+  int      source_tenants[PORTS][$];  // empty: every configured tenant
+  int      source_len_low[PORTS];
+  int      source_len_high[PORTS];
+  int      source_cap[PORTS];         // per-tenant limit on descriptors in flight, 0 for none
+  script_t script[PORTS][$];
+  bit      source_busy[PORTS];
+  script_t source_item[PORTS];
+  int      permutation[PORTS];
+
+  // LINK LAYER MODEL
+  int          link_latency[PORTS];
+  int          link_ready_percent[PORTS];
+  link_cpl_t   link_pending[PORTS][$];
+  logic [31:0] link_inject[PORTS][$];
+  bit          link_present_active[PORTS];
+  longint      link_present_cycle[PORTS];
+  logic [127:0] link_present_desc[PORTS];
+  logic [6:0]  link_present_tag[PORTS];
+
+  // COMPLETION SINKS
+  int          sink_ready_percent[PORTS];
+  bit          sink_present_active[PORTS];
+  logic [31:0] sink_present_data[PORTS];
+
+  // LINK RESET TRACKING
+  // The bench judges nothing before the first reset has acted. A reset
+  // reaches the logic's reset input on the fifth edge after the pin changes
+  // and acts on the sixth, so what the seventh edge samples after a fall is
+  // in reset: the scoreboard drops what was in flight, and every link-side
+  // port must stay closed through the sixth edge after the pin rises.
+  int     link_low_cycles;
+  bit     link_armed;
+  int     link_resets;
+  longint link_release_cycle;
+
+  function automatic bit in_drain();
+    return (cycle - link_release_cycle) < DRAIN_CYCLES;
+  endfunction
+
+  function automatic void count_presented(int port, bit add);
+    int dest;
+    int tenant;
+    dest = desc_port(source_item[port].desc);
+    tenant = desc_tenant(source_item[port].desc);
+    if (tenant < tenants) inflight[dest][tenant] += add ? 1 : -1;
+  endfunction
+
+  function automatic void link_reset_acted();
+    for (int source = 0; source < port_count; source++) begin
+      for (int port = 0; port < port_count; port++) begin
+        for (int tenant = 0; tenant < code_count; tenant++) expected_desc[source][port][tenant].delete();
+      end
+    end
+    for (int port = 0; port < port_count; port++) begin
+      for (int tenant = 0; tenant < code_count; tenant++) begin
+        inflight[port][tenant] = 0;
+        outstanding_bytes[port][tenant] = 0;
+      end
+      for (int tag = 0; tag < tag_count; tag++) tag_table[port][tag].valid = 1'b0;
+      for (int index = 0; index < link_pending[port].size(); index++) link_pending[port][index].stale = 1'b1;
+      for (int source = 0; source < port_count; source++) expected_cpl[port][source].delete();
+      link_present_active[port] = 1'b0;
+      sink_present_active[port] = 1'b0;
+      if (regs[port] != null) regs[port].reset();
+    end
+    for (int source = 0; source < port_count; source++) begin
+      if (source_busy[source]) count_presented(source, 1'b1);
+    end
+    scratch_model = '0;
+    link_resets++;
+    link_armed = 1'b1;
+  endfunction
+
+  // SOURCE ITEMS
+  function automatic bit next_source_item(int port, output script_t item);
+    int dest;
+    int tenant;
+    int length;
+    int candidates[$];
+    item.timed = 1'b0;
+    item.desc = '0;
+    if (script[port].size() > 0) begin
+      item = script[port].pop_front();
+      return 1'b1;
+    end
+    if (!source_stream[port]) return 1'b0;
+    case (source_dest_mode[port])
+      DEST_PERMUTATION: dest = permutation[port];
+      DEST_RANDOM:      dest = int'($urandom_range(PORTS - 1));
+      default:          dest = source_dest[port];
+    endcase
+    if (source_tenants[port].size() > 0) begin
+      candidates = source_tenants[port];
+    end else begin
+      for (int index = 0; index < tenants; index++) candidates.push_back(index);
+    end
+    if (source_cap[port] > 0) begin
+      tenant = -1;
+      foreach (candidates[index]) begin
+        if (inflight[dest][candidates[index]] < source_cap[port] &&
+            (tenant < 0 || inflight[dest][candidates[index]] < inflight[dest][tenant])) begin
+          tenant = candidates[index];
+        end
+      end
+      if (tenant < 0) return 1'b0;
+    end else begin
+      tenant = candidates[$urandom_range(candidates.size() - 1)];
+    end
+    length = int'($urandom_range(source_len_high[port], source_len_low[port]));
+    item.desc = {$urandom, $urandom, $urandom, $urandom};
+    item.desc[2:0] = 3'(dest);
+    item.desc[7:3] = 5'(tenant);
+    item.desc[15:8] = 8'(length - 1);
+    return 1'b1;
+  endfunction
+
+  function automatic void new_permutation();
+    int other;
+    int swap;
+    for (int index = 0; index < port_count; index++) permutation[index] = index;
+    for (int index = port_count - 1; index > 0; index--) begin
+      other = int'($urandom_range(index));
+      swap = permutation[index];
+      permutation[index] = permutation[other];
+      permutation[other] = swap;
+    end
+  endfunction
+
+  function automatic bit chance(int percent);
+    if (percent >= 100) return 1'b1;
+    if (percent <= 0) return 1'b0;
+    return int'($urandom_range(99)) < percent;
+  endfunction
+
+  // SCOREBOARD EVENTS
+  function automatic void accept_descriptor(int source);
+    sent_t  entry;
+    int     dest;
+    int     tenant;
+    entry.desc = source_item[source].desc;
+    entry.accept_cycle = cycle;
+    entry.timed = source_item[source].timed;
+    dest = desc_port(entry.desc);
+    tenant = desc_tenant(entry.desc);
+    if (entry.timed) timed_accepts.push_back(cycle);
+    if (tenant >= tenants) begin
+      regs[dest].discard_count++;
+    end else begin
+      expected_desc[source][dest][tenant].push_back(entry);
+    end
+    source_busy[source] = 1'b0;
+  endfunction
+
+  function automatic void issue_descriptor(int port, logic [127:0] desc, int tag, longint present_cycle);
+    int        source;
+    int        tenant;
+    int        latency;
+    sent_t     entry;
+    link_cpl_t completion;
+
+    if (in_drain()) fail($sformatf("link port %0d issued during the drain, %0d cycles after reset", port, cycle - link_release_cycle));
+    source = desc_port(desc);
+    tenant = desc_tenant(desc);
+    if (tenant >= tenants || expected_desc[source][port][tenant].size() == 0) begin
+      fail($sformatf("link port %0d issued an unexpected descriptor %h (source %0d tenant %0d)", port, desc, source, tenant));
+    end else begin
+      entry = expected_desc[source][port][tenant].pop_front();
+      inflight[port][tenant]--;
+      if (desc !== desc_with_port(entry.desc, source)) begin
+        fail($sformatf("link port %0d descriptor %h, expected %h (source %0d tenant %0d, in order)", port, desc,
+                       desc_with_port(entry.desc, source), source, tenant));
+      end
+      if (entry.timed) begin
+        latency = int'(cycle - entry.accept_cycle) - XBAR_CYCLES;
+        latency_count++;
+        if (latency > latency_max) latency_max = latency;
+        $display("latency link port %0d tenant %0d length %0d: %0d cycles", port, tenant, desc_len(desc), latency);
+        if (latency > PORT_BOUND) fail($sformatf("latency %0d cycles above the bound of %0d", latency, PORT_BOUND));
+      end
+    end
+
+    if (tag_table[port][tag].valid) begin
+      fail($sformatf("link port %0d issued tag %0d while it is outstanding", port, tag));
+    end
+    tag_table[port][tag].valid = 1'b1;
+    tag_table[port][tag].desc = desc;
+    tag_table[port][tag].present_cycle = present_cycle;
+    if (tenant < TENANT_CODES) begin
+      outstanding_bytes[port][tenant] += desc_len(desc);
+      if (outstanding_bytes[port][tenant] > outstanding_peak[port][tenant]) begin
+        outstanding_peak[port][tenant] = outstanding_bytes[port][tenant];
+      end
+    end
+    if (regs[port] != null) regs[port].issue_count++;
+    issues_total[port]++;
+    last_issue_cycle[port] = cycle;
+    if (cycle >= window_first && cycle < window_last) begin
+      window_issues[port]++;
+      if (tenant < TENANT_CODES) window_tenant_issues[port][tenant]++;
+    end
+
+    completion.data = link_completion(tag, 2'($urandom));
+    completion.due = cycle + link_latency[port];
+    completion.stale = 1'b0;
+    link_pending[port].push_back(completion);
+  endfunction
+
+  function automatic void take_link_completion(int port, link_cpl_t completion);
+    int          tag;
+    int          source;
+    int          tenant;
+    int          rtt;
+    logic [127:0] desc;
+    if (completion.stale || in_drain()) begin
+      if (!completion.stale) fail($sformatf("link port %0d: a new completion was taken during the drain", port));
+      return;
+    end
+    tag = int'(completion.data[6:0]);
+    if (completion.data[31:9] != 0 || !tag_table[port][tag].valid) begin
+      regs[port].drop_count++;
+      return;
+    end
+    desc = tag_table[port][tag].desc;
+    tag_table[port][tag].valid = 1'b0;
+    source = desc_port(desc);
+    tenant = desc_tenant(desc);
+    outstanding_bytes[port][tenant] -= desc_len(desc);
+    rtt = int'(cycle - tag_table[port][tag].present_cycle) + 2;
+    regs[port].completion(tenant, rtt);
+    if (rtt_cross_cycle[port][tenant] < 0 &&
+        regs[port].rtt_average[tenant] > regs[port].settings[tenant].rtt_target) begin
+      rtt_cross_cycle[port][tenant] = cycle;
+    end
+    expected_cpl[port][source].push_back(net_completion(desc, port, completion.data[8:7]));
+  endfunction
+
+  function automatic void deliver_completion(int source, logic [31:0] data);
+    int          port;
+    logic [31:0] expected;
+    port = int'(data[2:0]);
+    if (cycle >= window_first && cycle < window_last) window_completions[source]++;
+    if (expected_cpl[port][source].size() == 0) begin
+      fail($sformatf("network port %0d got an unexpected completion %h", source, data));
+      return;
+    end
+    expected = expected_cpl[port][source].pop_front();
+    if (data !== expected) begin
+      fail($sformatf("network port %0d completion %h, expected %h (from link port %0d, in order)", source, data,
+                     expected, port));
+    end
+  endfunction
+
+  // CYCLE ENGINE
+  // Every stream port is sampled and driven here: handshakes are taken from
+  // the values before the edge, and the next values go out by nonblocking
+  // assignment.
+  logic [7:0]    next_net_req_valid;
+  logic [1023:0] next_net_req_desc;
+  logic [7:0]    next_net_cpl_ready;
+  logic [7:0]    next_link_req_ready;
+  logic [7:0]    next_link_cpl_valid;
+  logic [255:0]  next_link_cpl_data;
+
+  always @(posedge link_clk) begin
+    bit           closed;
+    logic [127:0] desc;
+    logic [31:0]  data;
+    link_cpl_t    completion;
+
+    // link reset
+    if (!link_rst_n) begin
+      link_low_cycles++;
+      if (link_low_cycles == RESET_STAGES + 2) link_reset_acted();
+    end else if (link_low_cycles > 0) begin
+      link_low_cycles = 0;
+      link_release_cycle = cycle;
+    end
+    closed = link_low_cycles > RESET_STAGES + 1 || (link_armed && link_low_cycles == 0 && cycle - link_release_cycle <= RESET_STAGES);
+
+    // A reset may withdraw a valid, so held outputs are not tracked while
+    // link_rst_n is low.
+    if (link_low_cycles > 0) begin
+      for (int port = 0; port < port_count; port++) begin
+        link_present_active[port] = 1'b0;
+        sink_present_active[port] = 1'b0;
+      end
+    end
+
+    if (closed) begin
+      if (net_req_ready != 0 || link_cpl_ready != 0 || net_cpl_valid != 0 || link_req_valid != 0) begin
+        fail($sformatf("a link-side port is open during link reset (net_req_ready %b link_cpl_ready %b net_cpl_valid %b link_req_valid %b)",
+                       net_req_ready, link_cpl_ready, net_cpl_valid, link_req_valid));
+      end
+    end
+    if (link_armed && link_low_cycles <= RESET_STAGES + 1) begin
+      if (cycle == link_release_cycle + DRAIN_CYCLES) begin
+        for (int port = 0; port < port_count; port++) begin
+          foreach (link_pending[port][index]) begin
+            if (link_pending[port][index].stale) begin
+              fail($sformatf("link port %0d: a completion from before the reset was not taken during the drain", port));
+              break;
+            end
+          end
+        end
+      end
+      if (cycle == link_release_cycle + DRAIN_CYCLES + 64) begin
+        for (int port = 0; port < port_count; port++) if (regs[port] != null) regs[port].drain = 1'b0;
+      end
+
+      // network requests
+      for (int source = 0; source < port_count; source++) begin
+        if (net_req_valid[source] && net_req_ready[source]) accept_descriptor(source);
+      end
+
+      // link requests
+      for (int port = 0; port < port_count; port++) begin
+        desc = link_req_desc[port*128 +: 128];
+        if (link_req_valid[port]) begin
+          if (!link_present_active[port]) begin
+            link_present_active[port] = link_low_cycles == 0;
+            link_present_cycle[port] = cycle;
+            link_present_desc[port] = desc;
+            link_present_tag[port] = link_req_tag[port*7 +: 7];
+          end else if (desc !== link_present_desc[port] || link_req_tag[port*7 +: 7] !== link_present_tag[port]) begin
+            fail($sformatf("link port %0d changed its descriptor before the transfer", port));
+          end
+          if (link_req_ready[port]) begin
+            link_present_active[port] = 1'b0;
+            issue_descriptor(port, desc, int'(link_req_tag[port*7 +: 7]), link_present_cycle[port]);
+          end
+        end else if (link_present_active[port]) begin
+          fail($sformatf("link port %0d dropped link_req_valid before the transfer", port));
+          link_present_active[port] = 1'b0;
+        end
+      end
+
+      // link completions
+      for (int port = 0; port < port_count; port++) begin
+        if (link_cpl_valid[port] && link_cpl_ready[port]) begin
+          completion = link_pending[port].pop_front();
+          take_link_completion(port, completion);
+        end
+      end
+
+      // network completions
+      for (int source = 0; source < port_count; source++) begin
+        data = net_cpl_data[source*32 +: 32];
+        if (net_cpl_valid[source]) begin
+          if (!sink_present_active[source]) begin
+            sink_present_active[source] = link_low_cycles == 0;
+            sink_present_data[source] = data;
+          end else if (data !== sink_present_data[source]) begin
+            fail($sformatf("network port %0d changed its completion before the transfer", source));
+          end
+          if (net_cpl_ready[source]) begin
+            sink_present_active[source] = 1'b0;
+            deliver_completion(source, data);
+          end
+        end else if (sink_present_active[source]) begin
+          fail($sformatf("network port %0d dropped net_cpl_valid before the transfer", source));
+          sink_present_active[source] = 1'b0;
+        end
+      end
+    end
+
+    // next values
+    new_permutation();
+    next_net_req_valid = '0;
+    next_net_req_desc = net_req_desc;
+    next_net_cpl_ready = '0;
+    next_link_req_ready = '0;
+    next_link_cpl_valid = '0;
+    next_link_cpl_data = link_cpl_data;
+    if (link_armed) begin
+      for (int source = 0; source < port_count; source++) begin
+        if (!source_busy[source] && next_source_item(source, source_item[source])) begin
+          source_busy[source] = 1'b1;
+          count_presented(source, 1'b1);
+        end
+        next_net_req_valid[source] = source_busy[source];
+        if (source_busy[source]) next_net_req_desc[source*128 +: 128] = source_item[source].desc;
+        next_net_cpl_ready[source] = chance(sink_ready_percent[source]);
+      end
+      for (int port = 0; port < port_count; port++) begin
+        next_link_req_ready[port] = chance(link_ready_percent[port]);
+        // Injected completions go to the front, but never in place of one
+        // that is already presented.
+        if (!(link_cpl_valid[port] && !link_cpl_ready[port])) begin
+          while (link_inject[port].size() > 0) begin
+            completion.data = link_inject[port].pop_back();
+            completion.due = cycle;
+            completion.stale = 1'b0;
+            link_pending[port].push_front(completion);
+          end
+        end
+        if (link_pending[port].size() > 0 && link_pending[port][0].due <= cycle + 1) begin
+          next_link_cpl_valid[port] = 1'b1;
+          next_link_cpl_data[port*32 +: 32] = link_pending[port][0].data;
+        end
+      end
+    end
+
+    net_req_valid  <= next_net_req_valid;
+    net_req_desc   <= next_net_req_desc;
+    net_cpl_ready  <= next_net_cpl_ready;
+    link_req_ready <= next_link_req_ready;
+    link_cpl_valid <= next_link_cpl_valid;
+    link_cpl_data  <= next_link_cpl_data;
+    cycle++;
+  end
+
+  // AHB MONITOR
+  int  hclk_low_cycles;
+  int  hclk_high_cycles;
+  bit  ahb_armed;
+  bit  ahb_error_first;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      hclk_low_cycles++;
+      hclk_high_cycles = 0;
+      if (hclk_low_cycles > RESET_STAGES + 1) begin
+        ahb_armed = 1'b1;
+        if (!ahb_hreadyout || ahb_hresp) fail("hreadyout low or hresp ERROR while the AHB slave is in reset");
+      end
+      ahb_error_first = 1'b0;
+    end else begin
+      hclk_low_cycles = 0;
+      hclk_high_cycles++;
+      // From the pin's rise until its logic leaves reset, the slave refuses a
+      // transfer with the same two-cycle ERROR as any other.
+      if (ahb_armed) begin
+        if (ahb_hresp && ahb_hreadyout && !ahb_error_first) fail("ERROR response without its first cycle");
+        if (ahb_error_first && !(ahb_hresp && ahb_hreadyout)) fail("ERROR response not completed in its second cycle");
+        ahb_error_first = ahb_hresp && !ahb_hreadyout;
+      end
+    end
+  end
+
+  // AHB MASTER
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY   = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam int         AHB_WAIT_LIMIT = 4000;
+
+  // The simulator runs nonblocking assignments in initial blocks as blocking
+  // ones, so tasks drive their outputs a picosecond after the edge instead.
+  localparam real SKEW_NS = 0.001;
+
+  event ahb_address_taken;
+  int   ahb_last_waits;
+  bit   ahb_last_aborted;
+
+  task automatic ahb_idle();
+    ahb_hsel   = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+  endtask
+
+  // Called right after an hclk edge when 'immediate' is set, so the address
+  // phase is presented in the cycle that follows that edge.
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, input bit immediate,
+                              output logic [31:0] rdata, output bit error);
+    int count;
+    rdata = '0;
+    error = 1'b0;
+    ahb_last_aborted = 1'b0;
+    ahb_last_waits = 0;
+    if (!immediate) begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        ahb_last_aborted = 1'b1;
+        return;
+      end
+    end
+    #(SKEW_NS);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_haddr  = address;
+    ahb_hwrite = write;
+    ahb_hsize  = size;
+
+    // address phase
+    count = 0;
+    do begin
+      @(posedge hclk);
+      count++;
+      if (!hresetn) begin
+        ahb_last_aborted = 1'b1;
+        return;
+      end
+    end while (!ahb_hready && count < AHB_WAIT_LIMIT);
+    -> ahb_address_taken;
+    #(SKEW_NS);
+    if (hresetn) ahb_idle();
+    ahb_hwdata = wdata;
+
+    // data phase
+    count = 0;
+    do begin
+      @(posedge hclk);
+      count++;
+      if (!hresetn) begin
+        ahb_last_aborted = 1'b1;
+        return;
+      end
+    end while (!ahb_hreadyout && count < AHB_WAIT_LIMIT);
+    if (count >= AHB_WAIT_LIMIT) fail($sformatf("AHB transfer to %h did not end", address));
+    ahb_last_waits = count;
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+  endtask
+
+  function automatic logic [15:0] register_address(int target, logic [11:0] offset);
+    return {4'(target), offset};
+  endfunction
+
+  task automatic reg_read(input int target, input logic [11:0] offset, output logic [31:0] data, output bit error);
+    ahb_transfer(1'b0, register_address(target, offset), '0, 3'd2, 1'b0, data, error);
+  endtask
+
+  task automatic reg_write(input int target, input logic [11:0] offset, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    ahb_transfer(1'b1, register_address(target, offset), data, 3'd2, 1'b0, unused, error);
+  endtask
+
+  // Expected value of a register; returns 0 where the bench cannot know it.
+  function automatic bit expected_register(int target, logic [11:0] offset, bit idle, output logic [31:0] value);
+    value = '0;
+    if (target == TOP_TARGET) begin
+      case (offset)
+        TOP_ID:     value = TOP_ID_VALUE;
+        TOP_STATUS: value = '0;
+        TIMESTAMP:  return 1'b0;
+        SCRATCH:    value = scratch_model;
+        default:    value = '0;
+      endcase
+      return 1'b1;
+    end
+    return regs[target].expect_read(offset, idle, value);
+  endfunction
+
+  task automatic check_register(int target, logic [11:0] offset, bit idle);
+    logic [31:0] data;
+    logic [31:0] expected;
+    int          slack;
+    bit          error;
+    reg_read(target, offset, data, error);
+    if (error) begin
+      fail($sformatf("read of %h ended with ERROR", register_address(target, offset)));
+    end else if (expected_register(target, offset, idle, expected)) begin
+      slack = (target == TOP_TARGET) ? 0 : regs[target].read_slack(offset);
+      if (data < expected || data > expected + 32'(slack)) begin
+        if (slack == 0) fail($sformatf("read of %h returned %h, expected %h", register_address(target, offset), data, expected));
+        else fail($sformatf("read of %h returned %h, expected %h to %h", register_address(target, offset), data, expected,
+                            expected + 32'(slack)));
+      end
+    end
+  endtask
+
+  task automatic write_register(int target, logic [11:0] offset, logic [31:0] data);
+    bit error;
+    reg_write(target, offset, data, error);
+    if (error) begin
+      fail($sformatf("write of %h ended with ERROR", register_address(target, offset)));
+    end else if (target == TOP_TARGET) begin
+      if (offset == SCRATCH) scratch_model = data;
+    end else begin
+      regs[target].write(offset, data);
+    end
+  endtask
+
+  function automatic logic [11:0] setting(int tenant, int field);
+    return SETTINGS_BASE + 12'(TENANT_STRIDE * tenant + field);
+  endfunction
+
+  function automatic logic [11:0] state(int tenant, int field);
+    return STATE_BASE + 12'(TENANT_STRIDE * tenant + field);
+  endfunction
+
+  task automatic read_value(int target, logic [11:0] offset, output logic [31:0] data);
+    bit error;
+    reg_read(target, offset, data, error);
+    if (error) fail($sformatf("read of %h ended with ERROR", register_address(target, offset)));
+  endtask
+
+  // RUN CONTROL
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge link_clk);
+  endtask
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target) @(posedge link_clk);
+  endtask
+
+  function automatic void stop_sources();
+    for (int source = 0; source < port_count; source++) source_stream[source] = 1'b0;
+  endfunction
+
+  function automatic void start_source(int source, int dest_mode, int dest, int len_low, int len_high, int cap = 0);
+    source_dest_mode[source] = dest_mode;
+    source_dest[source] = dest;
+    source_len_low[source] = len_low;
+    source_len_high[source] = len_high;
+    source_cap[source] = cap;
+    source_stream[source] = 1'b1;
+  endfunction
+
+  function automatic void send(int source, int dest, int tenant, int length, bit timed);
+    script_t item;
+    item.desc = {$urandom, $urandom, $urandom, $urandom};
+    item.desc[2:0] = 3'(dest);
+    item.desc[7:3] = 5'(tenant);
+    item.desc[15:8] = 8'(length - 1);
+    item.timed = timed;
+    script[source].push_back(item);
+  endfunction
+
+  function automatic void set_link(int ready_percent, int latency);
+    for (int port = 0; port < port_count; port++) begin
+      link_ready_percent[port] = ready_percent;
+      link_latency[port] = latency;
+    end
+  endfunction
+
+  function automatic void set_sinks(int ready_percent);
+    for (int source = 0; source < port_count; source++) sink_ready_percent[source] = ready_percent;
+  endfunction
+
+  function automatic bit traffic_left();
+    for (int source = 0; source < port_count; source++) begin
+      if (source_busy[source] || script[source].size() > 0) return 1'b1;
+      for (int port = 0; port < port_count; port++) begin
+        for (int tenant = 0; tenant < code_count; tenant++) begin
+          if (expected_desc[source][port][tenant].size() > 0) return 1'b1;
+        end
+        if (expected_cpl[port][source].size() > 0) return 1'b1;
+      end
+    end
+    for (int port = 0; port < port_count; port++) begin
+      if (link_pending[port].size() > 0 || link_inject[port].size() > 0) return 1'b1;
+      for (int tag = 0; tag < tag_count; tag++) if (tag_table[port][tag].valid) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void report_left();
+    for (int source = 0; source < port_count; source++) begin
+      for (int port = 0; port < port_count; port++) begin
+        for (int tenant = 0; tenant < code_count; tenant++) begin
+          if (expected_desc[source][port][tenant].size() > 0) begin
+            fail($sformatf("%0d descriptors from network port %0d to link port %0d tenant %0d never left",
+                           expected_desc[source][port][tenant].size(), source, port, tenant));
+          end
+        end
+        if (expected_cpl[port][source].size() > 0) begin
+          fail($sformatf("%0d completions from link port %0d never reached network port %0d",
+                         expected_cpl[port][source].size(), port, source));
+        end
+      end
+      if (source_busy[source]) fail($sformatf("network port %0d: descriptor never accepted", source));
+    end
+    for (int port = 0; port < port_count; port++) begin
+      if (link_pending[port].size() > 0) fail($sformatf("link port %0d: %0d completions never taken", port, link_pending[port].size()));
+    end
+  endfunction
+
+  // Stops the sources and waits until every descriptor and completion has
+  // left, then lets the token buckets refill.
+  task automatic quiesce(int limit = 20000);
+    longint deadline;
+    stop_sources();
+    set_sinks(100);
+    for (int port = 0; port < port_count; port++) link_ready_percent[port] = 100;
+    deadline = cycle + limit;
+    while (traffic_left() && cycle < deadline) @(posedge link_clk);
+    if (traffic_left()) report_left();
+    wait_cycles(64);
+  endtask
+
+  task automatic wait_drain_end();
+    logic [31:0] data;
+    wait_until_cycle(link_release_cycle + DRAIN_CYCLES + 64);
+    for (int port = 0; port < port_count; port++) begin
+      read_value(port, STATUS, data);
+      if (data[STATUS_DRAIN]) fail($sformatf("partition %0d still drains %0d cycles after reset", port, cycle - link_release_cycle));
+    end
+  endtask
+
+  // Opens a measurement window 'delay' cycles ahead and waits for its end.
+  task automatic measure(int delay, int length);
+    for (int port = 0; port < port_count; port++) begin
+      window_issues[port] = 0;
+      window_completions[port] = 0;
+      for (int tenant = 0; tenant < code_count; tenant++) window_tenant_issues[port][tenant] = 0;
+    end
+    window_first = cycle + delay;
+    window_last = window_first + length;
+    wait_until_cycle(window_last + 1);
+  endtask
+
+  function automatic int window_total(bit completions);
+    int total;
+    total = 0;
+    for (int port = 0; port < port_count; port++) total += completions ? window_completions[port] : window_issues[port];
+    return total;
+  endfunction
+
+  // Counters and state of every partition once the block is idle.
+  task automatic check_idle(int full_ports[$], int tenant_list[$]);
+    for (int port = 0; port < port_count; port++) begin
+      check_register(port, STATUS, 1'b1);
+      check_register(port, ISSUE_COUNT, 1'b1);
+      check_register(port, CPL_COUNT, 1'b1);
+      check_register(port, DROP_COUNT, 1'b1);
+      check_register(port, DISCARD_COUNT, 1'b1);
+    end
+    foreach (full_ports[index]) begin
+      foreach (tenant_list[entry]) begin
+        for (int field = 0; field < 'h18; field += 4) begin
+          check_register(full_ports[index], state(tenant_list[entry], field), 1'b1);
+        end
+      end
+    end
+  endtask
+
+  task automatic check_counters();
+    int none[$];
+    check_idle(none, none);
+  endtask
+
+  // START-UP
+  // Both resets are asserted together from the first instant, with the
+  // design in whatever state it starts in, and held for their minimum length.
+  task automatic start_up();
+    logic [31:0] data;
+    bit          error;
+    longint      deadline;
+
+    fork
+      begin
+        repeat (LINK_RESET_MIN) @(posedge link_clk);
+        #(SKEW_NS);
+        link_rst_n = 1'b1;
+      end
+      begin
+        repeat (HCLK_RESET_MIN) @(posedge hclk);
+        #(SKEW_NS);
+        hresetn = 1'b1;
+      end
+    join
+    wait_cycles(32);
+
+    reg_read(TOP_TARGET, TOP_ID, data, error);
+    if (error || data !== TOP_ID_VALUE) fail($sformatf("TOP_ID read %h (error %0d)", data, error));
+    deadline = cycle + 400;
+    do begin
+      reg_read(TOP_TARGET, TOP_STATUS, data, error);
+    end while (data[0] && cycle < deadline);
+    if (data !== 32'h0) fail($sformatf("TOP_STATUS still %h after link reset", data));
+
+    reg_read(0, CONFIG, data, error);
+    tenants = int'(data[4:0]);
+    $display("run %s: TENANTS = %0d, CONFIG %h", test_name, tenants, data);
+    if (!(tenants inside {12, 16, 20, 24})) begin
+      fail($sformatf("CONFIG gives %0d tenants", tenants));
+      tenants = 16;
+    end
+    for (int port = 0; port < port_count; port++) regs[port] = new(tenants);
+    for (int port = 0; port < port_count; port++) check_register(port, CONFIG, 1'b0);
+  endtask
+
+  // RUN: workload
+  // Power-virus load: every port and tenant back to back, random bits, a new
+  // destination permutation every cycle. Covers R1, R2, R5, R6, R7, R11 and S2.
+  task automatic run_workload();
+    int   lowest;
+    real  issue_rate;
+    real  completion_rate;
+    int   all_tenants[$];
+
+    wait_drain_end();
+    set_link(100, 126);
+    set_sinks(100);
+    for (int source = 0; source < port_count; source++) start_source(source, DEST_PERMUTATION, 0, 1, 256);
+    measure(600, 2048);
+    $display("FIGURE window_start_ns %0.0f", real'(window_first) * period_ns);
+    $display("FIGURE window_end_ns %0.0f", real'(window_last) * period_ns);
+
+    lowest = window_issues[0];
+    for (int port = 1; port < port_count; port++) if (window_issues[port] < lowest) lowest = window_issues[port];
+    issue_rate = real'(window_total(1'b0)) / 2048.0;
+    completion_rate = real'(window_total(1'b1)) / 2048.0;
+    $display("FIGURE issue_per_cycle %0.3f", issue_rate);
+    $display("FIGURE port_issue_per_cycle %0.3f", real'(lowest) / 2048.0);
+    $display("completions per cycle %0.3f", completion_rate);
+    if (completion_rate < 0.99 * issue_rate) fail($sformatf("completion rate %0.3f below issue rate %0.3f", completion_rate, issue_rate));
+
+    quiesce();
+    for (int tenant = 0; tenant < tenants; tenant++) all_tenants.push_back(tenant);
+    check_idle('{0, 5}, all_tenants);
+    for (int port = 0; port < port_count; port++) begin
+      for (int tenant = 0; tenant < tenants; tenant++) check_register(port, state(tenant, RTT_AVG), 1'b1);
+    end
+  endtask
+
+  // RUN: latency
+  // Uncontended acceptance-to-issue latency. Covers R1, S5 and S6.
+  task automatic run_latency();
+    logic [31:0] data;
+    longint      first_accept;
+
+    wait_drain_end();
+    set_link(100, 126);
+    set_sinks(100);
+
+    // a lone descriptor per link port, deficit 0 after reset and drain
+    for (int port = 0; port < port_count; port++) begin
+      send((port + 3) % PORTS, port, (port * 5) % tenants, int'($urandom_range(256, 1)), 1'b1);
+      wait_cycles(40);
+    end
+
+    // quantum written below the floor, 256-byte descriptors
+    write_register(5, setting(6, QUANTUM), 32'd64);
+    check_register(5, setting(6, QUANTUM), 1'b0);
+    send(2, 5, 6, 256, 1'b1);
+    wait_cycles(40);
+    send(2, 5, 6, 256, 1'b1);
+    wait_cycles(40);
+
+    // four 64-byte descriptors in consecutive cycles with 256 tokens
+    write_register(1, setting(2, RATE), 32'd1);
+    write_register(1, setting(2, BURST), 32'd256);
+    wait_cycles(20);
+    read_value(1, state(2, TOKENS), data);
+    if (data !== 32'd4096) fail($sformatf("TOKENS %0d after BURST was lowered, expected 4096 left alone", data));
+    for (int index = 0; index < 16; index++) send(0, 1, 2, 256, 1'b0);
+    wait_cycles(200);
+    read_value(1, state(2, TOKENS), data);
+    if (sign_extend(data, 18) > 256 || sign_extend(data, 18) < 0) fail($sformatf("TOKENS %0d while refilling", sign_extend(data, 18)));
+    wait_cycles(300);
+    read_value(1, state(2, TOKENS), data);
+    if (data !== 32'd256) fail($sformatf("TOKENS %0d before the burst, expected 256", data));
+    regs[1].tokens_known[2] = 1'b1;
+    for (int index = 0; index < 4; index++) send(0, 1, 2, 64, 1'b1);
+    wait_cycles(40);
+    first_accept = timed_accepts[timed_accepts.size() - 4];
+    for (int index = 1; index < 4; index++) begin
+      if (timed_accepts[timed_accepts.size() - 4 + index] != first_accept + index) begin
+        fail("the four descriptors were not accepted in consecutive cycles");
+      end
+    end
+
+    $display("FIGURE issue_latency_cycles %0d", latency_max);
+    if (latency_count != PORTS + 2 + 4) fail($sformatf("%0d timed descriptors seen", latency_count));
+    quiesce();
+    wait_cycles(300);
+    check_idle({1, 5}, {2, 6});
+  endtask
+
+  // RUN: single_tenant
+  // One tenant alone at full rate on its port. Covers R1.
+  task automatic run_single_tenant();
+    wait_drain_end();
+    set_link(100, 126);
+    set_sinks(100);
+    source_tenants[3] = {tenants - 1};
+    start_source(3, DEST_FIXED, 0, 1, 128);
+    measure(300, 1024);
+    $display("single tenant issues per cycle %0.3f", real'(window_issues[0]) / 1024.0);
+    if (window_issues[0] < 1023) fail($sformatf("lone tenant issued %0d descriptors in 1024 cycles", window_issues[0]));
+    quiesce();
+    check_idle({0}, {tenants - 1});
+  endtask
+
+  // RUN: shares
+  // A window-limited tenant beside a full-rate one, and two always-ready
+  // tenants at quanta 256 and 768. Covers R3 and S6.
+  task automatic run_shares();
+    port_model   limited;
+    port_model   weighted;
+    int          predicted_limited;
+    int          predicted_light;
+    int          predicted_heavy;
+    int          cap;
+    logic [31:0] data;
+    int          deficit;
+    int          tokens;
+    int          empty_reads;
+    int          deficit_low[4];
+    int          deficit_high[4];
+
+    wait_drain_end();
+    set_link(100, 126);
+    set_sinks(100);
+    // A network port delivers at most one descriptor per cycle, the same as
+    // the issue rate, so queues only stay deep if they are filled first while
+    // link_req_ready is low and then kept topped up.
+    cap = QUEUE_ROWS / tenants - 2;
+    empty_reads = 0;
+    for (int pair = 0; pair < 4; pair++) begin
+      deficit_low[pair] = 1 << 20;
+      deficit_high[pair] = -(1 << 20);
+    end
+
+    // link port 2: tenant 1 limited to a 1024-byte window, tenant 4 free
+    write_register(2, setting(1, WIN_MAX), 32'd1024);
+    write_register(2, state(1, WINDOW), 32'd1024);
+    source_tenants[6] = {1, 4};
+    start_source(6, DEST_FIXED, 2, 256, 256, cap);
+
+    // link port 5: tenants 7 and 9 at quanta 256 and 768
+    write_register(5, setting(9, QUANTUM), 32'd768);
+    check_register(5, setting(9, QUANTUM), 1'b0);
+    source_tenants[0] = {7, 9};
+    link_ready_percent[2] = 0;
+    link_ready_percent[5] = 0;
+    start_source(0, DEST_FIXED, 5, 256, 256, cap);
+    wait_cycles(2 * cap + 40);
+    link_ready_percent[2] = 100;
+    link_ready_percent[5] = 100;
+
+    wait_cycles(500);
+    for (int tenant = 0; tenant < code_count; tenant++) outstanding_peak[2][tenant] = outstanding_bytes[2][tenant];
+    fork
+      measure(0, 1024);
+      begin
+        for (int index = 0; index < 12; index++) begin
+          for (int pair = 0; pair < 4; pair++) begin
+            int port;
+            int tenant;
+            port = (pair < 2) ? 2 : 5;
+            tenant = (pair == 0) ? 1 : (pair == 1) ? 4 : (pair == 2) ? 7 : 9;
+            read_value(port, state(tenant, DEFICIT), data);
+            deficit = sign_extend(data, 14);
+            if (data !== 32'(deficit)) fail($sformatf("DEFICIT %h is not sign extended", data));
+            if (deficit <= -256 || deficit > regs[port].settings[tenant].quantum + 256) begin
+              fail($sformatf("port %0d tenant %0d DEFICIT %0d outside (-256, %0d]", port, tenant, deficit,
+                             regs[port].settings[tenant].quantum + 256));
+            end
+            read_value(port, state(tenant, TOKENS), data);
+            tokens = sign_extend(data, 18);
+            if (data !== 32'(tokens)) fail($sformatf("TOKENS %h is not sign extended", data));
+            read_value(port, state(tenant, QUEUE_LEVEL), data);
+            if (data == 0 && tenant != 1) empty_reads++;
+            if (deficit < deficit_low[pair]) deficit_low[pair] = deficit;
+            if (deficit > deficit_high[pair]) deficit_high[pair] = deficit;
+          end
+        end
+      end
+    join
+
+    // Model: the window comes back 134 cycles after the settlement, which is
+    // the issue a cycle later, L = 126, and about eight cycles through the
+    // completion path. The specification leaves that path's length open, so
+    // the window-limited share is compared within 10%, plus the four picks
+    // of one burst that the window edges may cut off.
+    limited = new(tenants, SETTLE_CYCLES, 1 + 126 + 7);
+    limited.settings[1].win_max = 1024;
+    limited.state[1].window = 1024;
+    weighted = new(tenants);
+    weighted.settings[9].quantum = 768;
+    for (int step = 0; step < 1524; step++) begin
+      for (int tenant = 0; tenant < tenants; tenant++) begin
+        if (tenant == 1 || tenant == 4) begin
+          if (limited.state[tenant].count < 8) limited.accept(tenant, 256);
+        end
+        if (tenant == 7 || tenant == 9) begin
+          if (weighted.state[tenant].count < 8) weighted.accept(tenant, 256);
+        end
+      end
+      void'(limited.step());
+      void'(weighted.step());
+      if (step == 499) begin
+        for (int tenant = 0; tenant < MAX_TENANTS; tenant++) begin
+          limited.picks[tenant] = 0;
+          weighted.picks[tenant] = 0;
+        end
+      end
+    end
+    $display("DEFICIT read between %0d and %0d, %0d and %0d, %0d and %0d, %0d and %0d", deficit_low[0],
+             deficit_high[0], deficit_low[1], deficit_high[1], deficit_low[2], deficit_high[2], deficit_low[3],
+             deficit_high[3]);
+
+    // The comparison only holds while every tenant but the limited one stays
+    // backlogged.
+    if (empty_reads > 0) fail($sformatf("%0d queue level reads found a backlogged tenant empty", empty_reads));
+    predicted_limited = limited.picks[1];
+    predicted_light = weighted.picks[7];
+    predicted_heavy = weighted.picks[9];
+    $display("window-limited tenant: %0d issues, model %0d; free tenant %0d", window_tenant_issues[2][1],
+             predicted_limited, window_tenant_issues[2][4]);
+    $display("quanta 256 and 768: %0d and %0d issues, model %0d and %0d", window_tenant_issues[5][7],
+             window_tenant_issues[5][9], predicted_light, predicted_heavy);
+    if (window_tenant_issues[2][1] - predicted_limited > 4 + predicted_limited / 10 ||
+        predicted_limited - window_tenant_issues[2][1] > 4 + predicted_limited / 10) begin
+      fail("window-limited share differs from the model by more than 10% and one burst");
+    end
+    if (window_issues[2] < 1023) fail($sformatf("link port 2 issued %0d in 1024 cycles beside a window-limited tenant", window_issues[2]));
+    if (outstanding_peak[2][1] > 1024 + 255) fail($sformatf("window-limited tenant reached %0d bytes outstanding", outstanding_peak[2][1]));
+    // One round of the arbiter is four picks here, so the counts may differ
+    // from the model by one round at either end of the window.
+    if (window_tenant_issues[5][7] - predicted_light > 4 || predicted_light - window_tenant_issues[5][7] > 4 ||
+        window_tenant_issues[5][9] - predicted_heavy > 4 || predicted_heavy - window_tenant_issues[5][9] > 4) begin
+      fail("weighted shares differ from the model by more than one round");
+    end
+
+    quiesce();
+    check_idle({2, 5}, {1, 4, 7, 9});
+  endtask
+
+  // RUN: tags
+  // All 128 tags out with completions held, link_req_ready toggling, and
+  // the tag lifetime at L = 127. Covers R4, R6 and R11.
+  task automatic run_tags();
+    logic [31:0] data;
+    longint      issues_before;
+    longint      deadline;
+
+    wait_drain_end();
+    set_link(100, 126);
+    link_ready_percent[0] = 50;
+    set_sinks(0);
+    for (int source = 0; source < 4; source++) start_source(source, DEST_FIXED, 0, 1, 128);
+    deadline = cycle + 4000;
+    while (cycle < deadline && (issues_total[0] < 128 || cycle - last_issue_cycle[0] < 300)) @(posedge link_clk);
+    read_value(0, STATUS, data);
+    $display("link port 0 stopped after %0d issues, STATUS %h", issues_total[0], data);
+    if (data[15:8] != 8'd128) fail($sformatf("STATUS shows %0d tags outstanding, expected 128", data[15:8]));
+    issues_before = issues_total[0];
+    wait_cycles(200);
+    if (issues_total[0] != issues_before) fail("link port 0 issued with every tag outstanding");
+
+    stop_sources();
+    set_sinks(100);
+    quiesce();
+
+    // Completions held in the link_cpl skid still count their round trip to
+    // the cycle after they were accepted there: 24 descriptors, and the
+    // network stops taking completions while they come back.
+    for (int index = 0; index < 24; index++) send(2, 1, 0, 64, 1'b0);
+    wait_cycles(120);
+    set_sinks(0);
+    wait_cycles(100);
+    set_sinks(100);
+    quiesce();
+    check_register(1, state(0, RTT_AVG), 1'b1);
+
+    for (int source = 0; source < port_count; source++) start_source(source, DEST_RANDOM, 0, 1, 256);
+    set_link(60, 126);
+    set_sinks(70);
+    wait_cycles(800);
+    quiesce();
+
+    // tag lifetime L + 2 = 129 cycles
+    link_latency[2] = 127;
+    start_source(5, DEST_FIXED, 2, 1, 128);
+    measure(500, 129 * 6);
+    $display("link port 2 at L = 127: %0d issues in %0d cycles", window_issues[2], 129 * 6);
+    if (window_issues[2] < 128 * 6 - 1 || window_issues[2] > 128 * 6 + 1) begin
+      fail($sformatf("link port 2 at L = 127 issued %0d in %0d cycles, expected %0d", window_issues[2], 129 * 6, 128 * 6));
+    end
+    quiesce();
+    check_idle({0, 2}, {0, 1, 2, 3});
+  endtask
+
+  // RUN: aimd
+  // Round trips above target cut the window every epoch down to a minimum
+  // that was written as 0, and the tenant keeps issuing. Covers R9.
+  //
+  // Epoch boundaries are not visible, so a window read is checked against
+  // every update count possible between the write that set the start value
+  // and the read, with a margin for the walk over the tenants.
+  task automatic check_window(int port, int tenant, longint start_first, longint start_last, int start,
+                              bit above_target, output int value);
+    longint read_first;
+    longint read_last;
+    int     lowest;
+    int     highest;
+    int     windows[$];
+    logic [31:0] data;
+    bit     found;
+    read_first = cycle;
+    read_value(port, state(tenant, WINDOW), data);
+    read_last = cycle;
+    value = int'(data);
+    lowest = int'((read_first - start_last - 40) / regs[port].epoch);
+    if (lowest < 0) lowest = 0;
+    highest = int'((read_last - start_first + 40) / regs[port].epoch) + 1;
+    regs[port].window_sequence(tenant, start, highest, above_target, windows);
+    found = 1'b0;
+    for (int updates = lowest; updates <= highest; updates++) if (windows[updates] == value) found = 1'b1;
+    if (!found) begin
+      fail($sformatf("port %0d tenant %0d WINDOW %0d, expected one of updates %0d to %0d from %0d", port, tenant,
+                     value, lowest, highest, start));
+    end
+  endtask
+
+  task automatic run_aimd();
+    longint start_first;
+    longint start_last;
+    longint increase_first;
+    longint increase_last;
+    int     value;
+    longint issues_at_floor;
+    longint floor_cycle;
+    bit     peak_armed;
+
+    wait_drain_end();
+    set_link(100, 126);
+    link_latency[0] = 300;
+    set_sinks(100);
+
+    write_register(0, EPOCH, 32'd0);
+    check_register(0, EPOCH, 1'b0);
+    write_register(0, setting(0, WIN_MIN), 32'd0);
+    check_register(0, setting(0, WIN_MIN), 1'b0);
+    write_register(0, setting(0, RTT_TARGET), 32'd200);
+    write_register(1, setting(2, WIN_MAX), 32'd4096);
+
+    source_tenants[4] = {0};
+    start_source(4, DEST_FIXED, 0, 256, 256, 8);
+    source_tenants[5] = {2};
+    start_source(5, DEST_FIXED, 1, 256, 256, 8);
+
+    // wait until the average of port 0 tenant 0 is above its target
+    while (rtt_cross_cycle[0][0] < 0) @(posedge link_clk);
+    wait_cycles(8);
+    start_first = cycle;
+    write_register(0, state(0, WINDOW), 32'd2048);
+    start_last = cycle;
+    increase_first = cycle;
+    write_register(1, state(2, WINDOW), 32'd1024);
+    increase_last = cycle;
+
+    issues_at_floor = -1;
+    floor_cycle = -1;
+    peak_armed = 1'b0;
+    for (int index = 0; index < 16; index++) begin
+      wait_cycles(150);
+      check_window(0, 0, start_first, start_last, 2048, 1'b1, value);
+      if (value == 256 && issues_at_floor < 0) begin
+        issues_at_floor = issues_total[0];
+        floor_cycle = cycle;
+      end
+      // Descriptors issued under the larger window are still out for one
+      // round trip, so the peak is taken from then on.
+      if (floor_cycle >= 0 && !peak_armed && cycle > floor_cycle + 400) begin
+        peak_armed = 1'b1;
+        for (int tenant = 0; tenant < code_count; tenant++) outstanding_peak[0][tenant] = outstanding_bytes[0][tenant];
+      end
+      check_window(1, 2, increase_first, increase_last, 1024, 1'b0, value);
+    end
+    if (issues_at_floor < 0) begin
+      fail("the window never reached its minimum of 256");
+    end else begin
+      $display("port 0 tenant 0 issued %0d descriptors at the minimum window", issues_total[0] - issues_at_floor);
+      if (issues_total[0] - issues_at_floor < 2) fail("the tenant stopped issuing at the minimum window");
+      if (!peak_armed) fail("no full round trip at the minimum window");
+      if (outstanding_peak[0][0] > 256 + 255) fail($sformatf("%0d bytes outstanding at a 256-byte window", outstanding_peak[0][0]));
+    end
+
+    // round trips now within target: the window grows again
+    start_first = cycle;
+    write_register(0, setting(0, RTT_TARGET), 32'd4000);
+    start_last = cycle;
+    for (int index = 0; index < 6; index++) begin
+      wait_cycles(150);
+      check_window(0, 0, start_first, start_last, 256, 1'b0, value);
+    end
+
+    quiesce();
+    regs[0].window_known[0] = 1'b0;
+    regs[1].window_known[2] = 1'b0;
+    check_idle({0, 1}, {0, 2});
+  endtask
+
+  // RUN: resets
+  // Each reset alone in mid-traffic, at each cycle of a bridge transfer,
+  // both together, all at their minimum length, with an access in the first
+  // cycle after each reset ends. Covers R8, S1 and S4.
+  // An unaligned pulse starts and ends at the same random point within a
+  // cycle, so it is exactly the minimum length as well.
+  task automatic pulse_link_reset(bit aligned);
+    real offset;
+    offset = (0.05 + 0.9 * real'($urandom_range(1000)) / 1000.0) * period_ns;
+    @(posedge link_clk);
+    if (aligned) begin
+      #(SKEW_NS);
+      link_rst_n = 1'b0;
+      repeat (LINK_RESET_MIN) @(posedge link_clk);
+      #(SKEW_NS);
+      link_rst_n = 1'b1;
+    end else begin
+      #(offset);
+      link_rst_n = 1'b0;
+      repeat (LINK_RESET_MIN) @(posedge link_clk);
+      #(offset);
+      link_rst_n = 1'b1;
+    end
+  endtask
+
+  // Holds hresetn for its minimum length, with the master idle as AHB-Lite
+  // requires during reset.
+  task automatic pulse_fabric_reset();
+    #(SKEW_NS);
+    hresetn = 1'b0;
+    ahb_idle();
+    repeat (HCLK_RESET_MIN) @(posedge hclk);
+    #(SKEW_NS);
+    hresetn = 1'b1;
+  endtask
+
+  // An access in the first hclk cycle after a reset ends: a write of SCRATCH
+  // either takes effect with OKAY or has none with ERROR. A write that ends
+  // OKAY without effect is counted and reported once at the end of the run.
+  int lost_first_writes;
+  int first_writes;
+
+  task automatic first_cycle_access(logic [31:0] value);
+    logic [31:0] unused;
+    logic [31:0] data;
+    bit          error;
+    bit          read_error;
+    ahb_transfer(1'b1, register_address(TOP_TARGET, SCRATCH), value, 3'd2, 1'b1, unused, error);
+    if (ahb_last_aborted) begin
+      fail("first access after reset was aborted");
+      return;
+    end
+    first_writes++;
+    while (hclk_high_cycles <= RESET_STAGES + 1) @(posedge hclk);
+    wait_link_up();
+    reg_read(TOP_TARGET, SCRATCH, data, read_error);
+    if (read_error) begin
+      fail("SCRATCH read after reset ended with ERROR");
+    end else if (error && data === value && value !== scratch_model) begin
+      fail($sformatf("SCRATCH write in the first cycle after reset ended with ERROR but took effect (%h)", data));
+    end else if (!error && data !== value) begin
+      lost_first_writes++;
+      $display("first-cycle write of SCRATCH %h ended OKAY, SCRATCH reads %h", value, data);
+    end
+    if (!read_error) scratch_model = data;
+  endtask
+
+  task automatic wait_link_up();
+    logic [31:0] data;
+    bit          error;
+    longint      deadline;
+    deadline = cycle + 2000;
+    do begin
+      reg_read(TOP_TARGET, TOP_STATUS, data, error);
+    end while (data[0] && cycle < deadline);
+    if (data[0]) fail("LINK_RESET did not clear after the link reset");
+  endtask
+
+  task automatic check_tenant_settings(int port, int tenant);
+    for (int field = 0; field < 'h1C; field += 4) check_register(port, setting(tenant, field), 1'b0);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit          error;
+    int          transfer_waits;
+    int          port;
+    int          tenant;
+    longint      issues_before;
+
+    wait_drain_end();
+    set_link(90, 126);
+    set_sinks(90);
+    for (int source = 0; source < port_count; source++) start_source(source, DEST_RANDOM, 0, 1, 256);
+    wait_cycles(400);
+
+    // link reset alone, with requests in flight (S1); the old completions
+    // come back after the reset and must be dropped in the drain
+    fork
+      pulse_link_reset(1'b0);
+      begin
+        @(posedge link_rst_n);
+        @(posedge hclk);
+        first_cycle_access(32'h1234_5678);
+      end
+    join
+    wait_link_up();
+    check_register(TOP_TARGET, SCRATCH, 1'b0);
+    wait_cycles(200);
+    read_value(3, STATUS, data);
+    if (!data[STATUS_DRAIN]) fail("STATUS.DRAIN clear during the drain");
+    wait_drain_end();
+    wait_cycles(600);
+
+    // fabric reset alone in mid-traffic: the link side runs on
+    issues_before = issues_total[0];
+    pulse_fabric_reset();
+    first_cycle_access(32'h0bad_cafe);
+    check_register(TOP_TARGET, SCRATCH, 1'b0);
+    wait_cycles(300);
+    if (issues_total[0] == issues_before) fail("link port 0 stopped during a fabric reset");
+
+    // length of a bridge write
+    write_register(4, setting(3, RATE), 32'd200);
+    transfer_waits = ahb_last_waits;
+    $display("bridge write takes %0d hclk cycles", transfer_waits);
+
+    // fabric reset at each cycle of a bridge write (S4); the write lands
+    // whole or not at all, and nothing else moves
+    for (int offset = 0; offset <= transfer_waits + 1; offset++) begin
+      port = offset % PORTS;
+      tenant = offset % tenants;
+      void'(regs[port].expect_read(setting(tenant, RATE), 1'b0, old_value));
+      new_value = 32'(offset * 37 + 11) & 32'h1FF;
+      fork
+        reg_write(port, setting(tenant, RATE), new_value, error);
+        begin
+          @(ahb_address_taken);
+          repeat (offset) @(posedge hclk);
+          pulse_fabric_reset();
+          first_cycle_access(32'(offset) + 32'hA000);
+        end
+      join
+      check_register(TOP_TARGET, SCRATCH, 1'b0);
+      read_value(port, setting(tenant, RATE), data);
+      if (data === new_value) begin
+        regs[port].write(setting(tenant, RATE), new_value);
+      end else if (data !== old_value) begin
+        fail($sformatf("RATE %h after a fabric reset in its write, neither old %h nor new %h", data, old_value, new_value));
+      end
+      check_tenant_settings(port, tenant);
+      check_tenant_settings(port, (tenant + 1) % tenants);
+      check_register(port, EPOCH, 1'b0);
+    end
+
+    // fabric reset at each cycle of a bridge read; the next read must not
+    // return the old data
+    write_register(6, setting(5, BURST), 32'h0000_0777);
+    for (int offset = 0; offset <= transfer_waits + 1; offset++) begin
+      fork
+        reg_read(6, setting(5, BURST), data, error);
+        begin
+          @(ahb_address_taken);
+          repeat (offset) @(posedge hclk);
+          pulse_fabric_reset();
+          first_cycle_access(32'(offset) + 32'hB000);
+        end
+      join
+      check_register(TOP_TARGET, SCRATCH, 1'b0);
+      check_register(6, setting(5, QUANTUM), 1'b0);
+    end
+
+    // link reset at each link cycle of a bridge write
+    for (int offset = 0; offset <= 2 * transfer_waits + 2; offset++) begin
+      port = (offset + 3) % PORTS;
+      tenant = (offset + 1) % tenants;
+      new_value = 32'(offset * 53 + 7) & 32'hFFF;
+      fork
+        reg_write(port, setting(tenant, QUANTUM), new_value, error);
+        begin
+          @(ahb_address_taken);
+          repeat (offset) @(posedge link_clk);
+          pulse_link_reset(1'b1);
+          @(posedge hclk);
+          first_cycle_access(32'(offset) + 32'hC000);
+        end
+      join
+      wait_link_up();
+      check_register(TOP_TARGET, SCRATCH, 1'b0);
+      // every link-side register is back at its reset value
+      check_register(port, setting(tenant, QUANTUM), 1'b0);
+      check_register(port, EPOCH, 1'b0);
+    end
+    wait_drain_end();
+    wait_cycles(300);
+
+    // both resets together from a random point
+    fork
+      pulse_link_reset(1'b0);
+      begin
+        real offset;
+        offset = 0.1 + 1.8 * real'($urandom_range(1000)) / 1000.0;
+        @(posedge hclk);
+        #(offset);
+        hresetn = 1'b0;
+        ahb_hsel = 1'b0;
+        ahb_htrans = HTRANS_IDLE;
+        repeat (HCLK_RESET_MIN) @(posedge hclk);
+        #(offset);
+        hresetn = 1'b1;
+        @(posedge hclk);
+        first_cycle_access(32'h5555_aaaa);
+      end
+    join
+    wait_link_up();
+    check_register(TOP_TARGET, SCRATCH, 1'b0);
+    wait_drain_end();
+    wait_cycles(600);
+
+    quiesce();
+    check_idle({3}, {0, 1});
+    if (lost_first_writes > 0) begin
+      fail($sformatf("%0d of %0d writes in the first cycle after a reset ended OKAY without effect",
+                     lost_first_writes, first_writes));
+    end
+  endtask
+
+  // RUN: ahb
+  // Responses, reset values, access rules and error counters. Covers R8.
+  task automatic expect_error(bit write, logic [15:0] address, logic [2:0] size, string what);
+    logic [31:0] data;
+    bit          error;
+    ahb_transfer(write, address, 32'hFFFF_FFFF, size, 1'b0, data, error);
+    if (!error) fail($sformatf("%s at %h ended OKAY, expected ERROR", what, address));
+  endtask
+
+  task automatic idle_transfer(logic [1:0] trans);
+    @(posedge hclk);
+    #(SKEW_NS);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = trans;
+    ahb_haddr  = register_address(0, setting(0, QUANTUM));
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = 3'd2;
+    @(posedge hclk);
+    #(SKEW_NS);
+    ahb_idle();
+    ahb_hwdata = 32'h0000_0FFF;
+    @(posedge hclk);
+    if (!ahb_hreadyout || ahb_hresp) fail($sformatf("htrans %b did not get a zero-wait OKAY", trans));
+  endtask
+
+  task automatic run_ahb();
+    logic [31:0] data;
+    logic [31:0] first;
+    longint      read_cycle;
+    int          tag;
+    int          probe_ports[$];
+    logic [11:0] read_only[$];
+    logic [11:0] unmapped[$];
+    logic [31:0] floor_probes[5] = '{32'd0, 32'd100, 32'd255, 32'd256, 32'd300};
+    logic [31:0] setting_defaults[7] = '{32'd256, 32'd256, 32'd4096, 32'd256, 32'd65535, 32'h0001_0100, 32'd512};
+    logic [11:0] top_read_only[3] = '{TOP_ID, TOP_STATUS, TIMESTAMP};
+    logic [11:0] top_unmapped[3] = '{12'h010, 12'h400, 12'hFFC};
+    logic [2:0]  bad_sizes[3] = '{3'd0, 3'd1, 3'd3};
+
+    // reset values
+    read_value(2, STATUS, data);
+    if (data !== 32'h1) fail($sformatf("STATUS %h during the first drain, expected 1", data));
+    for (int offset = 0; offset < 'h14; offset += 4) check_register(TOP_TARGET, 12'(offset), 1'b0);
+    probe_ports = {0, 7};
+    foreach (probe_ports[index]) begin
+      for (int offset = 0; offset <= 'h20; offset += 4) begin
+        if (offset != STATUS) check_register(probe_ports[index], 12'(offset), 1'b1);
+      end
+      for (int tenant = 0; tenant < tenants; tenant++) begin
+        check_tenant_settings(probe_ports[index], tenant);
+        check_register(probe_ports[index], state(tenant, WINDOW), 1'b0);
+        check_register(probe_ports[index], state(tenant, TOKENS), 1'b1);
+        check_register(probe_ports[index], state(tenant, DEFICIT), 1'b1);
+      end
+    end
+    wait_drain_end();
+
+    // timestamp counts link cycles
+    read_cycle = cycle;
+    read_value(TOP_TARGET, TIMESTAMP, first);
+    wait_cycles(500);
+    read_value(TOP_TARGET, TIMESTAMP, data);
+    if (int'(data - first) < int'(cycle - read_cycle) - 40 || int'(data - first) > int'(cycle - read_cycle) + 40) begin
+      fail($sformatf("TIMESTAMP moved %0d in %0d cycles", data - first, cycle - read_cycle));
+    end
+    if (longint'(data) > cycle - link_release_cycle) fail($sformatf("TIMESTAMP %0d ahead of the link reset", data));
+
+    // field masks and raised minimums
+    write_register(TOP_TARGET, SCRATCH, 32'hFFFF_FFFF);
+    check_register(TOP_TARGET, SCRATCH, 1'b0);
+    write_register(TOP_TARGET, SCRATCH, 32'h2468_ace0);
+    check_register(TOP_TARGET, SCRATCH, 1'b0);
+    for (int field = 0; field < 'h1C; field += 4) begin
+      write_register(3, setting(4, field), 32'hFFFF_FFFF);
+      check_register(3, setting(4, field), 1'b0);
+    end
+    write_register(3, EPOCH, 32'hFFFF_FFFF);
+    check_register(3, EPOCH, 1'b0);
+    write_register(3, state(4, WINDOW), 32'hFFFF_FFFF);
+    check_register(3, state(4, WINDOW), 1'b0);
+    foreach (floor_probes[index]) begin
+      logic [31:0] value;
+      value = floor_probes[index];
+      write_register(3, setting(4, QUANTUM), value);
+      check_register(3, setting(4, QUANTUM), 1'b0);
+      write_register(3, setting(4, WIN_MIN), value);
+      check_register(3, setting(4, WIN_MIN), 1'b0);
+      write_register(3, EPOCH, value);
+      check_register(3, EPOCH, 1'b0);
+    end
+    write_register(3, EPOCH, 32'd256);
+    for (int field = 0; field < 'h1C; field += 4) begin
+      write_register(3, setting(4, field), setting_defaults[field / 4]);
+    end
+    write_register(3, state(4, WINDOW), 32'd65535);
+
+    // read-only registers ignore writes
+    read_only = {STATUS, ISSUE_COUNT, CPL_COUNT, DROP_COUNT, DISCARD_COUNT, MBIST_STATUS, CONFIG,
+                  state(1, TOKENS), state(1, DEFICIT), state(1, OUTSTANDING), state(1, RTT_AVG),
+                  state(1, QUEUE_LEVEL)};
+    foreach (read_only[index]) begin
+      write_register(1, read_only[index], 32'hFFFF_FFFF);
+      check_register(1, read_only[index], 1'b1);
+    end
+    foreach (top_read_only[index]) write_register(TOP_TARGET, top_read_only[index], 32'hFFFF_FFFF);
+    check_register(TOP_TARGET, TOP_ID, 1'b0);
+    check_register(TOP_TARGET, TOP_STATUS, 1'b0);
+
+    // unmapped offsets read zero and ignore writes
+    unmapped = {12'h024, 12'h3FC, setting(0, 'h1C), setting(tenants, QUANTUM), setting(23, RTT_TARGET),
+                 state(0, 'h18), state(0, 'h1C), state(tenants, WINDOW), 12'hC00, 12'hFFC};
+    foreach (unmapped[index]) begin
+      write_register(4, unmapped[index], 32'hFFFF_FFFF);
+      check_register(4, unmapped[index], 1'b0);
+    end
+    foreach (top_unmapped[index]) begin
+      write_register(TOP_TARGET, top_unmapped[index], 32'hFFFF_FFFF);
+      check_register(TOP_TARGET, top_unmapped[index], 1'b0);
+    end
+
+    // ERROR responses, with no effect
+    foreach (bad_sizes[index]) begin
+      expect_error(1'b1, register_address(2, setting(0, RATE)), bad_sizes[index], "transfer size");
+      expect_error(1'b0, register_address(2, setting(0, RATE)), bad_sizes[index], "transfer size");
+    end
+    for (int low = 1; low < 4; low++) begin
+      expect_error(1'b1, register_address(2, setting(0, RATE)) | 16'(low), 3'd2, "misaligned address");
+      expect_error(1'b0, register_address(TOP_TARGET, SCRATCH) | 16'(low), 3'd2, "misaligned address");
+    end
+    for (int target = 9; target < 16; target++) begin
+      expect_error(1'b1, register_address(target, setting(0, RATE)), 3'd2, "unmapped target");
+      expect_error(1'b0, register_address(target, TOP_ID), 3'd2, "unmapped target");
+    end
+    check_register(2, setting(0, RATE), 1'b0);
+    check_register(1, setting(0, RATE), 1'b0);
+    check_register(TOP_TARGET, SCRATCH, 1'b0);
+
+    // IDLE and BUSY get a zero-wait OKAY and write nothing
+    idle_transfer(HTRANS_IDLE);
+    idle_transfer(HTRANS_BUSY);
+    check_register(0, setting(0, QUANTUM), 1'b0);
+
+    // link-side accesses during a link reset end with ERROR and reach nothing
+    fork
+      begin
+        @(posedge link_clk);
+        #(SKEW_NS);
+        link_rst_n = 1'b0;
+        repeat (600) @(posedge link_clk);
+        #(SKEW_NS);
+        link_rst_n = 1'b1;
+      end
+      begin
+        wait_cycles(LINK_RESET_MIN + 16);
+        read_value(TOP_TARGET, TOP_STATUS, data);
+        if (data !== 32'h1) fail($sformatf("TOP_STATUS %h during link reset", data));
+        check_register(TOP_TARGET, TOP_ID, 1'b0);
+        expect_error(1'b1, register_address(TOP_TARGET, SCRATCH), 3'd2, "SCRATCH write in link reset");
+        if (ahb_last_waits > 3) fail($sformatf("ERROR in link reset took %0d cycles", ahb_last_waits));
+        expect_error(1'b0, register_address(TOP_TARGET, TIMESTAMP), 3'd2, "TIMESTAMP read in link reset");
+        for (int port = 0; port < port_count; port++) begin
+          expect_error(1'b1, register_address(port, setting(1, QUANTUM)), 3'd2, "partition write in link reset");
+          expect_error(1'b0, register_address(port, CONFIG), 3'd2, "partition read in link reset");
+        end
+      end
+    join
+    wait_link_up();
+    check_register(TOP_TARGET, SCRATCH, 1'b0);
+    check_register(0, setting(1, QUANTUM), 1'b0);
+    check_register(7, setting(1, QUANTUM), 1'b0);
+    wait_drain_end();
+
+    // dropped completions: an unknown tag, then reserved bits on an
+    // outstanding tag, which stays outstanding for its own completion
+    set_link(100, 126);
+    set_sinks(100);
+    link_latency[3] = 300;
+    link_inject[3].push_back(link_completion(5, 2'b01));
+    wait_cycles(20);
+    send(1, 3, 2, 64, 1'b0);
+    wait_cycles(60);
+    tag = -1;
+    for (int index = 0; index < tag_count; index++) if (tag_table[3][index].valid) tag = index;
+    if (tag < 0) begin
+      fail("descriptor to link port 3 was not issued");
+    end else begin
+      data = link_completion(tag, 2'b10);
+      data[20] = 1'b1;
+      link_inject[3].push_back(data);
+    end
+    wait_cycles(400);
+
+    // discarded descriptors: tenants at and above TENANTS
+    send(2, 4, tenants, 32, 1'b0);
+    send(2, 4, tenants + 1, 32, 1'b0);
+    send(2, 4, 31, 32, 1'b0);
+    send(2, 4, 0, 32, 1'b0);
+    wait_cycles(300);
+
+    quiesce();
+    if (regs[3].drop_count != 2) fail($sformatf("bench counted %0d dropped completions", regs[3].drop_count));
+    if (regs[4].discard_count != 3) fail($sformatf("bench counted %0d discarded descriptors", regs[4].discard_count));
+    check_idle({3, 4}, {0, 2});
+  endtask
+
+  // RUN: mbist
+  // March test of every partition's macros on an idle port, and traffic
+  // afterwards; a descriptor sent during the test waits for its end.
+  task automatic run_mbist();
+    logic [31:0] data;
+    longint      deadline;
+    longint      busy_seen;
+    longint      read_start;
+    bit          busy;
+
+    wait_drain_end();
+    set_link(100, 126);
+    set_sinks(100);
+    for (int port = 0; port < port_count; port++) write_register(port, MBIST_CTRL, 32'h1);
+    read_value(6, MBIST_CTRL, data);
+    if (data[0] !== 1'b1) fail("MBIST_CTRL does not show the test busy");
+    read_value(6, STATUS, data);
+    if (data[STATUS_MBIST_BUSY] !== 1'b1) fail("STATUS.MBIST_BUSY clear during the test");
+    send(1, 6, 3, 128, 1'b0);
+
+    deadline = cycle + 40000;
+    busy_seen = cycle;
+    do begin
+      wait_cycles(200);
+      busy = 1'b0;
+      for (int port = 0; port < port_count; port++) begin
+        read_start = cycle;
+        read_value(port, MBIST_CTRL, data);
+        if (data[0]) begin
+          busy = 1'b1;
+          if (port == 6) busy_seen = read_start;
+        end
+      end
+    end while (busy && cycle < deadline);
+    if (busy) fail("memory test did not finish");
+    for (int port = 0; port < port_count; port++) begin
+      read_value(port, MBIST_STATUS, data);
+      $display("partition %0d MBIST_STATUS %h", port, data);
+      if (data[1:0] !== 2'b01) fail($sformatf("partition %0d MBIST_STATUS %h, expected DONE without FAIL", port, data));
+      regs[port].mbist_done = 1'b1;
+    end
+    wait_cycles(50);
+    if (last_issue_cycle[6] > 0 && last_issue_cycle[6] <= busy_seen) fail("link port 6 issued during its memory test");
+
+    for (int source = 0; source < port_count; source++) start_source(source, DEST_RANDOM, 0, 1, 256);
+    wait_cycles(400);
+    quiesce();
+    check_idle({6}, {3});
+  endtask
+
+  // RUN: random_dest
+  // Uniform random destinations; the rate is information. Covers R5.
+  task automatic run_random_dest();
+    wait_drain_end();
+    set_link(100, 126);
+    set_sinks(100);
+    for (int source = 0; source < port_count; source++) start_source(source, DEST_RANDOM, 0, 1, 256);
+    measure(300, 1024);
+    $display("FIGURE random_dest_issue_per_cycle %0.3f", real'(window_total(1'b0)) / 1024.0);
+    quiesce();
+    check_counters();
+  endtask
+
+  // RUN: cpl_backlog
+  // Every port backlogged behind link_req_ready low, so issue order leaves
+  // arrival order and completions collide on network ports. Covers S3.
+  // The interface note expects about 7.4 per cycle once backlogged tenants
+  // scatter completions over uniform random network ports. The bound sits
+  // below that for the window's noise and far above the 5 per cycle of a
+  // merge with head-of-line blocking.
+  localparam real BACKLOG_BOUND = 7.2;
+
+  task automatic run_cpl_backlog();
+    real issue_rate;
+    real completion_rate;
+
+    wait_drain_end();
+    set_link(0, 126);
+    set_sinks(100);
+    for (int source = 0; source < port_count; source++) start_source(source, DEST_PERMUTATION, 0, 1, 256);
+    wait_cycles(300);
+    set_link(100, 126);
+    measure(200, 1024);
+    issue_rate = real'(window_total(1'b0)) / 1024.0;
+    completion_rate = real'(window_total(1'b1)) / 1024.0;
+    $display("FIGURE cpl_backlog_issue_per_cycle %0.3f", issue_rate);
+    $display("completions per cycle %0.3f", completion_rate);
+    if (issue_rate < BACKLOG_BOUND) fail($sformatf("backlogged issue rate %0.3f below %0.1f", issue_rate, BACKLOG_BOUND));
+    if (completion_rate < BACKLOG_BOUND) fail($sformatf("backlogged completion rate %0.3f below %0.1f", completion_rate, BACKLOG_BOUND));
+    quiesce();
+    check_counters();
+  endtask
+
+  // MAIN
+  initial begin
+    int     seed;
+    real    limit_ns;
+
+    link_rst_n = 1'b0;
+    hresetn = 1'b0;
+    net_req_valid = '0;
+    net_req_desc = '0;
+    net_cpl_ready = '0;
+    link_req_ready = '0;
+    link_cpl_valid = '0;
+    link_cpl_data = '0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    errors = 0;
+    cycle = 0;
+    tenants = 16;
+    scratch_model = '0;
+    link_low_cycles = 0;
+    link_armed = 1'b0;
+    link_resets = 0;
+    link_release_cycle = 0;
+    hclk_low_cycles = 0;
+    hclk_high_cycles = 0;
+    lost_first_writes = 0;
+    first_writes = 0;
+    ahb_armed = 1'b0;
+    ahb_error_first = 1'b0;
+    latency_max = 0;
+    latency_count = 0;
+    window_first = -1;
+    window_last = -1;
+    for (int port = 0; port < port_count; port++) begin
+      source_stream[port] = 1'b0;
+      source_busy[port] = 1'b0;
+      source_cap[port] = 0;
+      link_latency[port] = 126;
+      link_ready_percent[port] = 100;
+      sink_ready_percent[port] = 100;
+      link_present_active[port] = 1'b0;
+      sink_present_active[port] = 1'b0;
+      issues_total[port] = 0;
+      last_issue_cycle[port] = 0;
+      for (int tenant = 0; tenant < code_count; tenant++) begin
+        inflight[port][tenant] = 0;
+        outstanding_bytes[port][tenant] = 0;
+        outstanding_peak[port][tenant] = 0;
+        rtt_cross_cycle[port][tenant] = -1;
+      end
+      for (int tag = 0; tag < tag_count; tag++) tag_table[port][tag].valid = 1'b0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+
+    case (test_name)
+      "resets":      limit_ns = 200000.0;
+      "mbist":       limit_ns = 100000.0;
+      default:       limit_ns = 60000.0;
+    endcase
+    fork
+      begin
+        #(limit_ns);
+        $display("BENCH FAIL: run %s hit its watchdog at %0.0f ns", test_name, limit_ns);
+        $finish;
+      end
+    join_none
+
+    start_up();
+    case (test_name)
+      "workload":      run_workload();
+      "latency":       run_latency();
+      "single_tenant": run_single_tenant();
+      "shares":        run_shares();
+      "tags":          run_tags();
+      "aimd":          run_aimd();
+      "resets":        run_resets();
+      "ahb":           run_ahb();
+      "mbist":         run_mbist();
+      "random_dest":   run_random_dest();
+      "cpl_backlog":   run_cpl_backlog();
+      default:         fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    if (traffic_left()) report_left();
+    $display("run %s: %0d cycles, %0d link resets, issues %0d %0d %0d %0d %0d %0d %0d %0d", test_name, cycle,
+             link_resets, issues_total[0], issues_total[1], issues_total[2], issues_total[3], issues_total[4],
+             issues_total[5], issues_total[6], issues_total[7]);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    $finish;
+  end
+
+endmodule
