@@ -3,6 +3,8 @@ SHELL := /bin/bash
 
 include flow/kit.mk
 include tools/tools.mk
+include tools/equiv.mk
+include .ci/ci.mk
 
 STAGE       := flow/stage.sh
 OPENROAD    := openroad
@@ -15,7 +17,9 @@ KIT_LEFS     = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 # inputs changes. The do- targets do the work unconditionally.
 FLOW_COMMON  = tools/tools.mk flow/kit.mk flow/stage.sh
 
-.PHONY: all synth-port floorplan-port place-port report-port check-port abstract-port report-top \
+.PHONY: all synth-port floorplan-port place-port report-port check-port report-top \
+        cts-port grt-port route-port final-port views-port \
+        cts-top grt-top route-top final-top \
         synth-top floorplan-top place-top ci-flow test-checks clean
 
 all: report-port check-port report-top
@@ -59,37 +63,99 @@ floorplan-port: synth-port
 
 place-port: floorplan-port
 	$(STAGE) build/flow/qos_port/place.stamp build/flow/qos_port/floorplan.stamp \
-	  flow/scan_stitch.tcl flow/write_def.tcl $(addprefix flow/qos_port/,config.mk \
+	  flow/scan_stitch.tcl flow/port_buffers.tcl flow/write_def.tcl $(addprefix flow/qos_port/,config.mk \
 	  blockages.tcl scan.tcl) $(FLOW_COMMON) -- \
 	  $(call orfs,qos_port) do-place
 
-# Abstract and timing views of the placed partition for the top, one corner a
-# session, since a session with both corners loaded gives the fast view the
-# slow clock-to-output.
-abstract-port: place-port
-	$(STAGE) build/flow/qos_port/abstract.stamp build/flow/qos_port/place.stamp \
+# Clock tree, with the post-tree repair in its hook, then global route, then
+# detailed route and fillers. Each stage starts from the last one's database.
+PORT_ROUTE = flow/qos_port/config.mk flow/qos_port/route.mk $(FLOW_COMMON)
+
+cts-port: place-port
+	$(STAGE) build/flow/qos_port/cts.stamp build/flow/qos_port/place.stamp constraints \
+	  flow/clock_pre.tcl flow/clock_post.tcl $(PORT_ROUTE) -- \
+	  $(call orfs,qos_port) do-cts
+
+grt-port: cts-port
+	$(STAGE) build/flow/qos_port/grt.stamp build/flow/qos_port/cts.stamp $(PORT_ROUTE) -- \
+	  $(call orfs,qos_port) do-5_1_grt
+
+route-port: grt-port
+	$(STAGE) build/flow/qos_port/route.stamp build/flow/qos_port/grt.stamp $(PORT_ROUTE) -- \
+	  $(call orfs,qos_port) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-port: route-port
+	$(STAGE) build/flow/qos_port/final.stamp build/flow/qos_port/route.stamp flow/gds_pins.py \
+	  flow/report_final.tcl $(PORT_ROUTE) -- $(MAKE) --no-print-directory do-final-port
+do-final-port:
+	$(call orfs,qos_port) do-finish do-gds
+	$(call final_recipe,qos_port,$(MACRO_LIB) $(MACRO_LIB))
+
+# The final database, DEF and GDS, with port shapes copied onto drawn metal,
+# and timing on extracted wires at both corners. $(1) level, $(2) its own
+# views of hardened blocks: Liberty at SS, at FF
+define final_recipe
+	python3 flow/gds_pins.py $(call results,$(1))/6_1_merged.gds $(call results,$(1))/6_final.gds
+	PLATFORM_DIR=$(KIT_DIR) REPORT_DB=$(call results,$(1))/6_final.odb REPORT_SDC=constraints/$(1).func.sdc \
+	REPORT_OUT=$(call reports,$(1))/final_timing.rpt \
+	SLOW_LIBS="$(call kit_libs,SS) $(word 1,$(2))" FAST_LIBS="$(call kit_libs,FF) $(word 2,$(2))" \
+	  $(call pnr_run,flow/report_final.tcl) > $(call reports,$(1))/final_timing.log
+	grep -A4 "^slow\|^fast" $(call reports,$(1))/final_timing.rpt
+endef
+
+# Abstract and timing views of the routed partition for the top: the LEF,
+# then Liberty at SS, TT and FF, each written in a session of its own.
+PORT_VIEW_DIR = build/flow/qos_port/views
+
+views-port: final-port
+	$(STAGE) build/flow/qos_port/views.stamp build/flow/qos_port/final.stamp \
 	  flow/abstract.tcl constraints Makefile -- \
-	  $(MAKE) --no-print-directory do-abstract-port
-do-abstract-port:
-	for corner in slow fast; do \
-	  libs="$(call kit_libs,SS) $(MACRO_LIB)"; [ $$corner = fast ] && libs="$(call kit_libs,FF) $(MACRO_LIB)"; \
-	  PLATFORM_DIR=$(KIT_DIR) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(call results,qos_port)/3_place.odb \
-	  VIEW_SDC=constraints/qos_port.views.sdc VIEW_DIR=$(call results,qos_port) \
-	    $(call pnr_run,flow/abstract.tcl) > $(call reports,qos_port)/abstract_$$corner.log || exit 1; \
+	  $(MAKE) --no-print-directory do-views-port
+do-views-port:
+	mkdir -p $(PORT_VIEW_DIR)
+	for view in lef:TT slow:SS typical:TT fast:FF; do \
+	  PLATFORM_DIR=$(KIT_DIR) VIEW_CORNER=$${view%:*} VIEW_LIBS="$(call kit_libs,$${view#*:}) $(MACRO_LIB)" \
+	  VIEW_DB=$(call results,qos_port)/6_final.odb VIEW_SDC=constraints/qos_port.views.sdc \
+	  VIEW_DIR=$(PORT_VIEW_DIR) \
+	    $(call pnr_run,flow/abstract.tcl) > $(PORT_VIEW_DIR)/$${view%:*}.log 2>&1 \
+	    || { tail -20 $(PORT_VIEW_DIR)/$${view%:*}.log; exit 1; }; \
 	done
 
-floorplan-top: synth-top abstract-port
+floorplan-top: synth-top views-port
 	$(STAGE) build/flow/qos_regulator/floorplan.stamp build/synth/qos_regulator.stamp \
-	  build/flow/qos_port/abstract.stamp constraints flow/scan_swap.tcl \
+	  build/flow/qos_port/views.stamp constraints flow/scan_swap.tcl \
 	  $(addprefix flow/qos_regulator/,config.mk outline.tcl partitions.tcl pins.tcl \
 	  taps.tcl pdn.tcl scan_swap.tcl) $(FLOW_COMMON) -- \
 	  $(call orfs,qos_regulator) do-yosys do-1_synth do-floorplan
 
 place-top: floorplan-top
 	$(STAGE) build/flow/qos_regulator/place.stamp build/flow/qos_regulator/floorplan.stamp \
-	  flow/scan_stitch.tcl flow/write_def.tcl $(addprefix flow/qos_regulator/,config.mk \
+	  flow/scan_stitch.tcl flow/port_buffers.tcl flow/write_def.tcl $(addprefix flow/qos_regulator/,config.mk \
 	  scan.tcl) $(FLOW_COMMON) -- \
 	  $(call orfs,qos_regulator) do-place
+
+TOP_ROUTE = flow/qos_regulator/config.mk flow/qos_regulator/route.mk $(FLOW_COMMON)
+
+cts-top: place-top
+	$(STAGE) build/flow/qos_regulator/cts.stamp build/flow/qos_regulator/place.stamp constraints \
+	  flow/clock_pre.tcl flow/clock_post.tcl $(TOP_ROUTE) -- \
+	  $(call orfs,qos_regulator) do-cts
+
+grt-top: cts-top
+	$(STAGE) build/flow/qos_regulator/grt.stamp build/flow/qos_regulator/cts.stamp $(TOP_ROUTE) -- \
+	  $(call orfs,qos_regulator) do-5_1_grt
+
+route-top: grt-top
+	$(STAGE) build/flow/qos_regulator/route.stamp build/flow/qos_regulator/grt.stamp $(TOP_ROUTE) -- \
+	  $(call orfs,qos_regulator) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-top: route-top
+	$(STAGE) build/flow/qos_regulator/final.stamp build/flow/qos_regulator/route.stamp \
+	  flow/qos_regulator/final_rc.tcl flow/gds_pins.py flow/report_final.tcl $(TOP_ROUTE) -- \
+	  $(MAKE) --no-print-directory do-final-top
+do-final-top:
+	$(call orfs,qos_regulator) do-finish do-gds
+	$(call final_recipe,qos_regulator,$(PORT_VIEWS))
 
 # Timing at the slow and fast corners in the functional mode, and a picture.
 # $(1) level, $(2) its own views of hardened blocks: Liberty at SS, at FF, LEF
@@ -103,8 +169,8 @@ define report_recipe
 	VIEW_IMAGE=$(call reports,$(1))/place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(call reports,$(1))/picture.log 2>&1
 endef
-PORT_VIEWS = $(call results,qos_port)/qos_port_slow.lib $(call results,qos_port)/qos_port_fast.lib \
-             $(call results,qos_port)/qos_port.lef
+PORT_VIEWS = $(PORT_VIEW_DIR)/qos_port_slow.lib $(PORT_VIEW_DIR)/qos_port_fast.lib \
+             $(PORT_VIEW_DIR)/qos_port.lef
 
 report-port: place-port
 	$(STAGE) build/flow/qos_port/report.stamp build/flow/qos_port/place.stamp \

@@ -75,7 +75,8 @@
   "spec": "doc/specification.rst",
   "model": "model/qos_model_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "qos_port"
   ],
   "platform": "asap7",
   "flow": {

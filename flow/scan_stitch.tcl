@@ -72,12 +72,25 @@ proc remove_unread {net} {
   odb::dbNet_destroy $net
 }
 
-proc connect_scan_out {name net} {
-  set bterm [[ord::get_db_block] findBTerm $name]
+# Buffer behind the last stage. The port had a tie cell when the flow
+# buffered its ports, so it gets its own buffer here, of the threshold of the
+# flop that drives it.
+proc connect_scan_out {name chain inst} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   $bterm disconnect
-  $bterm connect $net
   remove_unread $old
+
+  regexp {_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> suffix
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_$suffix] "scan_out_buffer_$chain"]
+  set net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm A] connect [stage_net $inst]
+  [$buffer findITerm Y] connect $net
+  $bterm connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 set flops [dict create]
@@ -116,7 +129,7 @@ foreach {clock chains} $::scan_chains {
       [$inst findITerm SI] connect $net
       set net [stage_net $inst]
     }
-    connect_scan_out "scan_out\[$chain\]" $net
+    connect_scan_out "scan_out\[$chain\]" $chain [lindex $order end 0]
     puts $report "chain $chain clock $clock length [llength $order] first [[lindex $order 0 0] getName] last [[lindex $order end 0] getName]"
   }
 }

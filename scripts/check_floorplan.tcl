@@ -209,17 +209,29 @@ if {[llength $plain]} {
   fail chains "[llength $plain] flops without scan, such as [lrange $plain 0 4]"
 }
 
-# The next stage on a net: a scan flop's SI, or the output net of a buffer.
-proc next_stage {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return [list flop [$iterm getInst]]
+# The next stage from a net: the end port, or a scan flop's SI, found through
+# any tree of buffers and inverters below the net. A flop's QN also feeds its
+# functional loads, so every branch is searched, nearest first.
+proc next_stage {net end} {
+  set queue [list $net]
+  for {set i 0} {$i < [llength $queue]} {incr i} {
+    set current [lindex $queue $i]
+    if {$end in [lmap bterm [$current getBTerms] {$bterm getName}]} {
+      return [list end $current]
     }
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      return [list net [[$inst findITerm Y] getNet]]
+    foreach iterm [$current getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop [$iterm getInst]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && $output ni $queue} {
+          lappend queue $output
+        }
+      }
     }
   }
   return {}
@@ -235,17 +247,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set net [$start getNet]
   set length 0
-  set steps 0
   set broken ""
-  while {$end ni [lmap bterm [$net getBTerms] {$bterm getName}]} {
-    lassign [next_stage $net] kind next
-    if {$kind eq "" || [incr steps] > 4 * [llength $flops]} {
+  while {1} {
+    lassign [next_stage $net $end] kind next
+    if {$kind eq "end"} break
+    if {$kind eq "" || $length > [llength $flops]} {
       set broken [$net getName]
       break
-    }
-    if {$kind eq "net"} {
-      set net $next
-      continue
     }
     incr length
     set net [[$next findITerm QN] getNet]

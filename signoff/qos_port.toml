@@ -14,7 +14,7 @@ sdc = ["constraints/qos_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/qos_port.shift.sdc"]
 
-# Partition budgets, derived from the top's wires in the specification
+# Partition budgets, from the top's wires (specification, Port budgets)
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.35]
@@ -38,6 +38,11 @@ output_ns = [0.0, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+[[allow]]
+what = "unread_input"
+names = ["ctl_req_wdata[20]", "ctl_req_wdata[21]", "ctl_req_wdata[22]", "ctl_req_wdata[23]", "ctl_req_wdata[24]", "ctl_req_wdata[25]", "ctl_req_wdata[26]", "ctl_req_wdata[27]", "ctl_req_wdata[28]", "ctl_req_wdata[29]", "ctl_req_wdata[30]", "ctl_req_wdata[31]"]
+reason = "no control register field is wider than 20 bits, so the upper write-data bits of the control port are not read"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.sv"]
@@ -46,4 +51,4 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"

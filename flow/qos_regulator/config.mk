@@ -2,11 +2,12 @@ LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_DIR  := $(abspath $(LEVEL_DIR)/..)
 REPO_DIR  := $(abspath $(LEVEL_DIR)/../..)
 include $(FLOW_DIR)/kit.mk
-PORT_VIEWS := $(REPO_DIR)/build/flow/qos_port/results/asap7/qos_port/base
+PORT_VIEWS := $(REPO_DIR)/build/flow/qos_port/views
+PORT_GDS   := $(REPO_DIR)/build/flow/qos_port/results/asap7/qos_port/base/6_final.gds
 
 # DESIGN
-# The eight partitions are one hardened block, read as its abstract and its
-# timing views of each corner.
+# The eight partitions are one hardened block, read as its abstract, its
+# timing views of each corner and its layout.
 export PLATFORM            = asap7
 export DESIGN_NAME         = qos_regulator
 export DESIGN_NICKNAME     = qos_regulator
@@ -14,6 +15,7 @@ export SYNTH_NETLIST_FILES = $(REPO_DIR)/build/synth/qos_regulator/qos_regulator
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
 export SDC_FILE            = $(REPO_DIR)/constraints/qos_regulator.flow.sdc
 export ADDITIONAL_LEFS     = $(PORT_VIEWS)/qos_port.lef
+export ADDITIONAL_GDS      = $(PORT_GDS)
 export GDS_ALLOW_EMPTY     = fake.*
 
 # CORNERS
@@ -39,3 +41,5 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY       = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_def.tcl
+
+include $(LEVEL_DIR)/route.mk

@@ -1,9 +1,7 @@
 # TOP OUTLINE
 # The spine runs up the west side, the eight partitions stand in one column
-# east of it with 11.88 um channels (44 rows), and a strip on the east edge
-# holds the link ports' buffers.
+# east of it, and a strip on the east edge holds the link ports' buffers.
 set spine 100.0
-set channel 11.88
 set east_strip 20.0
 set margin 1.08
 
@@ -12,8 +10,14 @@ set partition [$db findMaster qos_port]
 set width [ord::dbu_to_microns [$partition getWidth]]
 set height [ord::dbu_to_microns [$partition getHeight]]
 
+# Each partition stands on a 2.16 um grid, common to the rows and the M4
+# tracks, so that its M4 pins lie on the top's tracks. The channel is the
+# widest up to 12 um that keeps the column on that grid (10.26 um, 38 rows).
+set grid 2.16
+set channel [expr {ceil(($height + 12.0) / $grid - 1) * $grid - $height}]
+set column_y [expr {ceil($margin / $grid) * $grid}]
 set core_width [expr {ceil(($spine + $width + $east_strip) / 0.432) * 0.432}]
-set core_height [expr {8 * $height + 7 * $channel}]
+set core_height [expr {$column_y - $margin + 8 * $height + 7 * $channel}]
 set core_ux [expr {$margin + $core_width}]
 set core_uy [expr {$margin + $core_height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_ux $core_uy]

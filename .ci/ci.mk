@@ -1,0 +1,45 @@
+# CONTINUOUS INTEGRATION
+CI_DIR      := build/ci
+CI_CORES    := 8
+CI_VERDICTS  = $(CI_DIR)/verdicts.txt
+CI_BENCH     = lock,design,bench,mutants
+PORT_PLACED  = build/flow/qos_port/results/asap7/qos_port/base/3_place.def
+PORT_TIMING  = build/flow/qos_port/reports/asap7/qos_port/base/place_timing.log
+TOP_SYNTH    = build/synth/qos_regulator/qos_regulator.v
+
+# One step: its output goes to its own log, and a line with the verdict and the
+# time goes to the console and the verdict file. A failing step also shows the
+# end of its log. $(1) step, $(2) command
+ci_step = start=$$(date +%s); \
+  if ( $(2) ) < /dev/null > $(CI_DIR)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  printf '%-4s  %-12s %5d s\n' $$verdict $(1) $$(( $$(date +%s) - start )) | tee -a $(CI_VERDICTS); \
+  if [ $$verdict = FAIL ]; then tail -25 $(CI_DIR)/$(1).log | sed 's/^/      | /'; fi
+
+# The timing report gives a constraint that matches nothing only as a warning,
+# so the flow step also fails on such a line in its log.
+ci_unmatched = ! grep -H '^\[WARNING STA-[0-9]*\] .* not found' $(PORT_TIMING)
+
+# $(1) configuration, $(2) options
+ci_signoff = if [ -f signoff/$(1).toml ]; then signoff run signoff/$(1).toml -j $(CI_CORES) $(2); \
+  else echo "signoff/$(1).toml is missing"; false; fi
+
+.PHONY: ci
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@date +%s > $(CI_DIR)/start
+
+	@$(call ci_step,bench-port,$(call ci_signoff,qos_port,--only $(CI_BENCH) --out $(CI_DIR)/qos_port.bench))
+	@$(call ci_step,bench-top,$(call ci_signoff,qos_regulator,--only $(CI_BENCH) --out $(CI_DIR)/qos_regulator.bench))
+
+	@$(call ci_step,flow-port,$(MAKE) --no-print-directory ci-flow && $(ci_unmatched))
+	@$(call ci_step,test-checks,$(MAKE) --no-print-directory test-checks)
+	@$(call ci_step,equiv-port,$(MAKE) --no-print-directory equiv-port)
+
+	@$(call ci_step,early-port,$(call ci_signoff,qos_port,--early $(PORT_PLACED) --out $(CI_DIR)/qos_port.early))
+	@$(call ci_step,early-top,$(MAKE) --no-print-directory synth-top && \
+	  $(call ci_signoff,qos_regulator,--early $(TOP_SYNTH) --out $(CI_DIR)/qos_regulator.early))
+
+	@echo "total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"
+	@passed=$$(grep -c '^PASS' $(CI_VERDICTS)); failed=$$(grep -c '^FAIL' $(CI_VERDICTS)); \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

@@ -1,0 +1,62 @@
+# PORT BUFFERS
+# Every port must meet exactly one buffer. The placer's port buffering passes
+# by ports that were tied or shared at the time, and the scan stitch wires
+# scan inputs straight to flops, so those get a buffer here. Timing repair
+# later rebuilds cones of logic and can hang gates on a port's own net, so the
+# nets between ports and their buffers are then kept as they are. Clock ports
+# stay free for the tree, and unread inputs get nothing.
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+proc is_buffer {iterm} {
+  regexp {^BUF} [[[$iterm getInst] getMaster] getName]
+}
+
+set ports {}
+set master ""
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  lappend ports $bterm
+  set iterms [$net getITerms]
+  if {$master eq "" && [llength $iterms] == 1 && [is_buffer [lindex $iterms 0]]} {
+    set master [[[lindex $iterms 0] getInst] getMaster]
+  }
+}
+
+set added 0
+foreach bterm $ports {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![is_buffer [lindex $iterms 0]]} {
+    set buffer [odb::dbInst_create $block $master "port_buffer_$added"]
+    set inner [odb::dbNet_create $block "port_net_$added"]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm $iterms {
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+      set net $inner
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "Port [$bterm getName] gets port_buffer_$added."
+    incr added
+  }
+  $net setDoNotTouch 1
+}
+puts "Port buffers added: $added, port nets kept: [llength $ports]"
