@@ -45,6 +45,12 @@ foreach bterm $ports {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $inner
     } else {
+      # A net keeps the name of the port it was made for. Once that port
+      # moves to its buffer, the netlist would join the two by name, so the
+      # driving side gets a name of its own.
+      if {[$net getName] eq [$bterm getName]} {
+        $net rename "port_source_$added"
+      }
       $bterm disconnect
       $bterm connect $inner
       [$buffer findITerm A] connect $net

@@ -1,5 +1,6 @@
 include = "signoff/qos_regulator.limits.toml"
 design = "designs/qos_regulator.json"
+patience = 3
 
 [files]
 synth = "build/synth/qos_regulator/qos_regulator.v"
@@ -78,3 +79,36 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [power]
 sources.VDD = [["M9", 34.680, 19.000], ["M9", 34.680, 25.000], ["M9", 34.680, 31.000], ["M9", 34.680, 119.000], ["M9", 34.680, 125.000], ["M9", 34.680, 131.000], ["M9", 34.680, 219.000], ["M9", 34.680, 225.000], ["M9", 34.680, 231.000], ["M9", 34.680, 319.000], ["M9", 34.680, 325.000], ["M9", 34.680, 331.000], ["M9", 34.680, 419.000], ["M9", 34.680, 425.000], ["M9", 34.680, 431.000], ["M9", 34.680, 519.000], ["M9", 34.680, 525.000], ["M9", 34.680, 531.000], ["M9", 34.680, 619.000], ["M9", 34.680, 625.000], ["M9", 34.680, 631.000], ["M9", 34.680, 719.000], ["M9", 34.680, 725.000], ["M9", 34.680, 731.000], ["M9", 84.680, 69.000], ["M9", 84.680, 75.000], ["M9", 84.680, 81.000], ["M9", 84.680, 169.000], ["M9", 84.680, 175.000], ["M9", 84.680, 181.000], ["M9", 84.680, 269.000], ["M9", 84.680, 275.000], ["M9", 84.680, 281.000], ["M9", 84.680, 369.000], ["M9", 84.680, 375.000], ["M9", 84.680, 381.000], ["M9", 84.680, 469.000], ["M9", 84.680, 475.000], ["M9", 84.680, 481.000], ["M9", 84.680, 569.000], ["M9", 84.680, 575.000], ["M9", 84.680, 581.000], ["M9", 84.680, 669.000], ["M9", 84.680, 675.000], ["M9", 84.680, 681.000], ["M9", 134.680, 19.000], ["M9", 134.680, 25.000], ["M9", 134.680, 31.000], ["M9", 134.680, 119.000], ["M9", 134.680, 125.000], ["M9", 134.680, 131.000], ["M9", 134.680, 219.000], ["M9", 134.680, 225.000], ["M9", 134.680, 231.000], ["M9", 134.680, 319.000], ["M9", 134.680, 325.000], ["M9", 134.680, 331.000], ["M9", 134.680, 419.000], ["M9", 134.680, 425.000], ["M9", 134.680, 431.000], ["M9", 134.680, 519.000], ["M9", 134.680, 525.000], ["M9", 134.680, 531.000], ["M9", 134.680, 619.000], ["M9", 134.680, 625.000], ["M9", 134.680, 631.000], ["M9", 134.680, 719.000], ["M9", 134.680, 725.000], ["M9", 134.680, 731.000], ["M9", 184.680, 69.000], ["M9", 184.680, 75.000], ["M9", 184.680, 81.000], ["M9", 184.680, 169.000], ["M9", 184.680, 175.000], ["M9", 184.680, 181.000], ["M9", 184.680, 269.000], ["M9", 184.680, 275.000], ["M9", 184.680, 281.000], ["M9", 184.680, 369.000], ["M9", 184.680, 375.000], ["M9", 184.680, 381.000], ["M9", 184.680, 469.000], ["M9", 184.680, 475.000], ["M9", 184.680, 481.000], ["M9", 184.680, 569.000], ["M9", 184.680, 575.000], ["M9", 184.680, 581.000], ["M9", 184.680, 669.000], ["M9", 184.680, 675.000], ["M9", 184.680, 681.000], ["M9", 234.680, 19.000], ["M9", 234.680, 25.000], ["M9", 234.680, 31.000], ["M9", 234.680, 119.000], ["M9", 234.680, 125.000], ["M9", 234.680, 131.000], ["M9", 234.680, 219.000], ["M9", 234.680, 225.000], ["M9", 234.680, 231.000], ["M9", 234.680, 319.000], ["M9", 234.680, 325.000], ["M9", 234.680, 331.000], ["M9", 234.680, 419.000], ["M9", 234.680, 425.000], ["M9", 234.680, 431.000], ["M9", 234.680, 519.000], ["M9", 234.680, 525.000], ["M9", 234.680, 531.000], ["M9", 234.680, 619.000], ["M9", 234.680, 625.000], ["M9", 234.680, 631.000], ["M9", 234.680, 719.000], ["M9", 234.680, 725.000], ["M9", 234.680, 731.000], ["M9", 284.680, 69.000], ["M9", 284.680, 75.000], ["M9", 284.680, 81.000], ["M9", 284.680, 169.000], ["M9", 284.680, 175.000], ["M9", 284.680, 181.000], ["M9", 284.680, 269.000], ["M9", 284.680, 275.000], ["M9", 284.680, 281.000], ["M9", 284.680, 369.000], ["M9", 284.680, 375.000], ["M9", 284.680, 381.000], ["M9", 284.680, 469.000], ["M9", 284.680, 475.000], ["M9", 284.680, 481.000], ["M9", 284.680, 569.000], ["M9", 284.680, 575.000], ["M9", 284.680, 581.000], ["M9", 284.680, 669.000], ["M9", 284.680, 675.000], ["M9", 284.680, 681.000]]
 sources.VSS = [["M9", 32.080, 69.000], ["M9", 32.080, 75.000], ["M9", 32.080, 81.000], ["M9", 32.080, 169.000], ["M9", 32.080, 175.000], ["M9", 32.080, 181.000], ["M9", 32.080, 269.000], ["M9", 32.080, 275.000], ["M9", 32.080, 281.000], ["M9", 32.080, 369.000], ["M9", 32.080, 375.000], ["M9", 32.080, 381.000], ["M9", 32.080, 469.000], ["M9", 32.080, 475.000], ["M9", 32.080, 481.000], ["M9", 32.080, 569.000], ["M9", 32.080, 575.000], ["M9", 32.080, 581.000], ["M9", 32.080, 669.000], ["M9", 32.080, 675.000], ["M9", 32.080, 681.000], ["M9", 82.080, 19.000], ["M9", 82.080, 25.000], ["M9", 82.080, 31.000], ["M9", 82.080, 119.000], ["M9", 82.080, 125.000], ["M9", 82.080, 131.000], ["M9", 82.080, 219.000], ["M9", 82.080, 225.000], ["M9", 82.080, 231.000], ["M9", 82.080, 319.000], ["M9", 82.080, 325.000], ["M9", 82.080, 331.000], ["M9", 82.080, 419.000], ["M9", 82.080, 425.000], ["M9", 82.080, 431.000], ["M9", 82.080, 519.000], ["M9", 82.080, 525.000], ["M9", 82.080, 531.000], ["M9", 82.080, 619.000], ["M9", 82.080, 625.000], ["M9", 82.080, 631.000], ["M9", 82.080, 719.000], ["M9", 82.080, 725.000], ["M9", 82.080, 731.000], ["M9", 132.080, 69.000], ["M9", 132.080, 75.000], ["M9", 132.080, 81.000], ["M9", 132.080, 169.000], ["M9", 132.080, 175.000], ["M9", 132.080, 181.000], ["M9", 132.080, 269.000], ["M9", 132.080, 275.000], ["M9", 132.080, 281.000], ["M9", 132.080, 369.000], ["M9", 132.080, 375.000], ["M9", 132.080, 381.000], ["M9", 132.080, 469.000], ["M9", 132.080, 475.000], ["M9", 132.080, 481.000], ["M9", 132.080, 569.000], ["M9", 132.080, 575.000], ["M9", 132.080, 581.000], ["M9", 132.080, 669.000], ["M9", 132.080, 675.000], ["M9", 132.080, 681.000], ["M9", 182.080, 19.000], ["M9", 182.080, 25.000], ["M9", 182.080, 31.000], ["M9", 182.080, 119.000], ["M9", 182.080, 125.000], ["M9", 182.080, 131.000], ["M9", 182.080, 219.000], ["M9", 182.080, 225.000], ["M9", 182.080, 231.000], ["M9", 182.080, 319.000], ["M9", 182.080, 325.000], ["M9", 182.080, 331.000], ["M9", 182.080, 419.000], ["M9", 182.080, 425.000], ["M9", 182.080, 431.000], ["M9", 182.080, 519.000], ["M9", 182.080, 525.000], ["M9", 182.080, 531.000], ["M9", 182.080, 619.000], ["M9", 182.080, 625.000], ["M9", 182.080, 631.000], ["M9", 182.080, 719.000], ["M9", 182.080, 725.000], ["M9", 182.080, 731.000], ["M9", 232.080, 69.000], ["M9", 232.080, 75.000], ["M9", 232.080, 81.000], ["M9", 232.080, 169.000], ["M9", 232.080, 175.000], ["M9", 232.080, 181.000], ["M9", 232.080, 269.000], ["M9", 232.080, 275.000], ["M9", 232.080, 281.000], ["M9", 232.080, 369.000], ["M9", 232.080, 375.000], ["M9", 232.080, 381.000], ["M9", 232.080, 469.000], ["M9", 232.080, 475.000], ["M9", 232.080, 481.000], ["M9", 232.080, 569.000], ["M9", 232.080, 575.000], ["M9", 232.080, 581.000], ["M9", 232.080, 669.000], ["M9", 232.080, 675.000], ["M9", 232.080, 681.000], ["M9", 282.080, 19.000], ["M9", 282.080, 25.000], ["M9", 282.080, 31.000], ["M9", 282.080, 119.000], ["M9", 282.080, 125.000], ["M9", 282.080, 131.000], ["M9", 282.080, 219.000], ["M9", 282.080, 225.000], ["M9", 282.080, 231.000], ["M9", 282.080, 319.000], ["M9", 282.080, 325.000], ["M9", 282.080, 331.000], ["M9", 282.080, 419.000], ["M9", 282.080, 425.000], ["M9", 282.080, 431.000], ["M9", 282.080, 519.000], ["M9", 282.080, 525.000], ["M9", 282.080, 531.000], ["M9", 282.080, 619.000], ["M9", 282.080, 625.000], ["M9", 282.080, 631.000], ["M9", 282.080, 719.000], ["M9", 282.080, 725.000], ["M9", 282.080, 731.000]]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl_bridge.request", "u_ctl_bridge.acknowledge", "u_ctl_bridge.link_in_reset"]
+reason = "the register bridge's request and acknowledge lines and the link reset state, each through a three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_link_reset.u_synchronizer.stages"]
+reason = "asynchronous reset pin into its three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset.u_synchronizer.stages"]
+reason = "asynchronous reset pin into its three-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl_bridge.held_address", "u_ctl_bridge.held_write", "u_ctl_bridge.held_wdata"]
+reason = "held from before the request rises until the handshake returns to idle; the link side takes them only after its synchronized copy of the request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl_bridge.held_rdata"]
+reason = "loaded on the link side before the acknowledge rises and held until the request falls; the fabric side takes it only after its synchronized copy of the acknowledge rises"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "bit 0 only tells BUSY from IDLE, and the slave answers both with the same zero-wait OKAY"

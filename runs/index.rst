@@ -1,0 +1,74 @@
+Runs
+====
+
+One row per run that decided something. Timing is in the ``func`` mode with
+5% OCV and 30 ps setup and 8 ps hold uncertainty; before the clock tree the
+clocks are ideal and wires are estimated from placement. Area is standard
+cells without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS at SS / FF (ps)
+     - Overflow
+     - DRC
+     - Cells / area (um\ :sup:`2`)
+     - Record
+   * - P1
+     - ``qos_port``, 16 tenants
+     - global placement
+     - -50.7 / -245
+     - -6.7 / -9.4
+     - not run
+     - not run
+     - 37,072 / 5,344
+     - :doc:`p1_p3_trial_netlist`
+   * - P2
+     - ``qos_port``, 16 tenants
+     - global placement
+     - -148.3 / -12,442
+     - -2.9 / -7.6
+     - not run
+     - not run
+     - 42,614 / 5,482
+     - :doc:`p1_p3_trial_netlist`
+   * - P3
+     - ``qos_port``, 12 tenants
+     - global placement
+     - -3.1 / -4.6
+     - -9.5 / -10.7
+     - not run
+     - not run
+     - 33,691 / 4,851
+     - :doc:`p1_p3_trial_netlist`
+   * - T1
+     - ``qos_regulator``, 16 tenants
+     - global placement
+     - -13.6 / -21.6
+     - 2.0 / -4.7
+     - not run
+     - not run
+     - 45,241 / 7,708
+     - :doc:`p1_p3_trial_netlist`
+   * - P4
+     - ``qos_port``, 12 tenants
+     - routed, GDS, sign-off
+     - +32.4 / 0
+     - +18.5 / +9.6
+     - 0
+     - 0
+     - 33,956 / 5,291
+     - :doc:`p4_t2_first_full_pass`
+   * - T2
+     - ``qos_regulator``
+     - routed, GDS, timing sign-off
+     - +5.4 / 0
+     - +16.4 / +7.1
+     - 0
+     - 0
+     - 45,241 / 7,708
+     - :doc:`p4_t2_first_full_pass`
