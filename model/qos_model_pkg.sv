@@ -376,9 +376,10 @@ package qos_model_pkg;
   endclass
 
   // ISSUE ARBITER AND TENANT STATE
-  // A transaction-level port: per-tenant queues, token bucket, window and
-  // deficit round robin with reservations, one pick per step. It keeps the
-  // specification's pick and settle order but not the exact pipeline timing.
+  // A cycle-level port: per-tenant queues, token bucket, window and deficit
+  // round robin with reservations, one pick per step. The pick works on
+  // registered ready and eligible vectors that leave out the settlement of
+  // their own cycle, as the specification's pick rules state.
   class tenant_state;
     int count;
     int tokens;
@@ -426,6 +427,8 @@ package qos_model_pkg;
     int picks[MAX_TENANTS];
     pending_t settles[$];
     pending_t releases[$];
+    bit ready_vector[MAX_TENANTS];
+    bit eligible_vector[MAX_TENANTS];
 
     function new(int tenants, int settle_delay = SETTLE_CYCLES, int release_delay = 130);
       this.tenants = tenants;
@@ -437,6 +440,8 @@ package qos_model_pkg;
         settings[tenant] = new();
         state[tenant] = new();
         picks[tenant] = 0;
+        ready_vector[tenant] = 1'b0;
+        eligible_vector[tenant] = 1'b0;
       end
     endfunction
 
@@ -448,30 +453,23 @@ package qos_model_pkg;
       target.lengths.push_back(bytes);
     endfunction
 
-    // One cycle: the pick over the state at the start of the cycle, the
-    // refill, then the settlements and releases that are due. Returns the
-    // winner or -1.
+    // One cycle: the pick over the registered vectors, the refill, the
+    // winner's update, the releases that are due, the next vectors, and then
+    // the settlements that are due. Returns the winner or -1.
     function int step();
-      bit ready[MAX_TENANTS];
-      bit eligible[MAX_TENANTS];
       bit any_eligible;
       bit any_ready;
       bit restart;
       int winner;
       int candidate;
 
-      for (int tenant = 0; tenant < tenants; tenant++) begin
-        ready[tenant] = state[tenant].ready();
-        eligible[tenant] = ready[tenant] && state[tenant].deficit > 0;
-      end
       any_eligible = 1'b0;
       any_ready = 1'b0;
       for (int tenant = 0; tenant < tenants; tenant++) begin
-        any_eligible |= eligible[tenant];
-        any_ready |= ready[tenant];
+        any_eligible |= eligible_vector[tenant];
+        any_ready |= ready_vector[tenant];
       end
 
-      // the refill works on the bucket at the start of the cycle
       for (int tenant = 0; tenant < tenants; tenant++) begin
         if (state[tenant].tokens < settings[tenant].burst) begin
           state[tenant].tokens += settings[tenant].rate;
@@ -485,17 +483,12 @@ package qos_model_pkg;
       restart = !any_eligible && any_ready;
       for (int offset = 1; offset <= tenants && winner < 0; offset++) begin
         candidate = (last_winner + offset) % tenants;
-        if (any_eligible ? eligible[candidate] : ready[candidate]) winner = candidate;
+        if (any_eligible ? eligible_vector[candidate] : ready_vector[candidate]) winner = candidate;
       end
 
       if (restart) begin
         for (int tenant = 0; tenant < tenants; tenant++) begin
-          if (ready[tenant]) begin
-            state[tenant].deficit += settings[tenant].quantum;
-            if (state[tenant].deficit > settings[tenant].quantum + RESERVATION) begin
-              state[tenant].deficit = settings[tenant].quantum + RESERVATION;
-            end
-          end
+          if (ready_vector[tenant]) state[tenant].deficit += settings[tenant].quantum;
         end
       end
 
@@ -516,6 +509,19 @@ package qos_model_pkg;
         settles.push_back(entry);
       end
 
+      while (releases.size() > 0 && releases[0].due <= now) begin
+        pending_t entry;
+        entry = releases.pop_front();
+        state[entry.tenant].outstanding -= entry.length;
+      end
+
+      // A settlement never changes the second form of either ready rule, so
+      // leaving it out only delays a bit that it opens.
+      for (int tenant = 0; tenant < tenants; tenant++) begin
+        ready_vector[tenant] = state[tenant].ready();
+        eligible_vector[tenant] = ready_vector[tenant] && state[tenant].deficit > 0;
+      end
+
       while (settles.size() > 0 && settles[0].due <= now) begin
         pending_t entry;
         entry = settles.pop_front();
@@ -526,12 +532,6 @@ package qos_model_pkg;
         state[entry.tenant].outstanding -= RESERVATION - entry.length;
         entry.due = now + release_delay;
         releases.push_back(entry);
-      end
-
-      while (releases.size() > 0 && releases[0].due <= now) begin
-        pending_t entry;
-        entry = releases.pop_front();
-        state[entry.tenant].outstanding -= entry.length;
       end
 
       for (int tenant = 0; tenant < tenants; tenant++) begin

@@ -979,6 +979,9 @@ module tb;
   task automatic run_latency();
     logic [31:0] data;
     longint      first_accept;
+    longint      refill_first[2];
+    longint      refill_last[2];
+    int          tokens_first;
 
     wait_drain_end();
     set_link(100, 126);
@@ -1000,12 +1003,30 @@ module tb;
 
     // four 64-byte descriptors in consecutive cycles with 256 tokens
     write_register(1, setting(2, RATE), 32'd1);
+    check_register(1, setting(2, RATE), 1'b0);
     write_register(1, setting(2, BURST), 32'd256);
+    check_register(1, setting(2, RATE), 1'b0);
     wait_cycles(20);
     read_value(1, state(2, TOKENS), data);
     if (data !== 32'd4096) fail($sformatf("TOKENS %0d after BURST was lowered, expected 4096 left alone", data));
     for (int index = 0; index < 16; index++) send(0, 1, 2, 256, 1'b0);
-    wait_cycles(200);
+
+    // the bucket refills by RATE in every cycle between the two reads
+    wait_cycles(80);
+    refill_first[0] = cycle;
+    read_value(1, state(2, TOKENS), data);
+    refill_first[1] = cycle;
+    tokens_first = sign_extend(data, 18);
+    wait_cycles(60);
+    refill_last[0] = cycle;
+    read_value(1, state(2, TOKENS), data);
+    refill_last[1] = cycle;
+    if (sign_extend(data, 18) - tokens_first < refill_last[0] - refill_first[1] ||
+        sign_extend(data, 18) - tokens_first > refill_last[1] - refill_first[0]) begin
+      fail($sformatf("TOKENS went from %0d to %0d at RATE 1 in %0d to %0d cycles", tokens_first, sign_extend(data, 18),
+                     refill_last[0] - refill_first[1], refill_last[1] - refill_first[0]));
+    end
+    wait_cycles(60);
     read_value(1, state(2, TOKENS), data);
     if (sign_extend(data, 18) > 256 || sign_extend(data, 18) < 0) fail($sformatf("TOKENS %0d while refilling", sign_extend(data, 18)));
     wait_cycles(300);
@@ -1029,26 +1050,101 @@ module tb;
   endtask
 
   // RUN: single_tenant
-  // One tenant alone at full rate on its port. Covers R1.
+  // One tenant alone at full rate on each of four ports. Covers R1.
+  // With 256-byte descriptors and QUANTUM 256 every pick is a round restart
+  // that adds back exactly what the pick takes, so the deficit reads 0
+  // throughout.
   task automatic run_single_tenant();
+    int          lone_ports[4] = '{0, 1, 4, 6};
+    int          lone_tenants[4];
+    int          lone_sources[4] = '{3, 5, 2, 7};
+    int          limited_ports[4] = '{0, 2, 4, 7};
+    int          limited_tenants[4] = '{5, 10, 7, 3};
+    int          deficit;
+    logic [31:0] data;
+
     wait_drain_end();
     set_link(100, 126);
     set_sinks(100);
-    source_tenants[3] = {tenants - 1};
-    start_source(3, DEST_FIXED, 0, 1, 128);
-    measure(300, 1024);
-    $display("single tenant issues per cycle %0.3f", real'(window_issues[0]) / 1024.0);
-    if (window_issues[0] < 1023) fail($sformatf("lone tenant issued %0d descriptors in 1024 cycles", window_issues[0]));
+    lone_tenants = '{tenants - 1, 1, 7, 9};
+    for (int index = 0; index < 4; index++) begin
+      source_tenants[lone_sources[index]] = {lone_tenants[index]};
+      if (index < 2) start_source(lone_sources[index], DEST_FIXED, lone_ports[index], 1, 128);
+      else start_source(lone_sources[index], DEST_FIXED, lone_ports[index], 256, 256);
+    end
+
+    // one-byte descriptors at the largest quantum keep the deficit high, and
+    // a lower QUANTUM then caps it at once, on a pick as well
+    write_register(7, setting(2, QUANTUM), 32'd4095);
+    source_tenants[6] = {2};
+    start_source(6, DEST_FIXED, 7, 1, 1);
+    fork
+      measure(300, 1024);
+      begin
+        wait_cycles(300);
+        read_value(7, state(2, DEFICIT), data);
+        if (sign_extend(data, 14) <= 1024) fail($sformatf("port 7 tenant 2 DEFICIT %0d at QUANTUM 4095", sign_extend(data, 14)));
+        write_register(7, setting(2, QUANTUM), 32'd256);
+        read_value(7, state(2, DEFICIT), data);
+        deficit = sign_extend(data, 14);
+        if (deficit <= -256 || deficit > 512) fail($sformatf("port 7 tenant 2 DEFICIT %0d after QUANTUM went to 256", deficit));
+        for (int index = 0; index < 10; index++) begin
+          for (int lone = 0; lone < 4; lone++) begin
+            read_value(lone_ports[lone], state(lone_tenants[lone], DEFICIT), data);
+            deficit = sign_extend(data, 14);
+            if (lone >= 2 && deficit != 0) begin
+              fail($sformatf("port %0d lone tenant %0d DEFICIT %0d with 256-byte descriptors, expected 0",
+                             lone_ports[lone], lone_tenants[lone], deficit));
+            end
+            if (deficit <= -256 || deficit > regs[lone_ports[lone]].settings[lone_tenants[lone]].quantum + 256) begin
+              fail($sformatf("port %0d lone tenant %0d DEFICIT %0d out of range", lone_ports[lone], lone_tenants[lone],
+                             deficit));
+            end
+          end
+        end
+      end
+    join
+    for (int lone = 0; lone < 4; lone++) begin
+      $display("port %0d lone tenant %0d issues per cycle %0.3f", lone_ports[lone], lone_tenants[lone],
+               real'(window_issues[lone_ports[lone]]) / 1024.0);
+      if (window_issues[lone_ports[lone]] < 1023) begin
+        fail($sformatf("lone tenant %0d issued %0d descriptors in 1024 cycles on port %0d", lone_tenants[lone],
+                       window_issues[lone_ports[lone]], lone_ports[lone]));
+      end
+    end
+    if (window_issues[7] < 1023) fail($sformatf("one-byte tenant issued %0d descriptors in 1024 cycles on port 7", window_issues[7]));
     quiesce();
-    check_idle({0}, {tenants - 1});
+    check_idle({0, 1, 4, 6, 7}, {1, 2, 7, 9, tenants - 1});
+
+    // window-limited tenants fed one descriptor at a time
+    for (int index = 0; index < 4; index++) begin
+      write_register(limited_ports[index], setting(limited_tenants[index], WIN_MAX), 32'd1024);
+      write_register(limited_ports[index], state(limited_tenants[index], WINDOW), 32'd1024);
+      source_tenants[limited_ports[index]] = {limited_tenants[index]};
+      outstanding_peak[limited_ports[index]][limited_tenants[index]] = 0;
+      start_source(limited_ports[index], DEST_FIXED, limited_ports[index], 256, 256, 1);
+    end
+    wait_cycles(700);
+    for (int index = 0; index < 4; index++) begin
+      if (outstanding_peak[limited_ports[index]][limited_tenants[index]] > 1024 + 255) begin
+        fail($sformatf("port %0d tenant %0d reached %0d bytes outstanding at a 1024-byte window", limited_ports[index],
+                       limited_tenants[index], outstanding_peak[limited_ports[index]][limited_tenants[index]]));
+      end
+    end
+    quiesce();
+    for (int index = 0; index < 4; index++) regs[limited_ports[index]].window_known[limited_tenants[index]] = 1'b0;
+    check_counters();
   endtask
 
   // RUN: shares
-  // A window-limited tenant beside a full-rate one, and two always-ready
-  // tenants at quanta 256 and 768. Covers R3 and S6.
+  // A window-limited tenant beside a full-rate one, two always-ready tenants
+  // at quanta 256 and 768, two pairs of one-byte and 256-byte descriptors,
+  // and two window-limited tenants with one descriptor queued at a time.
+  // Covers R3 and S6.
   task automatic run_shares();
     port_model   limited;
     port_model   weighted;
+    port_model   short_pair[2];
     int          predicted_limited;
     int          predicted_light;
     int          predicted_heavy;
@@ -1057,8 +1153,16 @@ module tb;
     int          deficit;
     int          tokens;
     int          empty_reads;
-    int          deficit_low[4];
-    int          deficit_high[4];
+    int          read_ports[8] = '{2, 2, 5, 5, 3, 3, 4, 4};
+    int          read_tenants[8] = '{1, 4, 7, 9, 3, 6, 8, 11};
+    int          deficit_low[8];
+    int          deficit_high[8];
+    int          short_ports[2] = '{3, 4};
+    int          short_tenants[2] = '{3, 8};
+    int          long_tenants[2] = '{6, 11};
+    int          single_tenants[2] = '{8, 10};
+    int          predicted;
+    int          measured;
 
     wait_drain_end();
     set_link(100, 126);
@@ -1068,7 +1172,7 @@ module tb;
     // link_req_ready is low and then kept topped up.
     cap = QUEUE_ROWS / tenants - 2;
     empty_reads = 0;
-    for (int pair = 0; pair < 4; pair++) begin
+    for (int pair = 0; pair < 8; pair++) begin
       deficit_low[pair] = 1 << 20;
       deficit_high[pair] = -(1 << 20);
     end
@@ -1083,24 +1187,46 @@ module tb;
     write_register(5, setting(9, QUANTUM), 32'd768);
     check_register(5, setting(9, QUANTUM), 1'b0);
     source_tenants[0] = {7, 9};
-    link_ready_percent[2] = 0;
-    link_ready_percent[5] = 0;
+
+    // link ports 3 and 4: a one-byte tenant at QUANTUM 288 beside a 256-byte
+    // one, so that settlements lift the deficit to its ceiling
+    for (int pair = 0; pair < 2; pair++) begin
+      write_register(short_ports[pair], setting(short_tenants[pair], QUANTUM), 32'd288);
+      source_tenants[1 + 2 * pair] = {short_tenants[pair]};
+      source_tenants[2 + 2 * pair] = {long_tenants[pair]};
+    end
+
+    // link port 6: window-limited tenants fed one descriptor at a time
+    for (int index = 0; index < 2; index++) begin
+      write_register(6, setting(single_tenants[index], WIN_MAX), 32'd1024);
+      write_register(6, state(single_tenants[index], WINDOW), 32'd1024);
+    end
+    source_tenants[5] = {8, 10};
+    start_source(5, DEST_FIXED, 6, 256, 256, 1);
+
+    for (int port = 2; port <= 5; port++) link_ready_percent[port] = 0;
     start_source(0, DEST_FIXED, 5, 256, 256, cap);
+    for (int pair = 0; pair < 2; pair++) begin
+      start_source(1 + 2 * pair, DEST_FIXED, short_ports[pair], 1, 1, cap);
+      start_source(2 + 2 * pair, DEST_FIXED, short_ports[pair], 256, 256, cap);
+    end
     wait_cycles(2 * cap + 40);
-    link_ready_percent[2] = 100;
-    link_ready_percent[5] = 100;
+    for (int port = 2; port <= 5; port++) link_ready_percent[port] = 100;
 
     wait_cycles(500);
-    for (int tenant = 0; tenant < code_count; tenant++) outstanding_peak[2][tenant] = outstanding_bytes[2][tenant];
+    for (int tenant = 0; tenant < code_count; tenant++) begin
+      outstanding_peak[2][tenant] = outstanding_bytes[2][tenant];
+      outstanding_peak[6][tenant] = outstanding_bytes[6][tenant];
+    end
     fork
       measure(0, 1024);
       begin
-        for (int index = 0; index < 12; index++) begin
-          for (int pair = 0; pair < 4; pair++) begin
+        for (int index = 0; index < 6; index++) begin
+          for (int pair = 0; pair < 8; pair++) begin
             int port;
             int tenant;
-            port = (pair < 2) ? 2 : 5;
-            tenant = (pair == 0) ? 1 : (pair == 1) ? 4 : (pair == 2) ? 7 : 9;
+            port = read_ports[pair];
+            tenant = read_tenants[pair];
             read_value(port, state(tenant, DEFICIT), data);
             deficit = sign_extend(data, 14);
             if (data !== 32'(deficit)) fail($sformatf("DEFICIT %h is not sign extended", data));
@@ -1130,6 +1256,10 @@ module tb;
     limited.state[1].window = 1024;
     weighted = new(tenants);
     weighted.settings[9].quantum = 768;
+    for (int pair = 0; pair < 2; pair++) begin
+      short_pair[pair] = new(tenants);
+      short_pair[pair].settings[short_tenants[pair]].quantum = 288;
+    end
     for (int step = 0; step < 1524; step++) begin
       for (int tenant = 0; tenant < tenants; tenant++) begin
         if (tenant == 1 || tenant == 4) begin
@@ -1139,18 +1269,26 @@ module tb;
           if (weighted.state[tenant].count < 8) weighted.accept(tenant, 256);
         end
       end
+      for (int pair = 0; pair < 2; pair++) begin
+        if (short_pair[pair].state[short_tenants[pair]].count < 8) short_pair[pair].accept(short_tenants[pair], 1);
+        if (short_pair[pair].state[long_tenants[pair]].count < 8) short_pair[pair].accept(long_tenants[pair], 256);
+        void'(short_pair[pair].step());
+      end
       void'(limited.step());
       void'(weighted.step());
       if (step == 499) begin
         for (int tenant = 0; tenant < MAX_TENANTS; tenant++) begin
           limited.picks[tenant] = 0;
           weighted.picks[tenant] = 0;
+          short_pair[0].picks[tenant] = 0;
+          short_pair[1].picks[tenant] = 0;
         end
       end
     end
-    $display("DEFICIT read between %0d and %0d, %0d and %0d, %0d and %0d, %0d and %0d", deficit_low[0],
-             deficit_high[0], deficit_low[1], deficit_high[1], deficit_low[2], deficit_high[2], deficit_low[3],
-             deficit_high[3]);
+    for (int pair = 0; pair < 8; pair++) begin
+      $display("port %0d tenant %0d DEFICIT read between %0d and %0d", read_ports[pair], read_tenants[pair],
+               deficit_low[pair], deficit_high[pair]);
+    end
 
     // The comparison only holds while every tenant but the limited one stays
     // backlogged.
@@ -1175,8 +1313,35 @@ module tb;
       fail("weighted shares differ from the model by more than one round");
     end
 
+    // The one-byte pairs repeat a short pattern, so the window may cut one
+    // pattern at either end.
+    for (int pair = 0; pair < 2; pair++) begin
+      predicted = short_pair[pair].picks[long_tenants[pair]];
+      measured = window_tenant_issues[short_ports[pair]][long_tenants[pair]];
+      $display("port %0d one-byte tenant %0d: %0d issues, model %0d; 256-byte tenant %0d: %0d issues, model %0d",
+               short_ports[pair], short_tenants[pair], window_tenant_issues[short_ports[pair]][short_tenants[pair]],
+               short_pair[pair].picks[short_tenants[pair]], long_tenants[pair], measured, predicted);
+      if (measured - predicted > 4 || predicted - measured > 4) begin
+        fail($sformatf("port %0d: the 256-byte tenant's share differs from the model by more than one pattern",
+                       short_ports[pair]));
+      end
+      if (window_issues[short_ports[pair]] < 1023) begin
+        fail($sformatf("link port %0d issued %0d in 1024 cycles", short_ports[pair], window_issues[short_ports[pair]]));
+      end
+    end
+
+    foreach (single_tenants[index]) begin
+      $display("port 6 tenant %0d: %0d issues, at most %0d bytes outstanding", single_tenants[index],
+               window_tenant_issues[6][single_tenants[index]], outstanding_peak[6][single_tenants[index]]);
+      if (window_tenant_issues[6][single_tenants[index]] == 0) fail($sformatf("port 6 tenant %0d never issued", single_tenants[index]));
+      if (outstanding_peak[6][single_tenants[index]] > 1024 + 255) begin
+        fail($sformatf("port 6 tenant %0d reached %0d bytes outstanding at a 1024-byte window", single_tenants[index],
+                       outstanding_peak[6][single_tenants[index]]));
+      end
+    end
+
     quiesce();
-    check_idle({2, 5}, {1, 4, 7, 9});
+    check_idle({2, 3, 4, 5, 6}, {1, 3, 4, 6, 7, 8, 9, 10, 11});
   endtask
 
   // RUN: tags
@@ -1275,10 +1440,33 @@ module tb;
     longint issues_at_floor;
     longint floor_cycle;
     bit     peak_armed;
+    longint epoch_issues[3];
+
+    // Window updates come one epoch apart. Port 2 tenant 5 holds a 256-byte
+    // window that grows by AI_STEP at each update, and its completions stay
+    // out, so it issues one more 256-byte descriptor per update. EPOCH is
+    // written before the first epoch after a link reset ends, because the
+    // first update after reset is the one compared with the next.
+    pulse_link_reset(1'b1);
+    wait_link_up();
+    write_register(2, EPOCH, 32'd1100);
+    if (cycle - link_release_cycle > 200) fail($sformatf("EPOCH write landed %0d cycles after reset", cycle - link_release_cycle));
+    write_register(2, state(5, WINDOW), 32'd256);
+    link_latency[2] = 1500;
+    for (int index = 0; index < 4; index++) send(3, 2, 5, 256, 1'b0);
+    fork
+      begin
+        for (int index = 0; index < 3; index++) begin
+          while (issues_total[2] <= index) @(posedge link_clk);
+          epoch_issues[index] = last_issue_cycle[2];
+        end
+      end
+    join_none
 
     wait_drain_end();
     set_link(100, 126);
     link_latency[0] = 300;
+    link_latency[2] = 1500;
     set_sinks(100);
 
     write_register(0, EPOCH, 32'd0);
@@ -1340,8 +1528,14 @@ module tb;
     end
 
     quiesce();
+    $display("port 2 issues at %0d, %0d and %0d cycles after reset", epoch_issues[0] - link_release_cycle,
+             epoch_issues[1] - link_release_cycle, epoch_issues[2] - link_release_cycle);
+    if (epoch_issues[2] - epoch_issues[1] != longint'(regs[2].epoch)) begin
+      fail($sformatf("port 2 window updates %0d cycles apart at EPOCH %0d", epoch_issues[2] - epoch_issues[1], regs[2].epoch));
+    end
     regs[0].window_known[0] = 1'b0;
     regs[1].window_known[2] = 1'b0;
+    regs[2].window_known[5] = 1'b0;
     check_idle({0, 1}, {0, 2});
   endtask
 
@@ -1601,6 +1795,8 @@ module tb;
 
   task automatic run_ahb();
     logic [31:0] data;
+    longint      written_first;
+    longint      written_last;
     logic [31:0] first;
     longint      read_cycle;
     int          tag;
@@ -1630,6 +1826,39 @@ module tb;
       end
     end
     wait_drain_end();
+
+    // EPOCH of every partition, and WINDOW and BURST of every tenant, read
+    // back with QUANTUM. With no round trips yet every window grows by
+    // AI_STEP at each epoch end.
+    for (int port = 0; port < port_count; port++) write_register(port, EPOCH, 32'(300 + 8 * port));
+    written_first = cycle;
+    for (int port = 0; port < port_count; port++) begin
+      for (int tenant = 0; tenant < tenants; tenant++) begin
+        write_register(port, state(tenant, WINDOW), 32'(1000 + 16 * tenant));
+        write_register(port, setting(tenant, BURST), 32'(2000 + 16 * port + tenant));
+      end
+    end
+    written_last = cycle;
+    for (int port = 0; port < port_count; port++) begin
+      check_register(port, EPOCH, 1'b0);
+      for (int tenant = 0; tenant < tenants; tenant++) begin
+        longint read_first;
+        int     growth;
+        int     lowest;
+        int     highest;
+        read_first = cycle;
+        read_value(port, state(tenant, WINDOW), data);
+        growth = int'(data) - (1000 + 16 * tenant);
+        lowest = int'((read_first - written_last) / regs[port].epoch) - 1;
+        highest = int'((cycle - written_first) / regs[port].epoch) + 1;
+        if (growth % 256 != 0 || growth / 256 < lowest || growth / 256 > highest) begin
+          fail($sformatf("port %0d tenant %0d WINDOW %0d, expected %0d plus 256 for each of %0d to %0d epochs", port,
+                         tenant, data, 1000 + 16 * tenant, lowest, highest));
+        end
+        check_register(port, setting(tenant, BURST), 1'b0);
+        check_register(port, setting(tenant, QUANTUM), 1'b0);
+      end
+    end
 
     // timestamp counts link cycles
     read_cycle = cycle;
@@ -1664,10 +1893,19 @@ module tb;
       write_register(3, EPOCH, value);
       check_register(3, EPOCH, 1'b0);
     end
+    // a distinct value in every field of every tenant, read back after all
+    // of them; the link reset below restores the defaults
+    for (int tenant = 0; tenant < tenants; tenant++) begin
+      for (int field = 0; field < 'h1C; field += 4) begin
+        write_register(3, setting(tenant, field), 32'h000F_0321 + 32'(field * 'h111 + tenant * 'h1001));
+      end
+    end
+    for (int tenant = 0; tenant < tenants; tenant++) check_tenant_settings(3, tenant);
     write_register(3, EPOCH, 32'd256);
     for (int field = 0; field < 'h1C; field += 4) begin
       write_register(3, setting(4, field), setting_defaults[field / 4]);
     end
+    check_tenant_settings(3, 4);
     write_register(3, state(4, WINDOW), 32'd65535);
 
     // read-only registers ignore writes
@@ -1784,6 +2022,9 @@ module tb;
   // afterwards; a descriptor sent during the test waits for its end.
   task automatic run_mbist();
     logic [31:0] data;
+    logic [31:0] status;
+    longint      issue_cycle;
+    longint      issues_before;
     longint      deadline;
     longint      busy_seen;
     longint      read_start;
@@ -1827,6 +2068,41 @@ module tb;
     wait_cycles(400);
     quiesce();
     check_idle({6}, {3});
+
+    // A test on a port with a descriptor waiting: port 2 tenant 5 has one
+    // descriptor out against a 256-byte window and one queued. A WINDOW write
+    // during the test opens the window, but no pick may happen until the test
+    // ends, and WIN_MAX brings the window back to 256 at the next epoch. The
+    // queued descriptor is lost to the test, so a link reset clears the port
+    // before the outstanding completion returns in its drain.
+    link_latency[2] = 3000;
+    issues_before = issues_total[2];
+    write_register(2, setting(5, WIN_MAX), 32'd256);
+    write_register(2, state(5, WINDOW), 32'd256);
+    send(4, 2, 5, 256, 1'b0);
+    send(4, 2, 5, 256, 1'b0);
+    wait_cycles(60);
+    issue_cycle = last_issue_cycle[2];
+    read_value(2, state(5, QUEUE_LEVEL), data);
+    if (data !== 32'd1) fail($sformatf("port 2 tenant 5 QUEUE_LEVEL %0d against a full window, expected 1", data));
+    write_register(2, MBIST_CTRL, 32'h1);
+    write_register(2, state(5, WINDOW), 32'd65535);
+    wait_cycles(20);
+    read_value(2, state(5, QUEUE_LEVEL), data);
+    read_value(2, STATUS, status);
+    if (!status[STATUS_MBIST_BUSY]) fail("the memory test of port 2 ended before its queue was read");
+    else if (data !== 32'd1) fail($sformatf("port 2 tenant 5 QUEUE_LEVEL %0d during the memory test, expected 1", data));
+    do begin
+      wait_cycles(100);
+      read_value(2, MBIST_CTRL, data);
+    end while (data[0] && cycle < issue_cycle + 2400);
+    if (data[0]) fail("second memory test of port 2 did not finish");
+    if (issues_total[2] != issues_before + 1) fail("port 2 issued during or after its memory test with the window closed");
+    wait_until_cycle(issue_cycle + 2500);
+    pulse_link_reset(1'b1);
+    wait_link_up();
+    wait_drain_end();
+    check_counters();
   endtask
 
   // RUN: random_dest
@@ -1840,6 +2116,13 @@ module tb;
     $display("FIGURE random_dest_issue_per_cycle %0.3f", real'(window_total(1'b0)) / 1024.0);
     quiesce();
     check_counters();
+
+    // a round trip above 65,535 cycles counts as 65,535
+    link_latency[1] = 65534;
+    send(0, 1, 4, 64, 1'b0);
+    wait_cycles(65600);
+    quiesce();
+    check_register(1, state(4, RTT_AVG), 1'b1);
   endtask
 
   // RUN: cpl_backlog
@@ -1939,6 +2222,7 @@ module tb;
     case (test_name)
       "resets":      limit_ns = 200000.0;
       "mbist":       limit_ns = 100000.0;
+      "random_dest": limit_ns = 100000.0;
       default:       limit_ns = 60000.0;
     endcase
     fork
