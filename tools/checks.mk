@@ -1,0 +1,164 @@
+# OWN CHECKS
+# Each check writes under CHECK_DIR, and fails when an input is missing or its
+# tool ends without a verdict.
+CHECK_DIR      = build/checks
+SIM           := poppy
+SIM_THREADS   := 4
+STA           := sta
+CELL_MODEL_DIR = $(KIT_DIR)/verilog/stdcell
+PORT_FINAL     = $(call results,qos_port)
+TOP_FINAL      = $(call results,qos_regulator)
+PORT_VIEW_LEF  = $(PORT_VIEW_DIR)/qos_port.lef
+
+# Inputs, which the cases in tests/cases replace with bad ones
+SCAN_PORT_NETLIST = $(PORT_FINAL)/6_final.v
+SCAN_TOP_NETLIST  = $(TOP_FINAL)/6_final.v
+SCAN_DIR          = $(CHECK_DIR)/scan
+XPROP_DIR         = $(CHECK_DIR)/xprop
+XPROP_REPLACE     =
+FLAT_DIR          = $(CHECK_DIR)/flat
+FLAT_SDC_func     = constraints/qos_regulator.func.sdc
+FLAT_SDC_shift    = constraints/qos_regulator.shift.sdc
+FLAT_RUNS         = slow:func slow:shift fast:func fast:shift
+MEASURE_DIR       = $(CHECK_DIR)/measures
+
+.PHONY: signoff check-scan check-scan-port check-scan-top check-xprop check-measures \
+        check-flat check-cases
+
+# SCAN SHIFT
+# $(1) folder, $(2) partition netlist, $(3) top netlist, empty for the
+# partition alone
+define scan_recipe
+	@test -f $(2) && test -f $(call reports,qos_port)/scan_chains.rpt \
+	  $(if $(3),&& test -f $(3) && test -f $(call reports,qos_regulator)/scan_chains.rpt) \
+	  || { echo "FAIL scan: a final netlist or a stitching report is missing"; exit 1; }
+	mkdir -p $(1)
+	tclsh scripts/cell_models.tcl $(CELL_MODEL_DIR) $(1)/cell_flavours.v
+	tclsh scripts/scan_lengths.tcl $(2) $(call reports,qos_port)/scan_chains.rpt \
+	  $(if $(3),$(3) $(call reports,qos_regulator)/scan_chains.rpt) > $(1)/lengths.txt \
+	  || { echo "FAIL scan: chains and netlist disagree"; exit 1; }
+	{ ls $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v; echo $(1)/cell_flavours.v; \
+	  echo rtl/macro/fakeregfile_128x64.sv; echo $(2); $(if $(3),echo $(3);) \
+	  echo tests/checks/scan_shift_tb.sv; } > $(1)/files.f
+	$(SIM) sim -f $(1)/files.f --top scan_shift_tb -nospecify --threads $(SIM_THREADS) \
+	  $(if $(3),+define+SCAN_TOP) +lengths=$(1)/lengths.txt > $(1)/shift.log 2>&1 \
+	  || { grep -v " PASS$$" $(1)/shift.log | tail -20; echo "FAIL scan: see $(1)/shift.log"; exit 1; }
+	grep "^scan shift: all" $(1)/shift.log
+endef
+
+check-scan-port:
+	$(call scan_recipe,$(SCAN_DIR)/qos_port,$(SCAN_PORT_NETLIST),)
+
+check-scan-top:
+	$(call scan_recipe,$(SCAN_DIR)/qos_regulator,$(SCAN_PORT_NETLIST),$(SCAN_TOP_NETLIST))
+
+check-scan: check-scan-port check-scan-top
+
+# UNKNOWNS AFTER RESET
+# The RTL top in four states, with the kit's clock gate model. XPROP_REPLACE
+# takes FILE=COPY pairs that swap an RTL file for an edited copy.
+check-xprop:
+	mkdir -p $(XPROP_DIR)
+	tclsh flow/file_list.tcl designs/qos_regulator.json > $(XPROP_DIR)/rtl.f
+	{ sed $(foreach pair,$(XPROP_REPLACE),-e 's|^$(word 1,$(subst =, ,$(pair)))$$|$(word 2,$(subst =, ,$(pair)))|') \
+	    -e '' $(XPROP_DIR)/rtl.f; \
+	  echo rtl/macro/fakeregfile_128x64.sv; \
+	  echo $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+	  echo tests/checks/xprop_tb.sv; } > $(XPROP_DIR)/files.f
+	$(SIM) sim -f $(XPROP_DIR)/files.f --top xprop_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	  > $(XPROP_DIR)/xprop.log 2>&1 \
+	  || { tail -20 $(XPROP_DIR)/xprop.log; echo "FAIL xprop: see $(XPROP_DIR)/xprop.log"; exit 1; }
+	grep "^xprop: no control output unknown" $(XPROP_DIR)/xprop.log
+
+# PLACEMENT AND CLOCK MEASURES
+# Threshold share, partition utilization and channels from each level's final
+# DEF; clock insertion and skew at the slow corner from each level's SPEF. The
+# limits can be changed on the command line (SLVT_LIMIT_PCT,
+# UTILIZATION_TARGET_PCT, UTILIZATION_TOLERANCE_PCT, CHANNEL_LIMIT_UM,
+# CLOCK_SKEW_LIMIT_PS, CLOCK_INSERTION_LIMIT_PS).
+measure_run = MEASURE_LEVEL=$(1) MEASURE_DEF=$(2) MEASURE_LEFS="$(3)" MEASURE_OUT=$(MEASURE_DIR)/$(1).txt \
+  $(OPENROAD) -no_splash -exit -threads 1 scripts/measures.tcl > $(MEASURE_DIR)/$(1).log 2>&1
+
+clock_run = CLOCK_LEVEL=$(1) CLOCK_LIBS="$(call kit_libs,SS) $(MACRO_LIB)" \
+  CLOCK_PORT_NETLIST=$(PORT_FINAL)/6_final.v CLOCK_PORT_SPEF=$(PORT_FINAL)/6_final.spef \
+  CLOCK_TOP_NETLIST=$(TOP_FINAL)/6_final.v CLOCK_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
+  CLOCK_SDC=$(2) CLOCK_OUT=$(MEASURE_DIR)/clock_$(1).txt \
+  $(STA) -no_splash -exit scripts/clock_tree.tcl > $(MEASURE_DIR)/clock_$(1).log 2>&1
+
+check-measures:
+	mkdir -p $(MEASURE_DIR)
+	rm -f $(MEASURE_DIR)/*.txt
+	status=0; \
+	$(call measure_run,port,$(PORT_FINAL)/6_final.def,$(KIT_LEFS) $(MACRO_LEF)) || status=1; \
+	MEASURE_PORT_RESULT=$(MEASURE_DIR)/port.txt \
+	  $(call measure_run,top,$(TOP_FINAL)/6_final.def,$(KIT_LEFS) $(PORT_VIEW_LEF)) || status=1; \
+	( $(call clock_run,port,constraints/qos_port.func.sdc) ) & port_clock=$$!; \
+	$(call clock_run,flat,constraints/qos_regulator.func.sdc) || status=1; \
+	wait $$port_clock || status=1; \
+	for run in port top clock_port clock_flat; do \
+	  grep -h "^PASS\|^FAIL" $(MEASURE_DIR)/$$run.log; \
+	  tail -1 $(MEASURE_DIR)/$$run.txt 2> /dev/null | grep -qx complete \
+	    || { echo "FAIL measures: $$run did not finish, see $(MEASURE_DIR)/$$run.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# FLAT TIMING
+# Both netlists linked, each partition copy with the partition's parasitics,
+# one session for each corner and mode, four at a time.
+flat_libs_slow = $(call kit_libs,SS) $(MACRO_LIB)
+flat_libs_fast = $(call kit_libs,FF) $(MACRO_LIB)
+
+check-flat:
+	mkdir -p $(FLAT_DIR)
+	for run in $(FLAT_RUNS); do \
+	  corner=$${run%:*}; mode=$${run#*:}; \
+	  if [ $$corner = slow ]; then libs="$(flat_libs_slow)"; else libs="$(flat_libs_fast)"; fi; \
+	  sdc=$(FLAT_SDC_func); [ $$mode = shift ] && sdc=$(FLAT_SDC_shift); \
+	  rm -f $(FLAT_DIR)/$${corner}_$$mode.rpt; \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_SDC=$$sdc \
+	  FLAT_PORT_NETLIST=$(PORT_FINAL)/6_final.v FLAT_PORT_SPEF=$(PORT_FINAL)/6_final.spef \
+	  FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
+	  FLAT_OUT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
+	    $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1 & \
+	done; wait
+	tclsh scripts/flat_compare.tcl $(FLAT_DIR) "$(FLAT_RUNS)" build/signoff/qos_regulator/report.json \
+	  $(call reports,qos_regulator)/final_timing.rpt
+
+# SIGN-OFF
+# Both levels through the sign-off command, then every check above. All of
+# them run, and the target fails if any one failed.
+signoff: final-top
+	@status=0; \
+	for step in "signoff run signoff/qos_port.toml" "signoff run signoff/qos_regulator.toml" \
+	    "$(MAKE) --no-print-directory check-scan" "$(MAKE) --no-print-directory check-xprop" \
+	    "$(MAKE) --no-print-directory check-measures" "$(MAKE) --no-print-directory check-flat"; do \
+	  echo "== $$step"; \
+	  $$step || { echo "FAILED: $$step"; status=1; }; \
+	done; \
+	exit $$status
+
+# BAD INPUTS
+# Each check must fail on its case in tests/cases, with the message named here.
+# $(1) expected text, $(2) log, $(3) command
+expect_failure = if $(3) > $(2) 2>&1; then echo "a bad input passed: see $(2)"; exit 1; fi; \
+  grep -F "$(1)" $(2) > /dev/null || { echo "no '$(1)' in $(2)"; exit 1; }; \
+  echo "failed as expected: $(1)"
+
+CASE_DIR = $(CHECK_DIR)/cases
+
+check-cases:
+	mkdir -p $(CASE_DIR)
+	tclsh tests/cases/scan_skip_stage.tcl $(PORT_FINAL)/6_final.v $(CASE_DIR)/scan_skip_stage.v
+	$(call expect_failure,FAIL scan,$(CASE_DIR)/scan_skip_stage.log,$(MAKE) --no-print-directory check-scan-port \
+	  SCAN_PORT_NETLIST=$(CASE_DIR)/scan_skip_stage.v SCAN_DIR=$(CASE_DIR)/scan)
+	tclsh tests/cases/xprop_link_valid_unreset.tcl rtl/egress.sv $(CASE_DIR)/egress.sv
+	$(call expect_failure,control outputs unknown after reset,$(CASE_DIR)/xprop.log,$(MAKE) --no-print-directory \
+	  check-xprop XPROP_REPLACE=rtl/egress.sv=$(CASE_DIR)/egress.sv XPROP_DIR=$(CASE_DIR)/xprop)
+	$(call expect_failure,FAIL slvt_share_pct,$(CASE_DIR)/measures.log,$(MAKE) --no-print-directory \
+	  check-measures MEASURE_DIR=$(CASE_DIR)/measures SLVT_LIMIT_PCT=5 UTILIZATION_TARGET_PCT=60 \
+	  CHANNEL_LIMIT_UM=8 CLOCK_SKEW_LIMIT_PS=10 CLOCK_INSERTION_LIMIT_PS=100)
+	for rule in utilization_pct channel_max_um partition_skew_ps chip_link_clk_skew_ps chip_partition_insertion_ps; do \
+	  grep -q "^FAIL $$rule" $(CASE_DIR)/measures.log || { echo "no FAIL $$rule in $(CASE_DIR)/measures.log"; exit 1; }; \
+	done
+	$(call expect_failure,FAIL flat,$(CASE_DIR)/flat.log,$(MAKE) --no-print-directory check-flat \
+	  FLAT_DIR=$(CASE_DIR)/flat FLAT_RUNS=slow:func FLAT_SDC_func=tests/cases/flat_setup_uncertainty.sdc)
