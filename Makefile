@@ -5,6 +5,7 @@ include flow/kit.mk
 include tools/tools.mk
 include tools/equiv.mk
 include .ci/ci.mk
+include tools/checks.mk
 
 STAGE       := flow/stage.sh
 OPENROAD    := openroad
