@@ -23,7 +23,7 @@ FLOW_COMMON  = tools/tools.mk flow/kit.mk flow/stage.sh
         cts-top grt-top route-top final-top \
         synth-top floorplan-top place-top ci-flow test-checks clean
 
-all: report-port check-port report-top
+all: report-port check-port final-top
 
 # SYNTHESIS
 # $(1) level, $(2) modules kept as black boxes

@@ -457,7 +457,10 @@ instances at about 0.14 um\ :sup:`2` each (a fifth are scan flops at
 0.36 um\ :sup:`2`), or 3,600 um\ :sup:`2`, plus 2,530 um\ :sup:`2` of macros
 (nine of 8.36 x 33.6 um). At 53% that is a core of about 11,600 um\ :sup:`2`,
 or 152 x 76 um. The outline is recomputed from the synthesized netlist and
-fixed at RTL freeze.
+fixed at RTL freeze. At 12 tenants the synthesized partition has 4,851
+um\ :sup:`2` of cells, 241 um\ :sup:`2` of taps and 2,528 um\ :sup:`2` of
+macros, which gives a core of 169.78 x 85.05 um; after the clock tree, hold
+repair and port buffers the routed partition stands at 54.0%.
 
 * The nine macros form one row along the south edge, all in orientation R180,
   so that their pins face east and their read data sit at the north end next
@@ -482,7 +485,10 @@ with channels of 12 um or less, and the spine on the west. The column is
 8 x 76 + 7 x 12 = 692 um tall at the widest channels. The spine's width is set
 by its vertical buses: about 1,500 wires on M5 and M7 (36 tracks per um
 together), using at most half of the tracks left beside the straps, so about
-100 um. The top is then roughly 255 x 700 um. Network ports sit on the west
+100 um. The top is then roughly 255 x 700 um. The first top floorplan, with
+the 85 um partition and a 20 um strip on the east edge for the link ports'
+buffers, is 294.2 x 770.9 um. The partitions sit on a 2.16 um grid, so that
+their M4 pins stay on the top's tracks, which leaves channels of about 10 um. Network ports sit on the west
 edge at the height of their partition, and link ports on the east edge in line
 with their partition's pins. Over the partitions the top uses M7 for straps
 and signals. M8 and M9 carry power only, fed from VDD and VSS bumps on a 50 um

@@ -112,3 +112,8 @@ reason = "loaded on the link side before the acknowledge rises and held until th
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "bit 0 only tells BUSY from IDLE, and the slave answers both with the same zero-wait OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["net_cpl_data[27]", "net_cpl_data[28]", "net_cpl_data[29]", "net_cpl_data[30]", "net_cpl_data[31]", "net_cpl_data[59]", "net_cpl_data[60]", "net_cpl_data[61]", "net_cpl_data[62]", "net_cpl_data[63]", "net_cpl_data[91]", "net_cpl_data[92]", "net_cpl_data[93]", "net_cpl_data[94]", "net_cpl_data[95]", "net_cpl_data[123]", "net_cpl_data[124]", "net_cpl_data[125]", "net_cpl_data[126]", "net_cpl_data[127]", "net_cpl_data[155]", "net_cpl_data[156]", "net_cpl_data[157]", "net_cpl_data[158]", "net_cpl_data[159]", "net_cpl_data[187]", "net_cpl_data[188]", "net_cpl_data[189]", "net_cpl_data[190]", "net_cpl_data[191]", "net_cpl_data[219]", "net_cpl_data[220]", "net_cpl_data[221]", "net_cpl_data[222]", "net_cpl_data[223]", "net_cpl_data[251]", "net_cpl_data[252]", "net_cpl_data[253]", "net_cpl_data[254]", "net_cpl_data[255]"]
+reason = "bits 31:27 of every network completion are zero by the completion format"
