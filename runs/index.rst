@@ -1,6 +1,8 @@
 Runs
 ====
 
+The record of CI on the first landing is :doc:`ci_first_landing`.
+
 One row per run that decided something. Timing is in the ``func`` mode with
 5% OCV and 30 ps setup and 8 ps hold uncertainty; before the clock tree the
 clocks are ideal and wires are estimated from placement. Area is standard
