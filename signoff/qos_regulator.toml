@@ -77,8 +77,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # Bump feed points on the M9 straps, written by scripts/bump_sources.tcl from
 # the final database
 [power]
-sources.VDD = [["M9", 34.680, 19.000], ["M9", 34.680, 25.000], ["M9", 34.680, 31.000], ["M9", 34.680, 119.000], ["M9", 34.680, 125.000], ["M9", 34.680, 131.000], ["M9", 34.680, 219.000], ["M9", 34.680, 225.000], ["M9", 34.680, 231.000], ["M9", 34.680, 319.000], ["M9", 34.680, 325.000], ["M9", 34.680, 331.000], ["M9", 34.680, 419.000], ["M9", 34.680, 425.000], ["M9", 34.680, 431.000], ["M9", 34.680, 519.000], ["M9", 34.680, 525.000], ["M9", 34.680, 531.000], ["M9", 34.680, 619.000], ["M9", 34.680, 625.000], ["M9", 34.680, 631.000], ["M9", 34.680, 719.000], ["M9", 34.680, 725.000], ["M9", 34.680, 731.000], ["M9", 84.680, 69.000], ["M9", 84.680, 75.000], ["M9", 84.680, 81.000], ["M9", 84.680, 169.000], ["M9", 84.680, 175.000], ["M9", 84.680, 181.000], ["M9", 84.680, 269.000], ["M9", 84.680, 275.000], ["M9", 84.680, 281.000], ["M9", 84.680, 369.000], ["M9", 84.680, 375.000], ["M9", 84.680, 381.000], ["M9", 84.680, 469.000], ["M9", 84.680, 475.000], ["M9", 84.680, 481.000], ["M9", 84.680, 569.000], ["M9", 84.680, 575.000], ["M9", 84.680, 581.000], ["M9", 84.680, 669.000], ["M9", 84.680, 675.000], ["M9", 84.680, 681.000], ["M9", 134.680, 19.000], ["M9", 134.680, 25.000], ["M9", 134.680, 31.000], ["M9", 134.680, 119.000], ["M9", 134.680, 125.000], ["M9", 134.680, 131.000], ["M9", 134.680, 219.000], ["M9", 134.680, 225.000], ["M9", 134.680, 231.000], ["M9", 134.680, 319.000], ["M9", 134.680, 325.000], ["M9", 134.680, 331.000], ["M9", 134.680, 419.000], ["M9", 134.680, 425.000], ["M9", 134.680, 431.000], ["M9", 134.680, 519.000], ["M9", 134.680, 525.000], ["M9", 134.680, 531.000], ["M9", 134.680, 619.000], ["M9", 134.680, 625.000], ["M9", 134.680, 631.000], ["M9", 134.680, 719.000], ["M9", 134.680, 725.000], ["M9", 134.680, 731.000], ["M9", 184.680, 69.000], ["M9", 184.680, 75.000], ["M9", 184.680, 81.000], ["M9", 184.680, 169.000], ["M9", 184.680, 175.000], ["M9", 184.680, 181.000], ["M9", 184.680, 269.000], ["M9", 184.680, 275.000], ["M9", 184.680, 281.000], ["M9", 184.680, 369.000], ["M9", 184.680, 375.000], ["M9", 184.680, 381.000], ["M9", 184.680, 469.000], ["M9", 184.680, 475.000], ["M9", 184.680, 481.000], ["M9", 184.680, 569.000], ["M9", 184.680, 575.000], ["M9", 184.680, 581.000], ["M9", 184.680, 669.000], ["M9", 184.680, 675.000], ["M9", 184.680, 681.000], ["M9", 234.680, 19.000], ["M9", 234.680, 25.000], ["M9", 234.680, 31.000], ["M9", 234.680, 119.000], ["M9", 234.680, 125.000], ["M9", 234.680, 131.000], ["M9", 234.680, 219.000], ["M9", 234.680, 225.000], ["M9", 234.680, 231.000], ["M9", 234.680, 319.000], ["M9", 234.680, 325.000], ["M9", 234.680, 331.000], ["M9", 234.680, 419.000], ["M9", 234.680, 425.000], ["M9", 234.680, 431.000], ["M9", 234.680, 519.000], ["M9", 234.680, 525.000], ["M9", 234.680, 531.000], ["M9", 234.680, 619.000], ["M9", 234.680, 625.000], ["M9", 234.680, 631.000], ["M9", 234.680, 719.000], ["M9", 234.680, 725.000], ["M9", 234.680, 731.000], ["M9", 284.680, 69.000], ["M9", 284.680, 75.000], ["M9", 284.680, 81.000], ["M9", 284.680, 169.000], ["M9", 284.680, 175.000], ["M9", 284.680, 181.000], ["M9", 284.680, 269.000], ["M9", 284.680, 275.000], ["M9", 284.680, 281.000], ["M9", 284.680, 369.000], ["M9", 284.680, 375.000], ["M9", 284.680, 381.000], ["M9", 284.680, 469.000], ["M9", 284.680, 475.000], ["M9", 284.680, 481.000], ["M9", 284.680, 569.000], ["M9", 284.680, 575.000], ["M9", 284.680, 581.000], ["M9", 284.680, 669.000], ["M9", 284.680, 675.000], ["M9", 284.680, 681.000]]
-sources.VSS = [["M9", 32.080, 69.000], ["M9", 32.080, 75.000], ["M9", 32.080, 81.000], ["M9", 32.080, 169.000], ["M9", 32.080, 175.000], ["M9", 32.080, 181.000], ["M9", 32.080, 269.000], ["M9", 32.080, 275.000], ["M9", 32.080, 281.000], ["M9", 32.080, 369.000], ["M9", 32.080, 375.000], ["M9", 32.080, 381.000], ["M9", 32.080, 469.000], ["M9", 32.080, 475.000], ["M9", 32.080, 481.000], ["M9", 32.080, 569.000], ["M9", 32.080, 575.000], ["M9", 32.080, 581.000], ["M9", 32.080, 669.000], ["M9", 32.080, 675.000], ["M9", 32.080, 681.000], ["M9", 82.080, 19.000], ["M9", 82.080, 25.000], ["M9", 82.080, 31.000], ["M9", 82.080, 119.000], ["M9", 82.080, 125.000], ["M9", 82.080, 131.000], ["M9", 82.080, 219.000], ["M9", 82.080, 225.000], ["M9", 82.080, 231.000], ["M9", 82.080, 319.000], ["M9", 82.080, 325.000], ["M9", 82.080, 331.000], ["M9", 82.080, 419.000], ["M9", 82.080, 425.000], ["M9", 82.080, 431.000], ["M9", 82.080, 519.000], ["M9", 82.080, 525.000], ["M9", 82.080, 531.000], ["M9", 82.080, 619.000], ["M9", 82.080, 625.000], ["M9", 82.080, 631.000], ["M9", 82.080, 719.000], ["M9", 82.080, 725.000], ["M9", 82.080, 731.000], ["M9", 132.080, 69.000], ["M9", 132.080, 75.000], ["M9", 132.080, 81.000], ["M9", 132.080, 169.000], ["M9", 132.080, 175.000], ["M9", 132.080, 181.000], ["M9", 132.080, 269.000], ["M9", 132.080, 275.000], ["M9", 132.080, 281.000], ["M9", 132.080, 369.000], ["M9", 132.080, 375.000], ["M9", 132.080, 381.000], ["M9", 132.080, 469.000], ["M9", 132.080, 475.000], ["M9", 132.080, 481.000], ["M9", 132.080, 569.000], ["M9", 132.080, 575.000], ["M9", 132.080, 581.000], ["M9", 132.080, 669.000], ["M9", 132.080, 675.000], ["M9", 132.080, 681.000], ["M9", 182.080, 19.000], ["M9", 182.080, 25.000], ["M9", 182.080, 31.000], ["M9", 182.080, 119.000], ["M9", 182.080, 125.000], ["M9", 182.080, 131.000], ["M9", 182.080, 219.000], ["M9", 182.080, 225.000], ["M9", 182.080, 231.000], ["M9", 182.080, 319.000], ["M9", 182.080, 325.000], ["M9", 182.080, 331.000], ["M9", 182.080, 419.000], ["M9", 182.080, 425.000], ["M9", 182.080, 431.000], ["M9", 182.080, 519.000], ["M9", 182.080, 525.000], ["M9", 182.080, 531.000], ["M9", 182.080, 619.000], ["M9", 182.080, 625.000], ["M9", 182.080, 631.000], ["M9", 182.080, 719.000], ["M9", 182.080, 725.000], ["M9", 182.080, 731.000], ["M9", 232.080, 69.000], ["M9", 232.080, 75.000], ["M9", 232.080, 81.000], ["M9", 232.080, 169.000], ["M9", 232.080, 175.000], ["M9", 232.080, 181.000], ["M9", 232.080, 269.000], ["M9", 232.080, 275.000], ["M9", 232.080, 281.000], ["M9", 232.080, 369.000], ["M9", 232.080, 375.000], ["M9", 232.080, 381.000], ["M9", 232.080, 469.000], ["M9", 232.080, 475.000], ["M9", 232.080, 481.000], ["M9", 232.080, 569.000], ["M9", 232.080, 575.000], ["M9", 232.080, 581.000], ["M9", 232.080, 669.000], ["M9", 232.080, 675.000], ["M9", 232.080, 681.000], ["M9", 282.080, 19.000], ["M9", 282.080, 25.000], ["M9", 282.080, 31.000], ["M9", 282.080, 119.000], ["M9", 282.080, 125.000], ["M9", 282.080, 131.000], ["M9", 282.080, 219.000], ["M9", 282.080, 225.000], ["M9", 282.080, 231.000], ["M9", 282.080, 319.000], ["M9", 282.080, 325.000], ["M9", 282.080, 331.000], ["M9", 282.080, 419.000], ["M9", 282.080, 425.000], ["M9", 282.080, 431.000], ["M9", 282.080, 519.000], ["M9", 282.080, 525.000], ["M9", 282.080, 531.000], ["M9", 282.080, 619.000], ["M9", 282.080, 625.000], ["M9", 282.080, 631.000], ["M9", 282.080, 719.000], ["M9", 282.080, 725.000], ["M9", 282.080, 731.000]]
+sources.VDD = [["M9", 26.500, 19.000], ["M9", 26.500, 25.000], ["M9", 26.500, 31.000], ["M9", 26.500, 119.000], ["M9", 26.500, 125.000], ["M9", 26.500, 131.000], ["M9", 26.500, 219.000], ["M9", 26.500, 225.000], ["M9", 26.500, 231.000], ["M9", 26.500, 319.000], ["M9", 26.500, 325.000], ["M9", 26.500, 331.000], ["M9", 26.500, 419.000], ["M9", 26.500, 425.000], ["M9", 26.500, 431.000], ["M9", 26.500, 519.000], ["M9", 26.500, 525.000], ["M9", 26.500, 531.000], ["M9", 26.500, 619.000], ["M9", 26.500, 625.000], ["M9", 26.500, 631.000], ["M9", 26.500, 719.000], ["M9", 26.500, 725.000], ["M9", 26.500, 731.000], ["M9", 76.500, 69.000], ["M9", 76.500, 75.000], ["M9", 76.500, 81.000], ["M9", 76.500, 169.000], ["M9", 76.500, 175.000], ["M9", 76.500, 181.000], ["M9", 76.500, 269.000], ["M9", 76.500, 275.000], ["M9", 76.500, 281.000], ["M9", 76.500, 369.000], ["M9", 76.500, 375.000], ["M9", 76.500, 381.000], ["M9", 76.500, 469.000], ["M9", 76.500, 475.000], ["M9", 76.500, 481.000], ["M9", 76.500, 569.000], ["M9", 76.500, 575.000], ["M9", 76.500, 581.000], ["M9", 76.500, 669.000], ["M9", 76.500, 675.000], ["M9", 76.500, 681.000], ["M9", 126.500, 19.000], ["M9", 126.500, 25.000], ["M9", 126.500, 31.000], ["M9", 126.500, 119.000], ["M9", 126.500, 125.000], ["M9", 126.500, 131.000], ["M9", 126.500, 219.000], ["M9", 126.500, 225.000], ["M9", 126.500, 231.000], ["M9", 126.500, 319.000], ["M9", 126.500, 325.000], ["M9", 126.500, 331.000], ["M9", 126.500, 419.000], ["M9", 126.500, 425.000], ["M9", 126.500, 431.000], ["M9", 126.500, 519.000], ["M9", 126.500, 525.000], ["M9", 126.500, 531.000], ["M9", 126.500, 619.000], ["M9", 126.500, 625.000], ["M9", 126.500, 631.000], ["M9", 126.500, 719.000], ["M9", 126.500, 725.000], ["M9", 126.500, 731.000], ["M9", 176.500, 69.000], ["M9", 176.500, 75.000], ["M9", 176.500, 81.000], ["M9", 176.500, 169.000], ["M9", 176.500, 175.000], ["M9", 176.500, 181.000], ["M9", 176.500, 269.000], ["M9", 176.500, 275.000], ["M9", 176.500, 281.000], ["M9", 176.500, 369.000], ["M9", 176.500, 375.000], ["M9", 176.500, 381.000], ["M9", 176.500, 469.000], ["M9", 176.500, 475.000], ["M9", 176.500, 481.000], ["M9", 176.500, 569.000], ["M9", 176.500, 575.000], ["M9", 176.500, 581.000], ["M9", 176.500, 669.000], ["M9", 176.500, 675.000], ["M9", 176.500, 681.000], ["M9", 226.500, 19.000], ["M9", 226.500, 25.000], ["M9", 226.500, 31.000], ["M9", 226.500, 119.000], ["M9", 226.500, 125.000], ["M9", 226.500, 131.000], ["M9", 226.500, 219.000], ["M9", 226.500, 225.000], ["M9", 226.500, 231.000], ["M9", 226.500, 319.000], ["M9", 226.500, 325.000], ["M9", 226.500, 331.000], ["M9", 226.500, 419.000], ["M9", 226.500, 425.000], ["M9", 226.500, 431.000], ["M9", 226.500, 519.000], ["M9", 226.500, 525.000], ["M9", 226.500, 531.000], ["M9", 226.500, 619.000], ["M9", 226.500, 625.000], ["M9", 226.500, 631.000], ["M9", 226.500, 719.000], ["M9", 226.500, 725.000], ["M9", 226.500, 731.000], ["M9", 276.500, 69.000], ["M9", 276.500, 75.000], ["M9", 276.500, 81.000], ["M9", 276.500, 169.000], ["M9", 276.500, 175.000], ["M9", 276.500, 181.000], ["M9", 276.500, 269.000], ["M9", 276.500, 275.000], ["M9", 276.500, 281.000], ["M9", 276.500, 369.000], ["M9", 276.500, 375.000], ["M9", 276.500, 381.000], ["M9", 276.500, 469.000], ["M9", 276.500, 475.000], ["M9", 276.500, 481.000], ["M9", 276.500, 569.000], ["M9", 276.500, 575.000], ["M9", 276.500, 581.000], ["M9", 276.500, 669.000], ["M9", 276.500, 675.000], ["M9", 276.500, 681.000]]
+sources.VSS = [["M9", 23.500, 69.000], ["M9", 23.500, 75.000], ["M9", 23.500, 81.000], ["M9", 23.500, 169.000], ["M9", 23.500, 175.000], ["M9", 23.500, 181.000], ["M9", 23.500, 269.000], ["M9", 23.500, 275.000], ["M9", 23.500, 281.000], ["M9", 23.500, 369.000], ["M9", 23.500, 375.000], ["M9", 23.500, 381.000], ["M9", 23.500, 469.000], ["M9", 23.500, 475.000], ["M9", 23.500, 481.000], ["M9", 23.500, 569.000], ["M9", 23.500, 575.000], ["M9", 23.500, 581.000], ["M9", 23.500, 669.000], ["M9", 23.500, 675.000], ["M9", 23.500, 681.000], ["M9", 73.500, 19.000], ["M9", 73.500, 25.000], ["M9", 73.500, 31.000], ["M9", 73.500, 119.000], ["M9", 73.500, 125.000], ["M9", 73.500, 131.000], ["M9", 73.500, 219.000], ["M9", 73.500, 225.000], ["M9", 73.500, 231.000], ["M9", 73.500, 319.000], ["M9", 73.500, 325.000], ["M9", 73.500, 331.000], ["M9", 73.500, 419.000], ["M9", 73.500, 425.000], ["M9", 73.500, 431.000], ["M9", 73.500, 519.000], ["M9", 73.500, 525.000], ["M9", 73.500, 531.000], ["M9", 73.500, 619.000], ["M9", 73.500, 625.000], ["M9", 73.500, 631.000], ["M9", 73.500, 719.000], ["M9", 73.500, 725.000], ["M9", 73.500, 731.000], ["M9", 123.500, 69.000], ["M9", 123.500, 75.000], ["M9", 123.500, 81.000], ["M9", 123.500, 169.000], ["M9", 123.500, 175.000], ["M9", 123.500, 181.000], ["M9", 123.500, 269.000], ["M9", 123.500, 275.000], ["M9", 123.500, 281.000], ["M9", 123.500, 369.000], ["M9", 123.500, 375.000], ["M9", 123.500, 381.000], ["M9", 123.500, 469.000], ["M9", 123.500, 475.000], ["M9", 123.500, 481.000], ["M9", 123.500, 569.000], ["M9", 123.500, 575.000], ["M9", 123.500, 581.000], ["M9", 123.500, 669.000], ["M9", 123.500, 675.000], ["M9", 123.500, 681.000], ["M9", 173.500, 19.000], ["M9", 173.500, 25.000], ["M9", 173.500, 31.000], ["M9", 173.500, 119.000], ["M9", 173.500, 125.000], ["M9", 173.500, 131.000], ["M9", 173.500, 219.000], ["M9", 173.500, 225.000], ["M9", 173.500, 231.000], ["M9", 173.500, 319.000], ["M9", 173.500, 325.000], ["M9", 173.500, 331.000], ["M9", 173.500, 419.000], ["M9", 173.500, 425.000], ["M9", 173.500, 431.000], ["M9", 173.500, 519.000], ["M9", 173.500, 525.000], ["M9", 173.500, 531.000], ["M9", 173.500, 619.000], ["M9", 173.500, 625.000], ["M9", 173.500, 631.000], ["M9", 173.500, 719.000], ["M9", 173.500, 725.000], ["M9", 173.500, 731.000], ["M9", 223.500, 69.000], ["M9", 223.500, 75.000], ["M9", 223.500, 81.000], ["M9", 223.500, 169.000], ["M9", 223.500, 175.000], ["M9", 223.500, 181.000], ["M9", 223.500, 269.000], ["M9", 223.500, 275.000], ["M9", 223.500, 281.000], ["M9", 223.500, 369.000], ["M9", 223.500, 375.000], ["M9", 223.500, 381.000], ["M9", 223.500, 469.000], ["M9", 223.500, 475.000], ["M9", 223.500, 481.000], ["M9", 223.500, 569.000], ["M9", 223.500, 575.000], ["M9", 223.500, 581.000], ["M9", 223.500, 669.000], ["M9", 223.500, 675.000], ["M9", 223.500, 681.000], ["M9", 273.500, 19.000], ["M9", 273.500, 25.000], ["M9", 273.500, 31.000], ["M9", 273.500, 119.000], ["M9", 273.500, 125.000], ["M9", 273.500, 131.000], ["M9", 273.500, 219.000], ["M9", 273.500, 225.000], ["M9", 273.500, 231.000], ["M9", 273.500, 319.000], ["M9", 273.500, 325.000], ["M9", 273.500, 331.000], ["M9", 273.500, 419.000], ["M9", 273.500, 425.000], ["M9", 273.500, 431.000], ["M9", 273.500, 519.000], ["M9", 273.500, 525.000], ["M9", 273.500, 531.000], ["M9", 273.500, 619.000], ["M9", 273.500, 625.000], ["M9", 273.500, 631.000], ["M9", 273.500, 719.000], ["M9", 273.500, 725.000], ["M9", 273.500, 731.000]]
 
 # CROSSINGS
 [[crossing]]
