@@ -18,10 +18,13 @@ set_output_delay {*}$link -max 350 $west_outputs
 set_output_delay {*}$link -min 0 $west_outputs
 
 # EAST EDGE
-# These ports go straight to top pins, so they take the top's link budgets.
+# These ports go straight to top pins, which have 400 ps budgets. The top's
+# port buffer and wire add about 20 ps, and the partition's registers tick up
+# to 60 ps ahead of the top's mean arrival, because the top balances the
+# partition's latest clock pin. Hence 450 ps here.
 set east_inputs [get_ports {link_req_ready link_cpl_valid link_cpl_data*}]
 set east_outputs [get_ports {link_req_valid link_req_desc* link_req_tag* link_cpl_ready}]
-set_input_delay {*}$link -max 400 $east_inputs
+set_input_delay {*}$link -max 450 $east_inputs
 set_input_delay {*}$link -min 0 $east_inputs
-set_output_delay {*}$link -max 400 $east_outputs
+set_output_delay {*}$link -max 450 $east_outputs
 set_output_delay {*}$link -min 0 $east_outputs

@@ -25,16 +25,16 @@ load_ff = 10
 [[timing.port]]
 name = "link_req_*"
 modes = ["func"]
-input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.40]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "link_cpl_*"
 modes = ["func"]
-input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.40]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
