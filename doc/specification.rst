@@ -41,6 +41,19 @@ Levels
 tenants. It is chosen after the first synthesis to bring the placed partition
 nearest 26,000 instances.
 
+RTL freeze
+----------
+
+The RTL is frozen at 12 tenants. The last changes before the freeze came from
+the bench and the review (old completions drained after a link reset, tags
+taken out of the pick credit, completion queues per partition, the bridge's
+held registers, the reservation rule and the quantum floor). Any later change
+to rtl/ needs a reason from a sign-off report, a review or a failing test, and
+is listed here with it. None has been made since the freeze.
+
+The outlines fixed at the freeze are given under Floorplan: the partition's
+core is 167.508 x 83.700 um and the top's die 292.03 x 769.50 um.
+
 Partition units
 ---------------
 
@@ -439,8 +452,13 @@ The top's budgets are the specification's:
      - west
 
 The partition's budgets are the team's and follow from the top's wires. Its
-east ports connect straight to top pins, so they take the top's 0.40 ns
-budgets. Its west ports connect to crossbar, merge and bridge registers in the
+east ports connect straight to top pins with 0.40 ns budgets. The top's port
+buffer and wire add about 20 ps, and the partition's registers tick up to
+60 ps ahead of the top's mean clock arrival, because the top's tree balances
+the partition's latest clock pin against its own registers. The east ports
+are therefore budgeted at 0.45 ns outside the partition. At 0.40 ns the first
+top with the full power grid missed setup by 7.7 ps from ``link_req_ready[4]``
+into ``u_port4``. Its west ports connect to crossbar, merge and bridge registers in the
 spine, about 100 um away. A flop's clock-to-output, a repeated 100 um wire and
 the partition's pin buffer come to about 0.25 ns at SS, so the west ports are
 budgeted at 0.35 ns outside the partition, with 0.1 ns kept as margin.
@@ -456,11 +474,28 @@ standard cells, taps and macros over the core. The first estimate was 26,000
 instances at about 0.14 um\ :sup:`2` each (a fifth are scan flops at
 0.36 um\ :sup:`2`), or 3,600 um\ :sup:`2`, plus 2,530 um\ :sup:`2` of macros
 (nine of 8.36 x 33.6 um). At 53% that is a core of about 11,600 um\ :sup:`2`,
-or 152 x 76 um. The outline is recomputed from the synthesized netlist and
-fixed at RTL freeze. At 12 tenants the synthesized partition has 4,851
-um\ :sup:`2` of cells, 241 um\ :sup:`2` of taps and 2,528 um\ :sup:`2` of
-macros, which gives a core of 169.78 x 85.05 um; after the clock tree, hold
-repair and port buffers the routed partition stands at 54.0%.
+or 152 x 76 um.
+
+The outline was fixed at RTL freeze from the frozen netlist at 12 tenants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - Standard cells, flops counted as their scan twins
+     - 4,867.8
+   * - Macros, nine fakeregfile_128x64
+     - 2,528.1
+   * - Well taps, as placed
+     - 34.7
+   * - Total
+     - 7,430.6
+   * - Core at 53%, 167.508 x 83.700 um (310 rows)
+     - 14,020.4
+
+The die adds a 1.08 um margin on each side, 169.668 x 85.860 um. After the
+clock tree, hold repair and port buffers the routed partition stands at 55.9%.
 
 * The nine macros form one row along the south edge, all in orientation R180,
   so that their pins face east and their read data sit at the north end next
@@ -481,18 +516,47 @@ Top
 ~~~
 
 The eight partitions are stacked in one column, ``u_port0`` at the south,
-with channels of 12 um or less, and the spine on the west. The column is
-8 x 76 + 7 x 12 = 692 um tall at the widest channels. The spine's width is set
-by its vertical buses: about 1,500 wires on M5 and M7 (36 tracks per um
+with channels of 12 um or less, and the spine on the west. The spine's width
+is set by its vertical buses: about 1,500 wires on M5 and M7 (36 tracks per um
 together), using at most half of the tracks left beside the straps, so about
-100 um. The top is then roughly 255 x 700 um. The first top floorplan, with
-the 85 um partition and a 20 um strip on the east edge for the link ports'
-buffers, is 294.2 x 770.9 um. The partitions sit on a 2.16 um grid, so that
-their M4 pins stay on the top's tracks, which leaves channels of about 10 um. Network ports sit on the west
+100 um. A 20 um strip on the east edge holds the link ports' buffers. The
+partitions sit on a 2.16 um grid, so that their M4 pins stay on the top's
+tracks, which leaves channels of about 10 um. Network ports sit on the west
 edge at the height of their partition, and link ports on the east edge in line
-with their partition's pins. Over the partitions the top uses M7 for straps
-and signals. M8 and M9 carry power only, fed from VDD and VSS bumps on a 50 um
-checkerboard.
+with their partition's pins.
+
+The top's outline follows from the partition column, the spine and the strip,
+not from a utilization target. With the frozen netlists it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 292.03 x 769.50 um
+   * - Core
+     - 289.87 x 767.34 um, 222,430 um\ :sup:`2`
+   * - Eight partitions, as placed blocks
+     - 116,542 um\ :sup:`2`
+   * - Top's own cells and taps at the floorplan
+     - 9,456 um\ :sup:`2`
+   * - Utilization at the floorplan
+     - 56.6%
+   * - Core at 53%, for comparison
+     - 237,700 um\ :sup:`2`
+
+The spine's own cells fill only about a tenth of it, because its width is set
+by wires. A top at 53% would be 15,000 um\ :sup:`2` larger for no gain.
+
+The grid has M1 and M2 rails, M5 straps every 5.4 um and M6 straps every
+10.8 um over the spine and the strip, and M7 straps every 10.8 um across the
+whole die, which land on the partitions' M6 pins. M5 and M7 both run north, so
+the M6 straps are what joins them. M8 and M9 carry power only, in 2 um straps
+(the widest the kit allows) 12.5 um apart per net, and a pair of M9 straps is
+centred on each bump column of the 50 um checkerboard, so that both nets have
+a strap under every 16 um pad. Over the partitions the top uses M7 for straps
+and signals.
 
 Power and IR drop
 -----------------
