@@ -2,7 +2,7 @@
 CI_DIR      := build/ci
 CI_CORES    := 8
 CI_VERDICTS  = $(CI_DIR)/verdicts.txt
-CI_BENCH     = lock,design,bench,mutants
+CI_BENCH     = lock,design,bench,mutants,coverage
 PORT_PLACED  = build/flow/qos_port/results/asap7/qos_port/base/3_place.def
 PORT_TIMING  = build/flow/qos_port/reports/asap7/qos_port/base/place_timing.log
 TOP_SYNTH    = build/synth/qos_regulator/qos_regulator.v
