@@ -18,13 +18,14 @@ set_output_delay {*}$link -max 350 $west_outputs
 set_output_delay {*}$link -min 0 $west_outputs
 
 # EAST EDGE
-# These ports go straight to top pins, which have 400 ps budgets. The top's
-# port buffer and wire add about 20 ps, and the partition's registers tick up
-# to 60 ps ahead of the top's mean arrival, because the top balances the
-# partition's latest clock pin. Hence 450 ps here.
+# These ports go straight to top pins, which have 400 ps budgets. The top adds
+# its port buffer and wire, about 20 ps, and times them against the mean
+# clock arrival of its own registers, which the partition's registers miss by
+# some tens of ps either way across the corners. The partition therefore takes
+# 450 ps for setup and pads the inputs' hold paths by 20 ps.
 set east_inputs [get_ports {link_req_ready link_cpl_valid link_cpl_data*}]
 set east_outputs [get_ports {link_req_valid link_req_desc* link_req_tag* link_cpl_ready}]
 set_input_delay {*}$link -max 450 $east_inputs
-set_input_delay {*}$link -min 0 $east_inputs
+set_input_delay {*}$link -min -20 $east_inputs
 set_output_delay {*}$link -max 450 $east_outputs
 set_output_delay {*}$link -min 0 $east_outputs

@@ -3,9 +3,11 @@
 # typical corner well inside sign-off's limit. Sink clusters of at most 20
 # flops within 20 um spread the leaf buffers over the logic instead of
 # stacking large ones at cluster centres. Skew is bounded because the tree
-# builder would otherwise spend it on data paths.
+# builder would otherwise spend it on data paths. Left to itself the builder
+# took a BUFx4 for the root, 16 um from the clock pin, driving a 95 um trunk,
+# and the tree came out 65 ps longer than with a BUFx12f root.
 export CTS_ARGS            = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-                             -max_slew 60 -max_skew 30 \
+                             -root_buf BUFx12f_ASAP7_75t_L -max_slew 60 -max_skew 30 \
                              -sink_clustering_size 20 -sink_clustering_max_diameter 20
 export CTS_HUNG_MACROS     = fakeregfile_128x64
 export CTS_MACRO_BUFFER    = BUFx12f_ASAP7_75t_L
