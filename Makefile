@@ -21,7 +21,7 @@ FLOW_COMMON  = tools/tools.mk flow/kit.mk flow/stage.sh
 .PHONY: all synth-port floorplan-port place-port report-port check-port report-top \
         cts-port grt-port route-port final-port views-port \
         cts-top grt-top route-top final-top \
-        synth-top floorplan-top place-top ci-flow test-checks clean
+        synth-top floorplan-top place-top ci-flow test-checks figures clean
 
 all: report-port check-port final-top
 
@@ -184,6 +184,16 @@ report-top: place-top
 	  flow/report_timing.tcl flow/picture.tcl constraints Makefile -- $(MAKE) --no-print-directory do-report-top
 do-report-top:
 	$(call report_recipe,qos_regulator,$(PORT_VIEWS))
+
+# FIGURES
+# Pictures of both routed levels for the documents, without the supply grid.
+figure = VIEW_LEFS="$(KIT_LEFS) $(2)" VIEW_DEF=$(call results,$(1))/6_final.def \
+  VIEW_IMAGE=doc/figures/$(1)_final.png QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(call reports,$(1))/final_picture.log 2>&1
+
+figures: final-top
+	$(call figure,qos_port,$(MACRO_LEF))
+	$(call figure,qos_regulator,$(PORT_VIEW_DIR)/qos_port.lef)
 
 # CHECKS
 # The placed partition and the flow's settings against the floorplan and scan

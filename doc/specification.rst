@@ -452,13 +452,17 @@ The top's budgets are the specification's:
      - west
 
 The partition's budgets are the team's and follow from the top's wires. Its
-east ports connect straight to top pins with 0.40 ns budgets. The top's port
-buffer and wire add about 20 ps, and the partition's registers tick up to
-60 ps ahead of the top's mean clock arrival, because the top's tree balances
-the partition's latest clock pin against its own registers. The east ports
-are therefore budgeted at 0.45 ns outside the partition. At 0.40 ns the first
-top with the full power grid missed setup by 7.7 ps from ``link_req_ready[4]``
-into ``u_port4``. Its west ports connect to crossbar, merge and bridge registers in the
+east ports connect straight to top pins with 0.40 ns budgets. The top adds its
+port buffer and wire, about 20 ps, and times these ports against the mean
+clock arrival of its own registers, which the partition's registers miss by
+some tens of ps either way across the corners, because the top's tree
+balances the partition's latest clock pin. The east ports are therefore
+budgeted at 0.45 ns outside the partition, and the east inputs' hold paths
+are padded for 20 ps before the clock. At 0.40 ns the first top with the full
+power grid missed setup by 7.7 ps from ``link_req_ready[4]`` into ``u_port4``,
+and without the padding a later top met hold there by only 0.1 ps.
+
+The west ports connect to crossbar, merge and bridge registers in the
 spine, about 100 um away. A flop's clock-to-output, a repeated 100 um wire and
 the partition's pin buffer come to about 0.25 ns at SS, so the west ports are
 budgeted at 0.35 ns outside the partition, with 0.1 ns kept as margin.
