@@ -975,7 +975,8 @@ module tb;
   endtask
 
   // RUN: latency
-  // Uncontended acceptance-to-issue latency. Covers R1, S5 and S6.
+  // Uncontended acceptance-to-issue latency, and the deficit a lone tenant
+  // carries between picks. Covers R1, S5 and S6.
   task automatic run_latency();
     logic [31:0] data;
     longint      first_accept;
@@ -1047,6 +1048,68 @@ module tb;
     quiesce();
     wait_cycles(300);
     check_idle({1, 5}, {2, 6});
+
+    write_register(1, setting(2, RATE), 32'd256);
+    write_register(1, setting(2, BURST), 32'd4096);
+    check_deficit_carry();
+    check_counters();
+  endtask
+
+  // Every tenant of every port alone at QUANTUM 544, behind a 768-byte
+  // window, with five 256-byte descriptors. The round restart leaves a
+  // deficit of 288, so the tenant is still eligible after its second pick
+  // and takes a third without a restart. The window then holds the deficit
+  // still for the read.
+  localparam int CARRY_QUANTUM = 544;
+  localparam int CARRY_WINDOW  = 768;
+  localparam int CARRY_SENDS   = 5;
+  localparam int CARRY_LATENCY = 400;
+
+  task automatic check_deficit_carry();
+    port_model   lone;
+    int          expected_deficit;
+    int          expected_picks;
+    int          tenant;
+    longint      issues_before[PORTS];
+    logic [31:0] data;
+
+    lone = new(tenants, SETTLE_CYCLES, 1 << 20);
+    lone.settings[0].quantum = CARRY_QUANTUM;
+    lone.state[0].window = CARRY_WINDOW;
+    for (int index = 0; index < CARRY_SENDS; index++) lone.accept(0, 256);
+    for (int step = 0; step < 40; step++) void'(lone.step());
+    expected_deficit = lone.state[0].deficit;
+    expected_picks = lone.picks[0];
+    $display("lone tenant at QUANTUM %0d: %0d picks, DEFICIT %0d", CARRY_QUANTUM, expected_picks, expected_deficit);
+
+    // link latency long enough that no completion reopens a window before
+    // the reads
+    for (int port = 0; port < port_count; port++) link_latency[port] = CARRY_LATENCY;
+    for (int round = 0; round < tenants; round++) begin
+      for (int port = 0; port < port_count; port++) begin
+        tenant = (round + port) % tenants;
+        write_register(port, setting(tenant, QUANTUM), CARRY_QUANTUM);
+        write_register(port, setting(tenant, WIN_MAX), CARRY_WINDOW);
+        write_register(port, state(tenant, WINDOW), CARRY_WINDOW);
+        issues_before[port] = issues_total[port];
+      end
+      for (int port = 0; port < port_count; port++) begin
+        tenant = (round + port) % tenants;
+        for (int index = 0; index < CARRY_SENDS; index++) send(port, port, tenant, 256, 1'b0);
+      end
+      wait_cycles(40);
+      for (int port = 0; port < port_count; port++) begin
+        tenant = (round + port) % tenants;
+        read_value(port, state(tenant, DEFICIT), data);
+        if (sign_extend(data, 14) != expected_deficit || issues_total[port] - issues_before[port] != expected_picks) begin
+          fail($sformatf("port %0d tenant %0d alone at QUANTUM %0d: %0d issues and DEFICIT %0d, expected %0d and %0d",
+                         port, tenant, CARRY_QUANTUM, issues_total[port] - issues_before[port], sign_extend(data, 14),
+                         expected_picks, expected_deficit));
+        end
+      end
+      quiesce();
+    end
+    set_link(100, 126);
   endtask
 
   // RUN: single_tenant
@@ -2018,9 +2081,13 @@ module tb;
   endtask
 
   // RUN: mbist
-  // March test of every partition's macros on an idle port, and traffic
-  // afterwards; a descriptor sent during the test waits for its end.
+  // March test of every partition's macros on an idle port, no shorter than
+  // its reads, and traffic afterwards; a descriptor sent during the test
+  // waits for its end.
+  localparam int MBIST_MIN_CYCLES = 5 * 128;
+
   task automatic run_mbist();
+    longint      start_cycle[PORTS];
     logic [31:0] data;
     logic [31:0] status;
     longint      issue_cycle;
@@ -2033,12 +2100,28 @@ module tb;
     wait_drain_end();
     set_link(100, 126);
     set_sinks(100);
-    for (int port = 0; port < port_count; port++) write_register(port, MBIST_CTRL, 32'h1);
+    for (int port = 0; port < port_count; port++) begin
+      start_cycle[port] = cycle;
+      write_register(port, MBIST_CTRL, 32'h1);
+    end
     read_value(6, MBIST_CTRL, data);
     if (data[0] !== 1'b1) fail("MBIST_CTRL does not show the test busy");
     read_value(6, STATUS, data);
     if (data[STATUS_MBIST_BUSY] !== 1'b1) fail("STATUS.MBIST_BUSY clear during the test");
     send(1, 6, 3, 128, 1'b0);
+
+    // Five of the six elements read every row, and each macro has one read
+    // port, so no port may finish before 640 cycles.
+    for (int port = 0; port < port_count; port++) begin
+      wait_until_cycle(start_cycle[port] + MBIST_MIN_CYCLES - 100);
+      read_value(port, MBIST_CTRL, data);
+      if (cycle >= start_cycle[port] + MBIST_MIN_CYCLES) begin
+        fail($sformatf("MBIST_CTRL of partition %0d read too late to judge the test length", port));
+      end else if (!data[0]) begin
+        fail($sformatf("memory test of partition %0d ended within %0d cycles, shorter than five reads of 128 rows",
+                       port, cycle - start_cycle[port]));
+      end
+    end
 
     deadline = cycle + 40000;
     busy_seen = cycle;
