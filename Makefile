@@ -21,7 +21,7 @@ FLOW_COMMON  = tools/tools.mk flow/kit.mk flow/stage.sh
 .PHONY: all synth-port floorplan-port place-port report-port check-port report-top \
         cts-port grt-port route-port final-port views-port \
         cts-top grt-top route-top final-top \
-        synth-top floorplan-top place-top ci-flow test-checks figures clean
+        synth-top floorplan-top place-top ci-flow test-checks figures macro-lib clean
 
 all: report-port check-port final-top
 
@@ -184,6 +184,15 @@ report-top: place-top
 	  flow/report_timing.tcl flow/picture.tcl constraints Makefile -- $(MAKE) --no-print-directory do-report-top
 do-report-top:
 	$(call report_recipe,qos_regulator,$(PORT_VIEWS))
+
+# MACRO POWER VIEW
+# The register file has no characterized power, and the specification takes
+# 1.5 mW for each at the workload. The platform's Liberty view also gives its
+# clock pins a placeholder energy of 1.345 pJ an edge, about 5.5 mW at 1 GHz,
+# which sign-off would add, so sign-off reads a copy without it.
+macro-lib:
+	mkdir -p build/macro
+	python3 flow/macro_lib.py $(MACRO_LIB) build/macro/$(MACRO_NAME).lib
 
 # FIGURES
 # Pictures of both routed levels for the documents, without the supply grid.

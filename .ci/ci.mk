@@ -28,6 +28,7 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@date +%s > $(CI_DIR)/start
+	@$(MAKE) --no-print-directory macro-lib > $(CI_DIR)/macro-lib.log
 
 	@$(call ci_step,bench-port,$(call ci_signoff,qos_port,--only $(CI_BENCH) --out $(CI_DIR)/qos_port.bench))
 	@$(call ci_step,bench-top,$(call ci_signoff,qos_regulator,--only $(CI_BENCH) --out $(CI_DIR)/qos_regulator.bench))

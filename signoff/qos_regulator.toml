@@ -67,6 +67,9 @@ lib = { slow = "build/flow/qos_port/views/qos_port_slow.lib", typical = "build/f
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.sv"]
+# The platform's view without its placeholder clock-pin energy, made by
+# make macro-lib, so that each macro draws the 1.5 mW of power.macro_mw
+lib = { slow = "build/macro/fakeregfile_128x64.lib", typical = "build/macro/fakeregfile_128x64.lib", fast = "build/macro/fakeregfile_128x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
