@@ -23,7 +23,7 @@ FLAT_RUNS         = slow:func slow:shift fast:func fast:shift
 MEASURE_DIR       = $(CHECK_DIR)/measures
 
 .PHONY: signoff check-scan check-scan-port check-scan-top check-xprop check-measures \
-        check-flat check-cases
+        check-flat check-ir-spread check-virus-ir check-cases
 
 # SCAN SHIFT
 # $(1) folder, $(2) partition netlist, $(3) top netlist, empty for the
@@ -124,14 +124,53 @@ check-flat:
 	tclsh scripts/flat_compare.tcl $(FLAT_DIR) "$(FLAT_RUNS)" build/signoff/qos_regulator/report.json \
 	  $(call reports,qos_regulator)/final_timing.rpt
 
+# TOP IR DROP WITH SPREAD PARTITION CURRENT
+# The sign-off draws each partition's power from one node at its centre. This
+# check spreads it over the top's M7 straps where they cross the partition,
+# with the top's own cells at the sign-off run's power, and judges the worst
+# of both against the top's limit (SPREAD_LIMIT_PCT).
+SPREAD_DIR       = $(CHECK_DIR)/ir_spread
+SPREAD_LIMIT_PCT = 1.9
+SPREAD_DEF       = $(TOP_FINAL)/6_final.def
+spread_run = PLATFORM_DIR=$(KIT_DIR) SPREAD_NET=$(1) SPREAD_LIMIT_PCT=$(SPREAD_LIMIT_PCT) \
+  SPREAD_PARTITION_MW=$$(python3 scripts/virus_ir.py --power build/signoff/qos_port/report.json) \
+  SPREAD_LEFS="$(KIT_LEFS) $(KIT_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef $(PORT_VIEW_LEF) $(MACRO_LEF)" \
+  SPREAD_DEF=$(SPREAD_DEF) SPREAD_POWER=build/signoff/qos_regulator/power/instances.tsv \
+  SPREAD_SOURCES=signoff/qos_regulator.toml SPREAD_DIR=$(SPREAD_DIR) SPREAD_OUT=$(SPREAD_DIR)/$(1).txt \
+  $(OPENROAD) -no_splash -exit -threads 1 scripts/ir_spread.tcl > $(SPREAD_DIR)/$(1).log 2>&1
+
+check-ir-spread:
+	mkdir -p $(SPREAD_DIR)
+	rm -f $(SPREAD_DIR)/*.txt
+	python3 scripts/virus_ir.py --fresh build/signoff/qos_regulator/report.json
+	status=0; \
+	($(call spread_run,VDD)) & ($(call spread_run,VSS)) & wait; \
+	for net in VDD VSS; do \
+	  grep -h "^$$net:\|^PASS\|^FAIL" $(SPREAD_DIR)/$$net.log; \
+	  tail -1 $(SPREAD_DIR)/$$net.txt 2> /dev/null | grep -qx complete || status=1; \
+	  grep -q " PASS$$" $(SPREAD_DIR)/$$net.txt 2> /dev/null || status=1; \
+	done; \
+	exit $$status
+
+# IR DROP AT VIRUS POWER
+# The whole chip's drop per rail at 1.25 times the workload's power: the
+# partition's from its sign-off run, the top's from the check above. The
+# limit can be changed on the command line (VIRUS_LIMIT_PCT).
+VIRUS_LIMIT_PCT = 3.0
+VIRUS_PORT      = build/signoff/qos_port/report.json
+
+check-virus-ir:
+	python3 scripts/virus_ir.py $(VIRUS_PORT) $(SPREAD_DIR) $(VIRUS_LIMIT_PCT)
+
 # SIGN-OFF
 # Both levels through the sign-off command, then every check above. All of
 # them run, and the target fails if any one failed.
-signoff: final-top
+signoff: final-top macro-lib
 	@status=0; \
 	for step in "signoff run signoff/qos_port.toml" "signoff run signoff/qos_regulator.toml" \
 	    "$(MAKE) --no-print-directory check-scan" "$(MAKE) --no-print-directory check-xprop" \
-	    "$(MAKE) --no-print-directory check-measures" "$(MAKE) --no-print-directory check-flat"; do \
+	    "$(MAKE) --no-print-directory check-measures" "$(MAKE) --no-print-directory check-flat" \
+	    "$(MAKE) --no-print-directory check-ir-spread" "$(MAKE) --no-print-directory check-virus-ir"; do \
 	  echo "== $$step"; \
 	  $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \
@@ -162,3 +201,8 @@ check-cases:
 	done
 	$(call expect_failure,FAIL flat,$(CASE_DIR)/flat.log,$(MAKE) --no-print-directory check-flat \
 	  FLAT_DIR=$(CASE_DIR)/flat FLAT_RUNS=slow:func FLAT_SDC_func=tests/cases/flat_setup_uncertainty.sdc)
+	$(call expect_failure,FAIL ir_spread_VDD_pct,$(CASE_DIR)/ir_spread.log,$(MAKE) --no-print-directory \
+	  check-ir-spread SPREAD_DIR=$(CASE_DIR)/ir_spread SPREAD_LIMIT_PCT=0.1)
+	python3 tests/cases/virus_ir_drop.py build/signoff/qos_port/report.json $(CASE_DIR)/virus_ir_port.json
+	$(call expect_failure,FAIL virus_ir_VDD_pct,$(CASE_DIR)/virus_ir.log,$(MAKE) --no-print-directory \
+	  check-virus-ir VIRUS_PORT=$(CASE_DIR)/virus_ir_port.json)
