@@ -1,7 +1,9 @@
 Runs
 ====
 
-The record of CI on the first landing is :doc:`ci_first_landing`.
+The record of CI on the first landing is :doc:`ci_first_landing`. The
+figures that each level's sign-off run records lie in ``signoff.csv``, which
+the sign-off command writes.
 
 One row per run that decided something. Timing is in the ``func`` mode with
 5% OCV and 30 ps setup and 8 ps hold uncertainty; before the clock tree the
@@ -74,3 +76,21 @@ cells without macros.
      - 0
      - 45,241 / 7,708
      - :doc:`p4_t2_first_full_pass`
+   * - P5
+     - ``qos_port``, frozen
+     - routed, GDS, sign-off
+     - +29.9 / 0
+     - +19.7 / +6.3
+     - 0
+     - 0
+     - 33,553 / 5,267
+     - :doc:`p5_t3_grid_and_freeze`
+   * - T3
+     - ``qos_regulator``, frozen
+     - routed, GDS, sign-off
+     - +23.1 / 0
+     - +20.9 / +9.1
+     - 0
+     - 0
+     - 45,070 / 11,181
+     - :doc:`p5_t3_grid_and_freeze`
