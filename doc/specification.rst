@@ -568,7 +568,10 @@ Power and IR drop
 Static drop is linear in current, so 3% at 1.25 times the power-virus power
 is 2.4% at that power. The levels' drops add, so the partition is given 0.5%
 and the top 1.9%. Each SRAM macro is taken at 1.5 mW at the power-virus load,
-an estimate, since the macros have no characterized power. The power-virus
+an estimate, since the macros have no characterized power. The platform's
+Liberty view of the macro gives its clock pins a placeholder energy of about
+5.5 mW at 1 GHz, so sign-off reads a copy of the view without it, and each
+macro counts with the 1.5 mW alone. The power-virus
 workload is the bench's ``workload`` run: every port and tenant issues back to
 back with random descriptor bits and a new destination permutation every
 cycle, so each cycle one bank of each port is written and another read.
