@@ -264,5 +264,8 @@ on the same layouts:
    * - Chip at 1.25 times virus power
      - 2.065% (VDD), 2.162% (VSS)
 
-Not run in this pass: ``make check-cases`` with the two new bad inputs of the
-IR checks, and a rebuild from a clean checkout beyond CI's.
+``make check-cases`` then saw every own check fail on its bad input, the two
+new ones among them: the spread check at a limit of 0.1% (``FAIL
+ir_spread_VDD_pct 1.309 <= 0.1``) and the virus check on a copy of the
+partition's report with 2.5% of drop (``FAIL virus_ir_VDD_pct``). Not run in
+this pass: a rebuild from a clean checkout beyond CI's.
