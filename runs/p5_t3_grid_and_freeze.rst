@@ -241,8 +241,18 @@ The top's whole run passed every check but IR drop, levels among them:
    SIGNOFF FAIL qos_regulator (not signed off): 28 passed; failed: ir
 
 That run started before the drop was listed in signoff/pending, so a second
-whole run followed with the list in place (below). The project's own checks
-on the same layouts:
+whole run followed with the list in place, into its own folder. A first try
+of it was stopped by the machine running out of memory while the flat timing
+check ran beside it; the second ended as below, with the record check
+comparing every figure with ``signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF OPEN qos_regulator (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own checks on the same layouts:
 
 .. list-table::
    :header-rows: 1

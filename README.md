@@ -46,7 +46,8 @@ Closed: the specification and interface note, the review table, the reference
 model, the frozen RTL of both levels with the outlines written down, the bench
 with its figures, and both levels through routing and GDS. The partition has a
 whole sign-off run that ends in SIGNOFF PASS, on the layout that the top
-places. The top's whole run passes every check but IR drop.
+places. The top's whole run ends in SIGNOFF OPEN: 29 checks pass, levels and
+the record among them, and IR drop is open.
 
 Open:
 
