@@ -214,6 +214,29 @@ power virus is the bench's workload run, so that estimate was dropped. The
 project's own check at 1.25 times virus power now adds the two levels' signed
 off drops per rail and scales them.
 
+Mutant survivors
+----------------
+
+Two of the top's four survivors now fail the bench: the latency run checks
+the deficit that a lone tenant carries at QUANTUM 544 (three picks, DEFICIT
+-224 from the model), and the mbist run checks that no partition's memory
+test ends before its five reads of 128 rows. The others stay, for these
+reasons:
+
+* ``completion.sv:89``, bit 19 of the acceptance timestamp from the second
+  skid entry. It shows only after 524,288 cycles, about 33 s of the bench's
+  40 s budget in one run.
+* ``completion.sv:117``, the discard flag in ``good``. Every tag is free from
+  reset until the first pick after the drain, so the free-tag term already
+  rejects each completion taken during the drain. The bench checks that none
+  of them reaches the network or the counters.
+* ``mbist.sv:81``, ``read_issue`` tied low. The test then reads nothing, and
+  a fault-free macro still passes; no port can plant a fault in a macro.
+* ``tenant_entry.sv:216``, bit 5 of ``window_margin``, feeds only compares
+  with multiples of 64, and ``egress.sv:316``, ``load`` stuck at 1, changes
+  the tag table's write pins only while writing is off. Both are equivalent
+  at the outputs.
+
 Sign-off runs
 -------------
 
