@@ -31,3 +31,8 @@ min = 1.0
 [[goal]]
 figure = "bench_issue_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: 2:1 at 53% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 14568

@@ -79,3 +79,8 @@ min = 8.0
 [[goal]]
 figure = "bench_issue_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: eight partitions in one column, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 224720
