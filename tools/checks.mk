@@ -16,6 +16,8 @@ SCAN_TOP_NETLIST  = $(TOP_FINAL)/6_final.v
 SCAN_DIR          = $(CHECK_DIR)/scan
 XPROP_DIR         = $(CHECK_DIR)/xprop
 XPROP_REPLACE     =
+MBIST_DIR         = $(CHECK_DIR)/mbist
+MBIST_REPLACE     =
 FLAT_DIR          = $(CHECK_DIR)/flat
 FLAT_SDC_func     = constraints/qos_regulator.func.sdc
 FLAT_SDC_shift    = constraints/qos_regulator.shift.sdc
@@ -23,7 +25,7 @@ FLAT_RUNS         = slow:func slow:shift fast:func fast:shift
 MEASURE_DIR       = $(CHECK_DIR)/measures
 
 .PHONY: signoff check-scan check-scan-port check-scan-top check-xprop check-measures \
-        check-flat check-ir-spread check-virus-ir check-cases
+        check-flat check-ir-spread check-virus-ir check-mbist check-cases
 
 # SCAN SHIFT
 # $(1) folder, $(2) partition netlist, $(3) top netlist, empty for the
@@ -69,6 +71,23 @@ check-xprop:
 	  > $(XPROP_DIR)/xprop.log 2>&1 \
 	  || { tail -20 $(XPROP_DIR)/xprop.log; echo "FAIL xprop: see $(XPROP_DIR)/xprop.log"; exit 1; }
 	grep "^xprop: no control output unknown" $(XPROP_DIR)/xprop.log
+
+# MEMORY TEST WITH PLANTED FAULTS
+# The partition's RTL with the macro model swapped for one that takes a fault
+# from the testbench. MBIST_REPLACE swaps RTL files as XPROP_REPLACE does.
+check-mbist:
+	mkdir -p $(MBIST_DIR)
+	tclsh flow/file_list.tcl designs/qos_port.json > $(MBIST_DIR)/rtl.f
+	{ echo tests/checks/macro_fault_pkg.sv; \
+	  sed $(foreach pair,$(MBIST_REPLACE),-e 's|^$(word 1,$(subst =, ,$(pair)))$$|$(word 2,$(subst =, ,$(pair)))|') \
+	    -e '' $(MBIST_DIR)/rtl.f; \
+	  echo tests/checks/fault_regfile_128x64.sv; \
+	  echo $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+	  echo tests/checks/mbist_fault_tb.sv; } > $(MBIST_DIR)/files.f
+	$(SIM) sim -f $(MBIST_DIR)/files.f --top mbist_fault_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	  > $(MBIST_DIR)/mbist.log 2>&1 \
+	  || { grep "FAIL" $(MBIST_DIR)/mbist.log | head -20; echo "FAIL mbist: see $(MBIST_DIR)/mbist.log"; exit 1; }
+	grep "^mbist: " $(MBIST_DIR)/mbist.log
 
 # PLACEMENT AND CLOCK MEASURES
 # Threshold share, partition utilization and channels from each level's final
@@ -169,6 +188,7 @@ signoff: final-top macro-lib
 	@status=0; \
 	for step in "signoff run signoff/qos_port.toml" "signoff run signoff/qos_regulator.toml" \
 	    "$(MAKE) --no-print-directory check-scan" "$(MAKE) --no-print-directory check-xprop" \
+	    "$(MAKE) --no-print-directory check-mbist" \
 	    "$(MAKE) --no-print-directory check-measures" "$(MAKE) --no-print-directory check-flat" \
 	    "$(MAKE) --no-print-directory check-ir-spread" "$(MAKE) --no-print-directory check-virus-ir"; do \
 	  echo "== $$step"; \
@@ -193,6 +213,9 @@ check-cases:
 	tclsh tests/cases/xprop_link_valid_unreset.tcl rtl/egress.sv $(CASE_DIR)/egress.sv
 	$(call expect_failure,control outputs unknown after reset,$(CASE_DIR)/xprop.log,$(MAKE) --no-print-directory \
 	  check-xprop XPROP_REPLACE=rtl/egress.sv=$(CASE_DIR)/egress.sv XPROP_DIR=$(CASE_DIR)/xprop)
+	tclsh tests/cases/mbist_read_issue_low.tcl rtl/mbist.sv $(CASE_DIR)/mbist.sv
+	$(call expect_failure,not detected (MBIST_STATUS 00000001),$(CASE_DIR)/mbist.log,$(MAKE) --no-print-directory \
+	  check-mbist MBIST_REPLACE=rtl/mbist.sv=$(CASE_DIR)/mbist.sv MBIST_DIR=$(CASE_DIR)/mbist)
 	$(call expect_failure,FAIL slvt_share_pct,$(CASE_DIR)/measures.log,$(MAKE) --no-print-directory \
 	  check-measures MEASURE_DIR=$(CASE_DIR)/measures SLVT_LIMIT_PCT=5 UTILIZATION_TARGET_PCT=60 \
 	  CHANNEL_LIMIT_UM=8 CLOCK_SKEW_LIMIT_PS=10 CLOCK_INSERTION_LIMIT_PS=100)
