@@ -32,6 +32,7 @@ ci:
 
 	@$(call ci_step,bench-port,$(call ci_signoff,qos_port,--only $(CI_BENCH) --out $(CI_DIR)/qos_port.bench))
 	@$(call ci_step,bench-top,$(call ci_signoff,qos_regulator,--only $(CI_BENCH) --out $(CI_DIR)/qos_regulator.bench))
+	@$(call ci_step,mbist,$(MAKE) --no-print-directory check-mbist)
 
 	@$(call ci_step,flow-port,$(MAKE) --no-print-directory ci-flow && $(ci_unmatched))
 	@$(call ci_step,test-checks,$(MAKE) --no-print-directory test-checks)
