@@ -335,6 +335,36 @@ and the port accepts and issues nothing. Queue and tag-table contents are lost,
 so software runs it only on an idle port. ``MBIST_STATUS`` holds the result
 until the next start.
 
+The sign-off bench runs the test only on fault-free macros, where it passes
+whatever it reads. We therefore have a testbench of our own,
+``tests/checks/mbist_fault_tb.sv``, which ``make check-mbist`` and CI run. It
+starts the test through a partition's control port as software does, and
+swaps the macro model for one that carries a single fault in one named
+instance. A fault-free run must end with ``DONE`` set and ``FAIL`` clear, and
+every faulty run with ``FAIL`` set and the faulty macro's index in
+``MBIST_STATUS``. The faults are:
+
+- stuck-at-0 at one bit of one row, in each of the nine macros in turn, so
+  that every index is seen
+- stuck-at-1, in one queue bank macro and in the tag table
+- inverting coupling, in which a transition of a bit in row ``r`` inverts
+  the same bit of row ``r+1``, in one bank macro and in the tag table
+- forcing coupling, in which a rising bit in row ``r`` clears the same bit of
+  row ``r+1``, in one bank macro and in the tag table (found only by the
+  descending elements)
+- an address fault, in which a second address reaches one row for both read
+  and write, in one bank macro and in the tag table
+
+The check is seen to fail on a copy of the test whose read issue is tied low
+(``make check-cases``). The same change survives the sign-off's mutant run.
+
+Each fault sits at one chosen row and bit, not at every one. The testbench
+runs on the RTL only, not on the final netlist, and with one faulty macro at
+a time, so the choice among several failing macros is not checked. Faults in
+the wrapper's port multiplexers or in the test logic itself, faults of one
+port's decoder alone, coupling between rows further apart or between bits of
+one row, linked faults and data retention are not modelled.
+
 Top level
 ---------
 
