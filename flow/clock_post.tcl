@@ -91,8 +91,11 @@ dict for {key iterms} $macro_pins {
   foreach iterm $iterms {
     $iterm connect $net
   }
+  # The buffer stands 4 um west of the channel mouth and 2 um above the macro,
+  # away from the macro's hold buffers at the mouth, which share its rails.
   set macro_box [$inst getBBox]
-  $buffer setLocation $pin_x [expr {[$macro_box yMax] + [ord::microns_to_dbu 1.0]}]
+  $buffer setLocation [expr {$pin_x - [ord::microns_to_dbu 4.0]}] \
+    [expr {[$macro_box yMax] + [ord::microns_to_dbu 2.0]}]
   $buffer setPlacementStatus PLACED
   puts "Macro $inst_name clocked by clkbuf_macro_$index, from [$source getName]"
   incr index
