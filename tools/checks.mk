@@ -23,7 +23,7 @@ FLAT_RUNS         = slow:func slow:shift fast:func fast:shift
 MEASURE_DIR       = $(CHECK_DIR)/measures
 
 .PHONY: signoff check-scan check-scan-port check-scan-top check-xprop check-measures \
-        check-flat check-ir-spread check-virus-ir check-cases
+        check-flat check-ir-spread check-virus-ir check-handoff check-cases
 
 # SCAN SHIFT
 # $(1) folder, $(2) partition netlist, $(3) top netlist, empty for the
@@ -162,6 +162,15 @@ VIRUS_PORT      = build/signoff/qos_port/report.json
 check-virus-ir:
 	python3 scripts/virus_ir.py $(VIRUS_PORT) $(SPREAD_DIR) $(VIRUS_LIMIT_PCT)
 
+# HAND-OFF VIEWS
+# Every file of each level's hand-off is there and not empty, each Liberty
+# view stands at its corner's voltage and temperature, and the clock-to-output
+# and clock tree paths fall from SS to TT to FF.
+HANDOFF_LEVELS = qos_port qos_regulator
+
+check-handoff:
+	python3 scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_LEVELS)
+
 # SIGN-OFF
 # Both levels through the sign-off command, then every check above. All of
 # them run, and the target fails if any one failed.
@@ -206,3 +215,9 @@ check-cases:
 	python3 tests/cases/virus_ir_drop.py build/signoff/qos_port/report.json $(CASE_DIR)/virus_ir_port.json
 	$(call expect_failure,FAIL virus_ir_VDD_pct,$(CASE_DIR)/virus_ir.log,$(MAKE) --no-print-directory \
 	  check-virus-ir VIRUS_PORT=$(CASE_DIR)/virus_ir_port.json)
+	python3 tests/cases/handoff_fast_view.py $(HANDOFF_DIR)/qos_port $(CASE_DIR)/handoff/qos_port
+	$(call expect_failure,FAIL handoff,$(CASE_DIR)/handoff.log,$(MAKE) --no-print-directory check-handoff \
+	  HANDOFF_DIR=$(CASE_DIR)/handoff HANDOFF_LEVELS=qos_port)
+	for text in "qos_port_typical.spef is missing" "not the fast corner's" "clock-to-output at fast"; do \
+	  grep -qF "$$text" $(CASE_DIR)/handoff.log || { echo "no '$$text' in $(CASE_DIR)/handoff.log"; exit 1; }; \
+	done
