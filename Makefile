@@ -21,7 +21,7 @@ FLOW_COMMON  = tools/tools.mk flow/kit.mk flow/stage.sh
 .PHONY: all synth-port floorplan-port place-port report-port check-port report-top \
         cts-port grt-port route-port final-port views-port \
         cts-top grt-top route-top final-top \
-        synth-top floorplan-top place-top ci-flow test-checks figures macro-lib clean
+        synth-top floorplan-top place-top ci-flow test-checks figures macro-lib handoff clean
 
 all: report-port check-port final-top
 
@@ -104,8 +104,23 @@ define final_recipe
 	grep -A4 "^slow\|^fast" $(call reports,$(1))/final_timing.rpt
 endef
 
-# Abstract and timing views of the routed partition for the top: the LEF,
-# then Liberty at SS, TT and FF, each written in a session of its own.
+# LEF abstract and pin list, then Liberty at SS, TT and FF, each written in a
+# session of its own. $(1) level, $(2) folder, $(3) SDC, $(4) timing views of
+# the blocks it places, with CORNER for slow, typical or fast, $(5) 1 to write
+# each corner's SPEF too
+define views_recipe
+	mkdir -p $(2)
+	for view in lef:TT slow:SS typical:TT fast:FF; do \
+	  corner=$${view%:*}; blocks="$(4)"; \
+	  PLATFORM_DIR=$(KIT_DIR) VIEW_CORNER=$$corner \
+	  VIEW_LIBS="$(call kit_libs,$${view#*:}) $${blocks//CORNER/$${corner/lef/typical}}" \
+	  VIEW_DB=$(call results,$(1))/6_final.odb VIEW_SDC=$(3) VIEW_DIR=$(2) VIEW_SPEF=$(5) \
+	    $(call pnr_run,flow/abstract.tcl) > $(2)/$$corner.log 2>&1 \
+	    || { tail -20 $(2)/$$corner.log; exit 1; }; \
+	done
+endef
+
+# The partition's views for the top.
 PORT_VIEW_DIR = build/flow/qos_port/views
 
 views-port: final-port
@@ -113,14 +128,7 @@ views-port: final-port
 	  flow/abstract.tcl constraints Makefile -- \
 	  $(MAKE) --no-print-directory do-views-port
 do-views-port:
-	mkdir -p $(PORT_VIEW_DIR)
-	for view in lef:TT slow:SS typical:TT fast:FF; do \
-	  PLATFORM_DIR=$(KIT_DIR) VIEW_CORNER=$${view%:*} VIEW_LIBS="$(call kit_libs,$${view#*:}) $(MACRO_LIB)" \
-	  VIEW_DB=$(call results,qos_port)/6_final.odb VIEW_SDC=constraints/qos_port.views.sdc \
-	  VIEW_DIR=$(PORT_VIEW_DIR) \
-	    $(call pnr_run,flow/abstract.tcl) > $(PORT_VIEW_DIR)/$${view%:*}.log 2>&1 \
-	    || { tail -20 $(PORT_VIEW_DIR)/$${view%:*}.log; exit 1; }; \
-	done
+	$(call views_recipe,qos_port,$(PORT_VIEW_DIR),constraints/qos_port.views.sdc,$(MACRO_LIB),)
 
 floorplan-top: synth-top views-port
 	$(STAGE) build/flow/qos_regulator/floorplan.stamp build/synth/qos_regulator.stamp \
@@ -157,6 +165,42 @@ final-top: route-top
 do-final-top:
 	$(call orfs,qos_regulator) do-finish do-gds
 	$(call final_recipe,qos_regulator,$(PORT_VIEWS))
+
+# HAND-OFF
+# Each level's routed database with the flow's constraints, DEF, GDS and
+# netlist; its LEF, pin list, Liberty and SPEF of each corner; and the
+# constraints of each mode, written out on the layout. The partition's views
+# are written again by the script that wrote those the top was built with.
+HANDOFF_DIR = build/handoff
+
+# $(1) level, $(2) timing views of the blocks it places, as for views_recipe
+define handoff_recipe
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(call results,$(1))/6_final.odb $(HANDOFF_DIR)/$(1)/$(1).odb
+	cp $(call results,$(1))/6_final.sdc $(HANDOFF_DIR)/$(1)/$(1).flow.sdc
+	cp $(call results,$(1))/6_final.def $(HANDOFF_DIR)/$(1)/$(1).def
+	cp $(call results,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(call results,$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	$(call views_recipe,$(1),$(HANDOFF_DIR)/$(1),constraints/$(1).views.sdc,$(2),1)
+	for mode in func shift; do \
+	  blocks="$(2)"; \
+	  PLATFORM_DIR=$(KIT_DIR) MODE_DB=$(call results,$(1))/6_final.odb MODE_SDC=constraints/$(1).$$mode.sdc \
+	  SLOW_LIBS="$(call kit_libs,SS) $${blocks//CORNER/slow}" FAST_LIBS="$(call kit_libs,FF) $${blocks//CORNER/fast}" \
+	  MODE_OUT=$(HANDOFF_DIR)/$(1)/$(1).$$mode.sdc \
+	    $(call pnr_run,flow/mode_sdc.tcl) > $(HANDOFF_DIR)/$(1)/$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$(1)/$$mode.log; exit 1; }; \
+	done
+endef
+
+handoff: final-port final-top
+	$(STAGE) $(HANDOFF_DIR)/handoff.stamp build/flow/qos_port/final.stamp build/flow/qos_regulator/final.stamp \
+	  build/flow/qos_port/views.stamp flow/abstract.tcl flow/mode_sdc.tcl constraints Makefile -- \
+	  $(MAKE) --no-print-directory do-handoff
+	$(MAKE) --no-print-directory check-handoff
+do-handoff:
+	$(call handoff_recipe,qos_port,$(MACRO_LIB))
+	$(call handoff_recipe,qos_regulator,$(PORT_VIEW_DIR)/qos_port_CORNER.lib)
 
 # Timing at the slow and fast corners in the functional mode, and a picture.
 # $(1) level, $(2) its own views of hardened blocks: Liberty at SS, at FF, LEF
