@@ -65,6 +65,7 @@ design is not signed off.
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface note, design review |
+| doc/integration.rst | integration notes for the team that places the top |
 | rtl/ | SystemVerilog RTL, one module per file; rtl/macro/ holds the macro's simulation model |
 | model/ | reference model used by the bench |
 | tb/ | the self-checking top-level bench |
@@ -87,6 +88,7 @@ is the project's sign-off.
     make final-port  # the partition to GDS, and its views with views-port
     make final-top   # the top to GDS
     make figures     # the layout pictures in doc/figures
+    make handoff     # both levels' hand-off views in build/handoff, then their check
     make signoff     # the sign-off at both levels, then the project's own checks
 
 The layouts were built from commit b53177f, whose flow scripts and constraints are unchanged
