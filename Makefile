@@ -170,7 +170,8 @@ do-final-top:
 # Each level's routed database with the flow's constraints, DEF, GDS and
 # netlist; its LEF, pin list, Liberty and SPEF of each corner; and the
 # constraints of each mode, written out on the layout. The partition's views
-# are written again by the script that wrote those the top was built with.
+# are written again by the script that wrote those the top was built with. A
+# failed check takes the stamp away, so that the next run writes them anew.
 HANDOFF_DIR = build/handoff
 
 # $(1) level, $(2) timing views of the blocks it places, as for views_recipe
@@ -197,7 +198,7 @@ handoff: final-port final-top
 	$(STAGE) $(HANDOFF_DIR)/handoff.stamp build/flow/qos_port/final.stamp build/flow/qos_regulator/final.stamp \
 	  build/flow/qos_port/views.stamp flow/abstract.tcl flow/mode_sdc.tcl constraints Makefile -- \
 	  $(MAKE) --no-print-directory do-handoff
-	$(MAKE) --no-print-directory check-handoff
+	$(MAKE) --no-print-directory check-handoff || { rm -f $(HANDOFF_DIR)/handoff.stamp; exit 1; }
 do-handoff:
 	$(call handoff_recipe,qos_port,$(MACRO_LIB))
 	$(call handoff_recipe,qos_regulator,$(PORT_VIEW_DIR)/qos_port_CORNER.lib)
