@@ -1,0 +1,582 @@
+Integration notes
+=================
+
+The chip places one hard block, ``qos_regulator``. It holds the eight copies
+of the partition ``qos_port`` (``u_port0`` to ``u_port7``) in one column, the
+crossbar spine on its west side and a strip for the link port buffers on its
+east side. Its west edge faces the on-chip network and its east edge the link
+layers at the die edge. These notes give what the chip needs to place, feed,
+clock, test and time it. Function, ports and registers are in the
+*Interface* note, and the plan behind the numbers is in the *Specification*.
+
+Both levels are handed off, so that the chip can time the block flat (the
+top's netlist with each partition copy's netlist and parasitics) as well as
+through the top's own timing views.
+
+Outline and orientation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Built in
+     - Placed
+   * - ``qos_regulator``
+     - 292.032 x 769.500
+     - 289.872 x 767.340, 1.08 um inside the die
+     - R0
+     - by the chip
+   * - ``qos_port``
+     - 169.668 x 85.860
+     - 167.508 x 83.700, 1.08 um inside the die
+     - R0
+     - eight times in the top, R0, at x = 101.088 um and
+       y = 2.160 + 97.2 p um for ``u_port{p}``
+
+We built and timed the top in R0. Its west edge must face the network and its
+east edge the link layers, so an orientation that swaps the two edges (MY or
+R180) does not serve. The top's origin should sit on a 0.432 um grid in x and
+a 2.16 um grid in y, the grid on which the top places its partitions. 2.16 um
+is common to the 0.27 um rows and the 48 nm M4 tracks, and 0.432 um to the
+sites and the M5 tracks, so every M4 pin then lies on a track of the chip.
+
+The LEF abstract (``qos_regulator.lef``) is a ``CLASS BLOCK`` that covers the
+whole die on every layer from M1 to M9, pins excepted. The chip routes
+nothing across the block, and reaches its supply pins from the bumps above.
+
+Pins
+----
+
+Every signal pin is on M4, on the west or the east edge, with no pins on the
+north or south edge. The pin list of each level (``LEVEL.pins.csv`` in the
+hand-off) gives pin, direction, side, layer and centre in um, read from the
+final database. It follows the order of the level's pin script: the west
+edge, then the east edge, each from north to south. At the top each edge is
+walked partition by partition, from ``u_port0`` in the south upwards, and
+within each partition's height from north to south. Bits of a bus run in
+ascending order.
+
+Top
+~~~
+
+Each partition's network and scan ports stand on the west edge within the
+height of that partition, and each link port on the east edge in line with
+the partition pin that it feeds or is fed by. The AHB-Lite port, the clocks,
+the resets, ``scan_en`` and the top's own chains sit beside ``u_port3`` and
+``u_port4``, near the middle of the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, for partition p
+     - Bits
+     - Side
+     - Position
+   * - ``net_req_valid[p]``, ``net_req_ready[p]``, ``net_req_desc[128p+127:128p]``
+     - 130
+     - west
+     - top of partition p's height, downwards
+   * - ``net_cpl_valid[p]``, ``net_cpl_ready[p]``, ``net_cpl_data[32p+31:32p]``
+     - 34
+     - west
+     - below the descriptors
+   * - ``scan_in[4p+c]``, ``scan_out[4p+c]``, c = 0 to 3, in pairs
+     - 8
+     - west
+     - below the completions
+   * - ``link_req_valid[p]``, ``link_req_ready[p]``, ``link_req_desc``, ``link_req_tag[7p+6:7p]``
+     - 137
+     - east
+     - in line with ``u_port{p}``'s east pins
+   * - ``link_cpl_valid[p]``, ``link_cpl_ready[p]``, ``link_cpl_data[32p+31:32p]``
+     - 34
+     - east
+     - in line with ``u_port{p}``'s east pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shared group
+     - Bits
+     - Side
+     - Position, y (um)
+   * - ``ahb_haddr``, ``ahb_hrdata``, ``ahb_hready``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize``, ``ahb_htrans``,
+       ``ahb_hwdata[5:0]``
+     - 63
+     - west
+     - 418.0 down to 398.8, beside ``u_port4``
+   * - ``ahb_hwdata[31:6]``, ``ahb_hwrite``
+     - 27
+     - west
+     - 320.8 down to 312.1, beside ``u_port3``
+   * - ``hclk``, ``hresetn``, ``link_clk``, ``link_rst_n``, ``scan_en``
+     - 5
+     - west
+     - 311.7 down to 310.4, beside ``u_port3``
+   * - ``scan_in[47:32]``, ``scan_out[47:32]``, in pairs
+     - 32
+     - west
+     - 310.0 down to 299.6, beside ``u_port3``
+
+The top has 2,871 signal pins, 1,503 on the west edge and 1,368 on the east.
+
+Partition
+~~~~~~~~~
+
+The chip only meets the partition's pins in flat timing, but its list is
+handed off too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Bits
+     - Side
+     - y (um)
+   * - ``req_in_valid``, ``req_in_ready``, ``req_in_desc[127:0]``
+     - 130
+     - west
+     - 83.8 to 65.2
+   * - ``cpl_out_valid``, ``cpl_out_ready``, ``cpl_out_data[31:0]``
+     - 34
+     - west
+     - 65.1 to 60.3
+   * - ``ctl_req_valid``, ``ctl_req_write``, ``ctl_req_addr[11:2]``,
+       ``ctl_req_wdata[31:0]``, ``ctl_rsp_valid``, ``ctl_rsp_rdata[31:0]``
+     - 77
+     - west
+     - 60.2 to 49.2
+   * - ``ts_value[19:0]``
+     - 20
+     - west
+     - 49.1 to 46.3
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 9
+     - west
+     - 46.2 to 45.0
+   * - ``link_clk``, ``link_rst_n``
+     - 2
+     - west
+     - 44.9, 44.7
+   * - ``link_req_valid``, ``link_req_ready``, ``link_req_desc[127:0]``,
+       ``link_req_tag[6:0]``
+     - 137
+     - east
+     - 83.8 to 51.1
+   * - ``link_cpl_valid``, ``link_cpl_ready``, ``link_cpl_data[31:0]``
+     - 34
+     - east
+     - 50.9 to 43.0
+
+Supplies and bumps
+------------------
+
+The block has one supply, ``VDD``, and its ground ``VSS``, with no power
+domains and no switches. The top's supply pins are its M9 straps: 23 per net,
+2 um wide, running north over the whole core, 12.5 um apart per net. On
+each bump column a pair of them, one of each net and 3 um apart, is centred
+under the bumps. M8 straps of the same size cross them, and M7 straps every 10.8 um
+land on the partitions' supply pins, which are their M6 straps (17 per net,
+0.288 um wide, 5.4 um apart, running east).
+
+The grid expects the chip's bumps on a 50 um checkerboard aligned to the
+top's origin:
+
+* bump (c, r) stands at x = 25 + 50c um, y = 25 + 50r um, for c = 0 to 5
+  and r = 0 to 14, which gives 90 bumps over the die;
+* it is ``VDD`` where c + r is even and ``VSS`` where it is odd, 45 each;
+* each pad is 16 um wide and feeds the M9 strap of its net under it at three
+  points, at y - 6, y and y + 6 um.
+
+The top's sign-off configuration lists these 135 feed points a net as its
+drop sources (``[power]`` in ``signoff/qos_regulator.toml``, written by
+``scripts/bump_sources.tcl`` from the final database). A chip whose bumps
+stand elsewhere must rerun the drop with its own points, because the drop
+figures below depend on them.
+
+Power per rail
+~~~~~~~~~~~~~~
+
+Power is at TT on the bench's ``workload`` run, the power virus, with each
+macro at the specification's 1.5 mW. Both rails carry the same current,
+derived here at 0.70 V. The levels' drops add: the partition is given 0.5%
+and the top 1.9%, so that 1.25 times virus power stays within 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Power
+     - Current a rail
+     - Drop VDD
+     - Drop VSS
+     - Limit
+     - Run
+   * - ``qos_port``, each copy
+     - 21.77 mW
+     - 31.1 mA
+     - 0.343%
+     - 0.336%
+     - 0.5%
+     - P5, sign-off
+   * - ``qos_regulator`` with its partitions, sign-off
+     - 188.4 mW
+     - 269 mA
+     - 2.69%
+     - 2.36%
+     - 1.9%
+     - T3, sign-off (open)
+   * - ``qos_regulator``, partition current spread over the M7 straps
+     - 188.4 mW
+     - 269 mA
+     - 1.309%
+     - 1.394%
+     - 1.9%
+     - T3, ``make check-ir-spread``
+   * - whole block at 1.25 times virus power
+     - 235.5 mW
+     - 336 mA
+     - 2.065%
+     - 2.162%
+     - 3%
+     - P5 and T3, ``make check-virus-ir``
+
+The top's own cells take 14.2 mW of the 188.4 mW. These figures will change
+with later runs. ``runs/signoff.csv`` and the run records hold the current
+ones.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - ``func``
+     - ``shift``
+     - Logic
+   * - ``link_clk``
+     - west, M4, y = 311.052 um
+     - 1.0 ns
+     - 10 ns
+     - partitions, crossbar, merge, timestamp, link side of the bridge
+   * - ``hclk``
+     - west, M4, y = 311.724 um
+     - 2.0 ns
+     - 10 ns
+     - AHB-Lite slave, fabric side of the bridge
+
+The two clocks are asynchronous. Both must run while either reset is asserted.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The top's trees are built and routed. The chip's tree delivers each clock to
+the top's pin, and the chip's registers that exchange data with the block
+must be clocked later by the top's insertion delay, because every port budget
+counts from the mean clock arrival at the top's own registers. The figures
+below are the earliest and the latest arrival at the top's clock sinks (min
+and max clock tree path, rising edge, 0 ps slew at the pin), read from the
+Liberty views of run H1, which are timed with the views' 5% OCV. A 40 ps slew
+at the pin adds about 11 ps at SS, 10 ps at TT and 8 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Latest (ps)
+   * - ``link_clk``
+     - SS
+     - 393.4
+     - 483.9
+   * - ``link_clk``
+     - TT
+     - 308.6
+     - 362.6
+   * - ``link_clk``
+     - FF
+     - 257.4
+     - 298.9
+   * - ``hclk``
+     - SS
+     - 121.1
+     - 127.8
+   * - ``hclk``
+     - TT
+     - 90.0
+     - 95.4
+   * - ``hclk``
+     - FF
+     - 72.7
+     - 77.2
+
+Inside each partition the tree from its ``link_clk`` pin takes 167.4 to
+223.8 ps at SS, 131.1 to 165.0 ps at TT and 110.3 to 132.4 ps at FF (the
+partition's views of run H1). The top's tree balances its own registers to
+the partitions' latest clock pin, so its ``link_clk`` tree is deep, and the
+project's own measure of it is open (see below).
+
+Port budgets, drivers and loads
+-------------------------------
+
+A budget is the time outside the block: the input delay before, or the output
+delay after, the mean clock arrival at the top's registers. Every input is
+driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF, in both
+modes. Hold is checked against 0 ps outside the block. The chip must meet
+these budgets with its own registers and wires, at SS for setup and at SS and
+FF for hold, with 30 ps setup and 8 ps hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``net_req_*``, ``net_cpl_*``
+     - ``link_clk``
+     - 0.45 ns
+     - 0.45 ns
+   * - ``link_req_*``, ``link_cpl_*``
+     - ``link_clk``
+     - 0.40 ns
+     - 0.40 ns
+   * - ``ahb_*``
+     - ``hclk``
+     - 1.0 ns
+     - 1.0 ns
+   * - ``scan_in[46:0]``, ``scan_out[46:0]``
+     - ``link_clk``
+     - 0.45 ns
+     - 2.0 ns
+   * - ``scan_in[47]``, ``scan_out[47]``
+     - ``hclk``
+     - 1.0 ns
+     - 2.0 ns
+   * - ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+   * - ``link_rst_n``
+     - ``link_clk``
+     - at most 1.0 ns, no hold check
+     - at most 1.0 ns, no hold check
+   * - ``hresetn``
+     - ``hclk``
+     - at most 2.0 ns, no hold check
+     - at most 2.0 ns, no hold check
+
+The reset pins enter only the first stage of their synchronizers, so each is
+bounded by one functional period of its clock (``set_max_delay``) instead of
+a setup check. In the ``shift`` mode the functional ports keep their budgets, and
+the scan ports take 2.0 ns of the tester's 10 ns period.
+
+The partition's own budgets apply only where the chip times the block flat.
+Its west ports have 0.35 ns and its east ports 0.45 ns, with the east inputs'
+hold padded for 20 ps before the clock, and its scan ports have 0.35 ns in
+``func`` and 2.0 ns in ``shift``. The *Specification*, section "Port
+budgets", derives them from the top's wires.
+
+Resets
+------
+
+Both reset pins are asynchronous and active low. Each is synchronized by three
+flops in its own clock domain and distributed through two registered stages,
+so a reset reaches the logic on the fifth rising edge of its clock after the
+pin changes, in either direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Least length
+     - Clears alone
+   * - ``link_rst_n``
+     - 64 ``link_clk`` cycles
+     - partitions, crossbar, completion merge, timestamp, link side of the
+       register bridge
+   * - ``hresetn``
+     - 32 ``hclk`` cycles
+     - AHB-Lite slave, fabric side of the register bridge
+
+The resets may be asserted and released in any order, alone or together,
+and there is no required sequence between them. While the link side is in
+reset every link-side port is closed (``net_req_ready``, ``link_cpl_ready``,
+``net_cpl_valid`` and ``link_req_valid`` low), and an AHB access to a
+link-side address ends with an ERROR response. While ``hresetn`` is low the
+slave answers OKAY with ``ahb_hreadyout`` high, and from its rise until the
+slave's logic leaves reset a transfer ends with ERROR and has no effect.
+
+After a link reset each partition drains for 1,024 cycles. It issues nothing,
+and accepts and discards every completion, so the link layer must return the
+completions of requests issued before the reset within those cycles. The *Interface*
+note, section "Clocks and resets", and the *Specification*, section "Resets
+and drain", give the exact cycles.
+
+Scan
+----
+
+The block has full scan with 48 chains, stitched by location after global
+placement. Each partition has four chains, which the top brings out on its
+own ports, and the top has sixteen. Every flop except the synchronizers' first
+stages is a scan flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Shift clock
+     - Flops a chain
+   * - 4p to 4p+3, in ``u_port{p}``
+     - ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``
+     - ``link_clk``
+     - 1,372 (chains 4p and 4p+2), 1,373 (4p+1 and 4p+3)
+   * - 32 to 46, top
+     - ``scan_in[46:32]``, ``scan_out[46:32]``
+     - ``link_clk``
+     - 1,172
+   * - 47, top
+     - ``scan_in[47]``, ``scan_out[47]``
+     - ``hclk``
+     - 117
+
+The tester shifts with ``scan_en`` at 1 and both clocks at 100 MHz. No chain
+mixes the two clocks. ASAP7's scan flop has only an inverted output, so each
+stage inverts: a pattern leaves a chain of odd length inverted. The lengths
+come from the stitching reports of run H1. ``scan_en`` has a buffer tree in
+both levels and must be held at 0 in functional operation. The clock gates
+take ``scan_en`` as their test enable, so every gated register is clocked
+during shift.
+
+Memory test through the registers
+---------------------------------
+
+Each partition runs a March C- test of its nine macros in parallel, started
+and read over AHB-Lite. Partition p's registers lie at ``haddr[15:12] = p``
+in the block's 64 KB window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Address
+   * - start
+     - write 0x1 to ``MBIST_CTRL``
+     - 0xp018
+   * - wait
+     - read ``MBIST_CTRL`` until bit 0 (busy) reads 0
+     - 0xp018
+   * - result
+     - read ``MBIST_STATUS``: bit 0 ``DONE``, bit 1 ``FAIL``, bits 11:8 the
+       first failing macro
+     - 0xp01C
+
+A failing macro is numbered 0 to 7 for the queue banks (bank b low half 2b,
+high half 2b+1) and 8 for the tag table. ``STATUS`` bit 1 (``MBIST_BUSY``)
+shows the test too. The test makes 1,280 accesses to each macro, one each
+``link_clk`` cycle. While it runs the partition accepts and issues nothing,
+and the queues and the tag table are lost, so software starts it only on an
+idle port with no tags outstanding. The eight partitions may be tested at the
+same time. Each access crosses into ``link_clk`` through the register bridge
+and takes several ``hclk`` wait states. The *Interface* note, sections
+"Register bridge" and "Partition registers", gives the register map.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels from the checkout and writes their views
+into ``build/handoff/LEVEL/``; nothing there is committed. Each Liberty view
+and its SPEF come from a session of their own with one corner loaded, because
+with several corners loaded the fast view takes the slow clock-to-output.
+The views are written from ``constraints/LEVEL.views.sdc``, which holds the
+clocks, the OCV derate and the functional mode but no driving cell, which
+would be counted into every arc. The top's views read the partition's views
+of the same corner. The target ends with ``make check-handoff``, which fails
+unless every file below is there and not empty, each Liberty view stands at
+its corner's voltage and temperature, and the clock-to-output and clock tree
+paths fall from SS to TT to FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.odb``, ``LEVEL.flow.sdc``
+     - the routed database and the constraints the flow wrote with it
+   * - ``LEVEL.def``
+     - the same layout as DEF, for OpenROAD and other tools
+   * - ``LEVEL.gds``
+     - the layout, with pin shapes on drawn metal; the top's includes the
+       partition
+   * - ``LEVEL.lef``
+     - the LEF abstract
+   * - ``LEVEL.v``
+     - the final netlist
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics of each corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the committed constraints of each mode, written out on the routed
+       layout
+   * - ``LEVEL.pins.csv``
+     - the pin list described above
+
+Some points to note when reading them:
+
+* ASAP7 has one set of extraction rules, so the three SPEF files hold the
+  same wires; they differ only in the order of a few nodes.
+* The written constraints name the register nearest the mean clock arrival as
+  the reference pin of every port budget, so they need no other file. Their
+  driving cells name no library, so that each corner takes its own.
+* The top's netlist and SPEF hold the top's own cells. For flat timing, link
+  ``qos_port.v`` under each ``u_port{p}`` and read ``qos_port_CORNER.spef``
+  for each copy (``read_spef -path u_port{p}``).
+* The register file macro (``fakeregfile_128x64``) has a typical Liberty view
+  only, derated by 10% at every corner, and an empty layout, so the GDS holds
+  no macro cells.
+
+What is not signed off
+----------------------
+
+The partition's whole sign-off run ended in SIGNOFF PASS and the top's in
+SIGNOFF OPEN. The block is not signed off. Each open item stands in
+``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Figure
+     - Limit
+     - Cause and what stands in
+   * - ``qos_regulator:ir``
+     - 2.69% (VDD), 2.36% (VSS) in T3's sign-off
+     - 1.9%
+     - The sign-off command draws each partition's whole power from one node
+       at its centre, where every worst node lies. The project's own check
+       with the current spread over the top's straps reads 1.309% and
+       1.394%, and stands in.
+   * - ``clock_insertion``
+     - top registers 492.4 to 526.4 ps, partition registers 472.4 to
+       514.1 ps after the top's ``link_clk`` pin
+     - 500 ps
+     - The project's own measure. The top's tree balances its registers to
+       the partitions' latest clock pin across a 770 um column.
+
+About 8,500 hold buffers stand at the top, on input port, partition output
+and scan paths. They pass every check, but the chip should expect their area
+and power in the figures above.
+
+The hand-off views themselves are not checked by the sign-off command. The
+top's Liberty views have not been compared with flat timing.
