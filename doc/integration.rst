@@ -574,6 +574,11 @@ SIGNOFF OPEN. The block is not signed off. Each open item stands in
      - The project's own measure. The top's tree balances its registers to
        the partitions' latest clock pin across a 770 um column.
 
+The top's router ends with 8 metal spacing markers on M6, on ``VDD`` at
+the south-west corner of each partition (run H1). T3's sign-off run passed
+its DRC check, and the markers are not on the pending list, but they have not
+been looked into.
+
 About 8,500 hold buffers stand at the top, on input port, partition output
 and scan paths. They pass every check, but the chip should expect their area
 and power in the figures above.

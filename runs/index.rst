@@ -94,3 +94,12 @@ cells without macros.
      - 0
      - 45,070 / 11,181
      - :doc:`p5_t3_grid_and_freeze`
+   * - H1
+     - both levels, from a clean clone
+     - routed, GDS, hand-off views
+     - +19.5 / 0 and +17.6 / 0 (flow's final report)
+     - +20.8 / +7.6 and +17.6 / +9.4 (flow's final report)
+     - not read
+     - 0 and 8 (router's markers, open)
+     - 33,553 and 45,070 cells, area not read
+     - :doc:`handoff_first_build`
