@@ -108,7 +108,7 @@ the resets, ``scan_en`` and the top's own chains sit beside ``u_port3`` and
        ``ahb_hwdata[5:0]``
      - 63
      - west
-     - 418.0 down to 398.8, beside ``u_port4``
+     - 418.0 down to 397.2, beside ``u_port4``
    * - ``ahb_hwdata[31:6]``, ``ahb_hwrite``
      - 27
      - west
@@ -179,18 +179,18 @@ The block has one supply, ``VDD``, and its ground ``VSS``, with no power
 domains and no switches. The top's supply pins are its M9 straps: 23 per net,
 2 um wide, running north over the whole core, 12.5 um apart per net. On
 each bump column a pair of them, one of each net and 3 um apart, is centred
-under the bumps. M8 straps of the same size cross them, and M7 straps every 10.8 um
-land on the partitions' supply pins, which are their M6 straps (17 per net,
-0.288 um wide, 5.4 um apart, running east).
+under the bumps. M8 straps of the same size cross them, and M7 straps every
+10.8 um land on the partitions' supply pins, which are their M6 straps (17
+per net, 0.288 um wide, 5.4 um apart, running east).
 
 The grid expects the chip's bumps on a 50 um checkerboard aligned to the
 top's origin:
 
 * bump (c, r) stands at x = 25 + 50c um, y = 25 + 50r um, for c = 0 to 5
-  and r = 0 to 14, which gives 90 bumps over the die;
-* it is ``VDD`` where c + r is even and ``VSS`` where it is odd, 45 each;
+  and r = 0 to 14, which gives 90 bumps over the die
+* it is ``VDD`` where c + r is even and ``VSS`` where it is odd, 45 each
 * each pad is 16 um wide and feeds the M9 strap of its net under it at three
-  points, at y - 6, y and y + 6 um.
+  points, at y - 6, y and y + 6 um
 
 The top's sign-off configuration lists these 135 feed points a net as its
 drop sources (``[power]`` in ``signoff/qos_regulator.toml``, written by
@@ -494,7 +494,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds both levels from the checkout and writes their views
-into ``build/handoff/LEVEL/``; nothing there is committed. Each Liberty view
+into ``build/handoff/LEVEL/``, none of which is committed. Each Liberty view
 and its SPEF come from a session of their own with one corner loaded, because
 with several corners loaded the fast view takes the slow clock-to-output.
 The views are written from ``constraints/LEVEL.views.sdc``, which holds the
@@ -515,8 +515,8 @@ paths fall from SS to TT to FF.
    * - ``LEVEL.def``
      - the same layout as DEF, for OpenROAD and other tools
    * - ``LEVEL.gds``
-     - the layout, with pin shapes on drawn metal; the top's includes the
-       partition
+     - the layout, with pin shapes on drawn metal (the top's includes the
+       partition)
    * - ``LEVEL.lef``
      - the LEF abstract
    * - ``LEVEL.v``
@@ -535,7 +535,7 @@ paths fall from SS to TT to FF.
 Some points to note when reading them:
 
 * ASAP7 has one set of extraction rules, so the three SPEF files hold the
-  same wires; they differ only in the order of a few nodes.
+  same wires and differ only in the order of a few nodes.
 * The written constraints name the register nearest the mean clock arrival as
   the reference pin of every port budget, so they need no other file. Their
   driving cells name no library, so that each corner takes its own.

@@ -20,8 +20,8 @@ What the new user met
 
 * The README names no thread setting, and both the router and synthesis take
   8 threads unless told otherwise. The tool notes named only
-  ``PNR_THREADS``. They now give both settings with an example; the README's
-  build section stays at one line a target and points to the tool notes.
+  ``PNR_THREADS``. They now give both settings with an example. The README's
+  build section keeps one line a target and points to the tool notes.
 * In the first clone the README's layout table already listed
   ``doc/integration.rst``, which had not yet been committed. The second clone
   has it.
@@ -188,8 +188,8 @@ in place of the fast one. The check failed on it as it should:
 Not run
 -------
 
-* The rest of ``make check-cases``, which needs the sign-off runs' reports;
-  only the new case ran, from its lines in ``tools/checks.mk``.
+* The rest of ``make check-cases``, which needs the sign-off runs' reports.
+  Only the new case ran, from its lines in ``tools/checks.mk``.
 * Any sign-off run on H1's layouts. The figures of P5 and T3 stand.
 * A comparison of the top's Liberty views with flat timing, and any read of
   the views in a chip-level design.
