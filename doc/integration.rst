@@ -75,7 +75,8 @@ the resets, ``scan_en`` and the top's own chains sit beside ``u_port3`` and
      - Bits
      - Side
      - Position
-   * - ``net_req_valid[p]``, ``net_req_ready[p]``, ``net_req_desc[128p+127:128p]``
+   * - ``net_req_valid[p]``, ``net_req_ready[p]``,
+       ``net_req_desc[128p+127:128p]``
      - 130
      - west
      - top of partition p's height, downwards
@@ -87,11 +88,13 @@ the resets, ``scan_en`` and the top's own chains sit beside ``u_port3`` and
      - 8
      - west
      - below the completions
-   * - ``link_req_valid[p]``, ``link_req_ready[p]``, ``link_req_desc``, ``link_req_tag[7p+6:7p]``
+   * - ``link_req_valid[p]``, ``link_req_ready[p]``,
+       ``link_req_desc[128p+127:128p]``, ``link_req_tag[7p+6:7p]``
      - 137
      - east
      - in line with ``u_port{p}``'s east pins
-   * - ``link_cpl_valid[p]``, ``link_cpl_ready[p]``, ``link_cpl_data[32p+31:32p]``
+   * - ``link_cpl_valid[p]``, ``link_cpl_ready[p]``,
+       ``link_cpl_data[32p+31:32p]``
      - 34
      - east
      - in line with ``u_port{p}``'s east pins
@@ -374,9 +377,9 @@ FF for hold, with 30 ps setup and 8 ps hold uncertainty.
      - at most 2.0 ns, no hold check
 
 The reset pins enter only the first stage of their synchronizers, so each is
-bounded by one functional period of its clock (``set_max_delay``) instead of
-a setup check. In the ``shift`` mode the functional ports keep their budgets, and
-the scan ports take 2.0 ns of the tester's 10 ns period.
+bounded by one functional period of its clock (``set_max_delay``) instead of a
+setup check. In the ``shift`` mode the functional ports keep their budgets,
+and the scan ports take 2.0 ns of the tester's 10 ns period.
 
 The partition's own budgets apply only where the chip times the block flat.
 Its west ports have 0.35 ns and its east ports 0.45 ns, with the east inputs'
@@ -406,8 +409,8 @@ pin changes, in either direction.
      - 32 ``hclk`` cycles
      - AHB-Lite slave, fabric side of the register bridge
 
-The resets may be asserted and released in any order, alone or together,
-and there is no required sequence between them. While the link side is in
+The resets may be asserted and released at any time, alone or together, in
+any order. While the link side is in
 reset every link-side port is closed (``net_req_ready``, ``link_cpl_ready``,
 ``net_cpl_valid`` and ``link_req_valid`` low), and an AHB access to a
 link-side address ends with an ERROR response. While ``hresetn`` is low the
@@ -416,9 +419,9 @@ slave's logic leaves reset a transfer ends with ERROR and has no effect.
 
 After a link reset each partition drains for 1,024 cycles. It issues nothing,
 and accepts and discards every completion, so the link layer must return the
-completions of requests issued before the reset within those cycles. The *Interface*
-note, section "Clocks and resets", and the *Specification*, section "Resets
-and drain", give the exact cycles.
+completions of requests issued before the reset within those cycles. The
+*Interface* note, section "Clocks and resets", and the *Specification*,
+section "Resets and drain", give the exact cycles.
 
 Scan
 ----
@@ -549,8 +552,8 @@ Some points to note when reading them:
 What is not signed off
 ----------------------
 
-The partition's whole sign-off run ended in SIGNOFF PASS and the top's in
-SIGNOFF OPEN. The block is not signed off. Each open item stands in
+The partition's whole sign-off run (P5) ended in SIGNOFF PASS and the top's
+(T3) in SIGNOFF OPEN. The block is not signed off. Each open item stands in
 ``signoff/pending``:
 
 .. list-table::
@@ -580,8 +583,7 @@ its DRC check, and the markers are not on the pending list, but they have not
 been looked into.
 
 About 8,500 hold buffers stand at the top, on input port, partition output
-and scan paths. They pass every check, but the chip should expect their area
-and power in the figures above.
+and scan paths. Their area and power are in the figures above.
 
 The hand-off views themselves are not checked by the sign-off command. The
 top's Liberty views have not been compared with flat timing.
