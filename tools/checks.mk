@@ -23,7 +23,7 @@ FLAT_RUNS         = slow:func slow:shift fast:func fast:shift
 MEASURE_DIR       = $(CHECK_DIR)/measures
 
 .PHONY: signoff check-scan check-scan-port check-scan-top check-xprop check-measures \
-        check-flat check-ir-spread check-virus-ir check-handoff check-cases
+        check-flat check-ir-spread check-virus-ir check-cases
 
 # SCAN SHIFT
 # $(1) folder, $(2) partition netlist, $(3) top netlist, empty for the
@@ -168,6 +168,7 @@ check-virus-ir:
 # and clock tree paths fall from SS to TT to FF.
 HANDOFF_LEVELS = qos_port qos_regulator
 
+.PHONY: check-handoff
 check-handoff:
 	python3 scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_LEVELS)
 
