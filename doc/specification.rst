@@ -542,9 +542,11 @@ clock tree, hold repair and port buffers the routed partition stands at 55.9%.
   and completion.
 * Descriptors enter on the west edge and leave on the east edge; completions
   travel the other way.
-* The grid has M1 and M2 rails and M5 and M6 straps, with extra straps and
-  vias over the macro row. Supply pins are the M6 straps. Signals route
-  through M6.
+* The grid has M1 and M2 rails, M5 straps every 2.7 um and M6 straps every
+  5.4 um, with M5 straps every 1.8 um over the macro row. Supply pins are the
+  M6 straps. Signals route through M6.
+* Each macro's clock buffer stands 4 um west of its channel mouth and 2 um
+  above the macro, clear of the macro's hold buffers at the mouth.
 
 Top
 ~~~
@@ -584,13 +586,21 @@ The spine's own cells fill only about a tenth of it, because its width is set
 by wires. A top at 53% would be 15,000 um\ :sup:`2` larger for no gain.
 
 The grid has M1 and M2 rails, M5 straps every 5.4 um and M6 straps every
-10.8 um over the spine and the strip, and M7 straps every 10.8 um across the
+5.4 um over the spine and the strip, and M7 straps every 10.8 um across the
 whole die, which land on the partitions' M6 pins. M5 and M7 both run north, so
 the M6 straps are what joins them. M8 and M9 carry power only, in 2 um straps
 (the widest the kit allows) 12.5 um apart per net, and a pair of M9 straps is
 centred on each bump column of the 50 um checkerboard, so that both nets have
-a strap under every 16 um pad. Over the partitions the top uses M7 for straps
-and signals.
+a strap under every 16 um pad. The first M8 pair lies 11 um above the core's
+lower edge, so that u_port0's southern strip does not reach the bumps over M7
+alone. Over the partitions the top uses M7 for straps and signals.
+
+The bump array starts half a pitch (25 um) from the die's south and west
+edges, which leaves 44.5 um to the north edge and 17 um to the east edge. On
+the T3 layout with this grid, an array centred on the die (34.75 um and 21 um
+margins) raised the worst drop of the spread-current check from 1.06% to 1.49%
+on VDD, because u_port0's southern strip then lies farther from the first bump
+row. The array therefore keeps its origin.
 
 Power and IR drop
 -----------------
