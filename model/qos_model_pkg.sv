@@ -5,7 +5,7 @@ package qos_model_pkg;
   localparam int TAGS           = 128;
   localparam int MAX_TENANTS    = 24;
   localparam int QUEUE_ROWS     = 512;
-  localparam int XBAR_CYCLES    = 4;
+  localparam int XBAR_CYCLES    = 3;
   localparam int PORT_BOUND     = 7;
   localparam int DRAIN_CYCLES   = 1024;
   localparam int LINK_RESET_MIN = 64;  // link_clk cycles

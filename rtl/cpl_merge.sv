@@ -19,40 +19,29 @@ module cpl_merge #(
   localparam int POINTER = $clog2(DEPTH);
   localparam int CREDIT  = $clog2(DEPTH + 1);
 
-  // EDGE STAGES
-  // Each partition's completions wait in a skid at its west edge until the
-  // queue of their network port has a credit. Credits return from mid-spine
-  // through a register, so a queue needs three places for one pair to run at
-  // one per cycle, and the fourth absorbs collisions.
-  logic [7:0]        edge_valid;
-  logic [7:0]        edge_ready;
-  logic [26:0]       edge_data [8];
+  // CREDITS
+  // A partition's completion goes into the queue of its network port only
+  // while that queue has a credit. Valid and data come from the partition's
+  // output register, so ready depends on them and on the credit registers
+  // alone. Credits return from mid-spine through a register, so a queue needs
+  // three places for one pair to run at one per cycle, and the fourth absorbs
+  // collisions.
+  logic [26:0]       cpl_data [8];
   logic [7:0]        send;
   logic [CREDIT-1:0] credit [8][8];
   logic [7:0]        returned [8];           // per partition, one bit per network port
 
-  for (genvar p = 0; p < 8; p++) begin : g_edge
-    skid_buffer #(.WIDTH(27)) u_edge_stage (
-      .clk         (clk),
-      .rst_n       (edge_rst_n[p]),
-      .test_enable (test_enable),
-      .in_valid    (port_cpl_valid[p]),
-      .in_ready    (port_cpl_ready[p]),
-      .in_data     (port_cpl_data[27*p +: 27]),
-      .out_valid   (edge_valid[p]),
-      .out_ready   (edge_ready[p]),
-      .out_data    (edge_data[p])
-    );
-
-    assign edge_ready[p] = credit[p][edge_data[p][2:0]] != '0;
-    assign send[p]       = edge_valid[p] && edge_ready[p];
+  for (genvar p = 0; p < 8; p++) begin : g_send
+    assign cpl_data[p]       = port_cpl_data[27*p +: 27];
+    assign port_cpl_ready[p] = credit[p][cpl_data[p][2:0]] != '0;
+    assign send[p]           = port_cpl_valid[p] && port_cpl_ready[p];
 
     for (genvar n = 0; n < 8; n++) begin : g_credit
       always_ff @(posedge clk) begin
         if (!edge_rst_n[p]) begin
           credit[p][n] <= CREDIT'(DEPTH);
         end else begin
-          credit[p][n] <= credit[p][n] + CREDIT'(returned[p][n]) - CREDIT'(send[p] && edge_data[p][2:0] == 3'(n));
+          credit[p][n] <= credit[p][n] + CREDIT'(returned[p][n]) - CREDIT'(send[p] && cpl_data[p][2:0] == 3'(n));
         end
       end
     end
@@ -71,7 +60,7 @@ module cpl_merge #(
       logic [POINTER-1:0] read_pointer;
       logic [CREDIT-1:0]  count;
 
-      assign push = send[p] && edge_data[p][2:0] == 3'(n);
+      assign push = send[p] && cpl_data[p][2:0] == 3'(n);
 
       always_ff @(posedge clk) begin
         if (!spine_rst_n) begin
@@ -103,7 +92,7 @@ module cpl_merge #(
         );
 
         always_ff @(posedge entry_clk) begin
-          entry <= edge_data[p][26:3];
+          entry <= cpl_data[p][26:3];
         end
 
         assign queue_entry[p][n][e] = entry;

@@ -53,9 +53,6 @@ module steer_xbar (
   // OUTPUT ARBITERS
   logic [7:0]   request [8];                 // per output, one bit per input
   logic [7:0]   grant [8];
-  logic [7:0]   downward_valid;
-  logic [7:0]   downward_ready;
-  logic [127:0] downward_desc [8];
   logic [7:0]   steered_valid;
   logic [7:0]   steered_ready;
   logic [127:0] steered_desc [8];
@@ -85,6 +82,8 @@ module steer_xbar (
 
     assign steered_valid[m] = |grant[m];
 
+    // The mid-spine stage drives the partition's west pins, up to about 450 um
+    // away, because the partition's port register and skid follow the wire.
     skid_buffer #(.WIDTH(128)) u_output_stage (
       .clk         (clk),
       .rst_n       (spine_rst_n),
@@ -92,18 +91,6 @@ module steer_xbar (
       .in_valid    (steered_valid[m]),
       .in_ready    (steered_ready[m]),
       .in_data     (steered_desc[m]),
-      .out_valid   (downward_valid[m]),
-      .out_ready   (downward_ready[m]),
-      .out_data    (downward_desc[m])
-    );
-
-    skid_buffer #(.WIDTH(128)) u_edge_stage (
-      .clk         (clk),
-      .rst_n       (edge_rst_n[m]),
-      .test_enable (test_enable),
-      .in_valid    (downward_valid[m]),
-      .in_ready    (downward_ready[m]),
-      .in_data     (downward_desc[m]),
       .out_valid   (port_req_valid[m]),
       .out_ready   (port_req_ready[m]),
       .out_data    (port_req_desc[128*m +: 128])
