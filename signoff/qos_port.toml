@@ -22,6 +22,22 @@ output_ns = [0.0, 0.35]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# West ports on the crossbar's mid-spine stage and on the merge's credit
+# check, which have no register beside the partition
+[[timing.port]]
+name = "req_in_*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cpl_out_*"
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.70]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "link_req_*"
 modes = ["func"]
