@@ -431,7 +431,7 @@ Crossbar
 The crossbar steers each descriptor from network port ``n`` to link port
 ``desc.port`` and writes ``n`` into the port field. Uncontended, a descriptor
 accepted on ``net_req`` in cycle ``c`` is presented at its partition's west
-edge in cycle ``c + 4`` (``XBAR_CYCLES``). Descriptors from one network port
+edge in cycle ``c + 3`` (``XBAR_CYCLES``). Descriptors from one network port
 to one link port keep their order. When several network ports target one
 link port in the same cycle, that output takes one per cycle in round-robin
 order over the inputs, so which goes first is free. An input whose head
@@ -466,7 +466,7 @@ sustains one descriptor per cycle while ``L + 2`` is 128 or less.
 
 Completions leave the partition in the order they were accepted on
 ``link_cpl``. Uncontended, a completion presented on a partition's
-``cpl_out`` in cycle ``c`` is presented on ``net_cpl`` in cycle ``c + 4``
+``cpl_out`` in cycle ``c`` is presented on ``net_cpl`` in cycle ``c + 3``
 (``MERGE_CYCLES``). The completion merge takes one completion per cycle into
 each network port, in round-robin order over the partitions. Completions from one
 partition to one network port keep their order, and between partitions the
@@ -478,6 +478,12 @@ cycle. When backlogged tenants reorder them, each network port is still loaded
 at one per cycle on average, and collisions that the queues cannot absorb cost
 some rate: about 7.9 per cycle with one standing descriptor per tenant, and
 about 7.4 per cycle with uniform random network ports.
+
+The merge takes a completion from ``cpl_out`` straight into the queue of its
+network port while that queue has a credit, so ``cpl_out_ready`` follows the
+port field of ``cpl_out_data`` in the same cycle and may be high while
+``cpl_out_valid`` is low. The partition drives ``cpl_out_valid`` and
+``cpl_out_data`` from registers, never from ``cpl_out_ready``.
 
 A full tenant queue holds ``req_in_ready`` low until a place frees, which also
 holds the descriptors of other tenants behind it on that port.

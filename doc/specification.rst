@@ -23,23 +23,55 @@ Levels
    * - Level
      - Module
      - Instances
-     - Planned size
+     - Size
      - Macros
    * - top
      - ``qos_regulator``
      - 1
-     - 16,000 own instances
+     - 38,240 own cells after synthesis
      - none
    * - partition
      - ``qos_port``
      - ``u_port0`` to ``u_port7``
-     - 26,000 instances
+     - 38,412 placed instances at 12 tenants
      - 9 x ``fakeregfile_128x64``
 
 ``TENANTS`` (tenants per port) is the parameter that sets the size. It may be
 12, 16, 20 or 24, so that each of the four banks holds the same number of
-tenants. It is chosen after the first synthesis to bring the placed partition
-nearest 26,000 instances.
+tenants. It was chosen after the first synthesis to bring the placed
+partition nearest its planned 26,000 instances, and 12 is the value nearest.
+
+Sizes
+~~~~~
+
+The requirements planned 26,000 instances for the partition, 16,000 for the
+top and about 224,000 for the block. Synthesis showed both levels far larger,
+and the sizes in the table above replace the plan. They follow from the
+design as it stands. Nothing was added or left out to meet the plan:
+
+* A tenant costs 2,200 to 2,300 cells, 229 of them flops (121 of state, 100 of
+  settings and a few decoded bits). Synthesis of the partition at commit
+  f9b05e6 with 12, 16 and 24 tenants gave 33,438, 42,722 and 59,985 cells,
+  with 5,490, 6,406 and 8,238 flops. Most of a tenant's logic is the
+  parallel candidate logic of its ready and eligible bits. The rest of the
+  partition is about 5,600 cells.
+* The routed partition of run P5 holds 33,553 cells after synthesis and
+  38,412 placed instances with taps, clock tree and buffers, 14% more. The
+  same partition placed at commit f9b05e6 holds 37,742 instances before its
+  clock tree.
+* A two-entry stage holds its data twice plus three control flops: 259
+  flops at 128 bits and 57 at 27 bits. The crossbar has three stages for
+  each of its eight ports (6,216 flops) and eight arbiters of 8 flops. The
+  merge has 64 queues of 103 flops (four entries of 24 bits, two pointers and
+  a count), 64 three-bit credits, 64 return flags, eight arbiters and two
+  stages for each network port (912 flops).
+* The top synthesized at commit 5b24d41 holds 38,240 cells and 15,174 flops,
+  against 45,070 cells and 17,702 flops with the edge stages (run T3). The
+  routed top of T3 held 69,948 placed instances, 1.55 per synthesized cell,
+  because the spine's long wires take many repeaters. At that ratio the top
+  now places about 59,000.
+* The block is therefore about 8 x 38,412 + 59,000, or 366,000 instances,
+  64% over the plan's 224,000. With the edge stages it was 377,244 (T3).
 
 RTL freeze
 ----------
@@ -49,7 +81,18 @@ the bench and the review (old completions drained after a link reset, tags
 taken out of the pick credit, completion queues per partition, the bridge's
 held registers, the reservation rule and the quantum floor). Any later change
 to rtl/ needs a reason from a sign-off report, a review or a failing test, and
-is listed here with it. None has been made since the freeze.
+is listed here with it.
+
+* The edge stages of the crossbar and the merge were removed. They sat in the
+  spine beside each partition and repeated the partition's own port register
+  and skid, at a cost of 2,480 flops with their clock gates and a cycle each
+  way. The timing report of the routed top in run T3 showed that they were
+  not needed for timing: the hop from the crossbar's mid-spine output stage
+  into them had about +0.59 ns of slack, and the merge's path from them to its
+  credit counters +0.23 ns. The output stage now drives the partition's
+  ``req_in`` pins, and the merge checks credits on the partition's registered
+  ``cpl_out`` valid and data. The partition's budgets for those ports were
+  derived again (see Port budgets).
 
 The outlines fixed at the freeze are given under Floorplan: the partition's
 core is 167.508 x 83.700 um and the top's die 292.03 x 769.50 um.
@@ -344,12 +387,15 @@ Top level
    * - Unit
      - Function
    * - ``steer_xbar``
-     - two-entry skid at each network port, registered stages up the spine,
-       the eight output arbiters (8-way round robin) and muxes together at
-       mid-spine, registered stages down to each partition's west edge
+     - two-entry skid at each network port, a registered stage up the spine,
+       the eight output arbiters (8-way round robin) and muxes at mid-spine,
+       and a two-entry output stage at mid-spine for each link port, which
+       drives its partition's west pins
    * - ``cpl_merge``
-     - per pair of partition and network port a completion queue; per
-       network port an 8-way round robin over the partitions
+     - per partition a credit check on its registered completion output; per
+       pair of partition and network port a four-place completion queue at
+       mid-spine; per network port an 8-way round robin over the partitions,
+       an output stage at mid-spine and a two-entry skid at the network pin
    * - ``ahb_slave``
      - 32-bit AHB-Lite slave on ``hclk``, one transfer at a time, wait states
        while the bridge works
@@ -363,13 +409,35 @@ Top level
    * - ``reset_sync``
      - three-flop synchronizer, one per clock
 
-Every long spine wire runs between registers, and every ready is taken from a
-skid's count register, so no request and grant loop is longer than the
-mid-spine arbiter block (about 2 x 350 um). Every top port on the west edge
-goes straight to or from a register beside its pin, because a 0.45 ns budget
-leaves about 0.52 ns inside the cycle after uncertainty. The ``link_req`` and
-``link_cpl`` ports connect straight to the partitions' east pins, whose own
-registers sit at the partition's east edge.
+Every long spine wire starts at a register. Each stage that remains is there
+for a wire or a block of logic that fills its cycle. The slacks below are
+from the routed top of run T3 at SS.
+
+* The crossbar's pin stage sits beside each network pin, because the
+  ``net_req`` budget of 0.45 ns leaves about 0.52 ns of the cycle after
+  uncertainty, too little for any wire up the spine.
+* Its spine stage ends the wire up the spine, up to about 400 um from a
+  network pin to mid-spine (+0.49 ns of slack). The arbiter and the 8:1 mux
+  of 128 bits behind it take about 0.67 ns of their own (+0.10 ns), so the
+  wire and the mux cannot share a cycle.
+* Its output stage, after the mux at mid-spine, drives the partition's
+  ``req_in`` pins up to about 480 um away. The partition's port register and
+  skid end that wire, so no stage is needed at the partition.
+* The merge's credit check sits beside each partition and works on the
+  partition's registered ``cpl_out`` valid and data. Its ready returns to the
+  partition in the same cycle, over about 2 x 100 um.
+* The merge's queues sit at mid-spine, and each is written in the cycle of its
+  send, up to about 480 um from the partition's pins.
+* The merge's output stage follows each network port's arbiter and mux over
+  the queue entries (+0.13 ns), and its pin stage ends the wire down the spine
+  (+0.49 ns) beside the network pin, for the ``net_cpl`` budget of 0.45 ns.
+  The mux and the wire do not fit one cycle together.
+
+Every ready in the crossbar comes from a skid's register, so no request and
+grant loop is longer than the mid-spine arbiter block. The merge's one
+combinational ready is the credit check beside the partition. The
+``link_req`` and ``link_cpl`` ports connect straight to the partitions' east
+pins, whose own registers sit at the partition's east edge.
 
 Clocks and modes
 ----------------
@@ -462,10 +530,92 @@ are padded for 20 ps before the clock. At 0.40 ns the first top with the full
 power grid missed setup by 7.7 ps from ``link_req_ready[4]`` into ``u_port4``,
 and without the padding a later top met hold there by only 0.1 ps.
 
-The west ports connect to crossbar, merge and bridge registers in the
-spine, about 100 um away. A flop's clock-to-output, a repeated 100 um wire and
-the partition's pin buffer come to about 0.25 ns at SS, so the west ports are
-budgeted at 0.35 ns outside the partition, with 0.1 ns kept as margin.
+The control port, ``ts_value`` and ``link_rst_n`` connect to bridge,
+timestamp and reset registers in the spine, about 100 um away. A flop's
+clock-to-output, a repeated 100 um wire and the partition's pin buffer come to
+about 0.25 ns at SS, so these ports are budgeted at 0.35 ns outside the
+partition, with 0.1 ns kept as margin.
+
+The descriptor and completion ports have no register beside the partition.
+Their budgets come from the floorplan and from the routed top of run T3, in
+which the crossbar and the merge still had their edge stages:
+
+* The crossbar's output stages sit at mid-spine, 385 um above the die's
+  south edge. Partition ``p`` starts 2.16 + 97.2 p um up, and its ``req_in``
+  pins lie 70 to 83 um above that, so the wire runs about 310 um north to
+  ``u_port0`` and 380 um south to ``u_port7``, with up to 100 um across the
+  spine. That is up to about 480 um.
+* In T3 the 350 um hop from an output stage to an edge stage took about
+  160 ps beyond the flop's 121 ps clock-to-output, or 0.45 ps per um of
+  repeated wire at SS. A 480 um wire therefore takes about 215 ps.
+* The top's registers are clocked up to about 30 ps later than the mean of
+  the partition's (492 to 526 ps against 472 to 514 ps in T3).
+* The merge's credit check sits beside the partition, where the edge stage
+  stood, 100 um (45 ps) from the pins. In T3 the path from the edge stage's
+  flop took 196 ps to the check's ready, 274 ps to the send and 587 ps to the
+  credit counters, which need 31 ps of setup. That path had +0.23 ns of slack
+  and was never repaired. The queue writes at mid-spine need about the same
+  after the pin: the 215 ps wire, the 274 ps to the send, about 100 ps of push
+  decode and 66 ps of clock-gate setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Direction
+     - Outside the partition
+     - Derivation
+   * - ``req_in_valid``, ``req_in_desc``
+     - in
+     - 0.45 ns
+     - 30 ps later clock, 121 ps clock-to-output and the 215 ps wire make
+       0.37 ns, and 80 ps is kept as margin
+   * - ``req_in_ready``
+     - out
+     - 0.50 ns
+     - the 215 ps wire, then about 190 ps of the output stage's control and
+       66 ps of clock-gate setup (T3) make 0.47 ns, and 30 ps is kept as
+       margin
+   * - ``cpl_out_valid``, ``cpl_out_data``
+     - out
+     - 0.70 ns
+     - 45 ps of wire and 587 + 31 ps to the credit counters make 0.67 ns,
+       and 30 ps is kept as margin
+   * - ``cpl_out_ready``
+     - in
+     - 0.56 ns
+     - the partition's 270 ps to its pin that the output budget leaves,
+       then 45 ps out, 196 ps through the credit check and 45 ps back
+
+``cpl_out_ready`` closes a combinational loop through the top: the
+partition's completion register, its pin, the credit check and back. The
+partition's own part of it (270 ps to the pin and 410 ps from the pin to its
+registers) and the top's part (about 290 ps) fill the cycle. The loop keeps no
+margin beyond what the top's repair can take off the credit check, which was
+placed in T3 without any timing pressure.
+
+We placed the partition at commit f9b05e6 with these budgets (ideal clocks,
+wires estimated from the placement, SS). Its worst setup slack is +10.9 ps,
+and the west ports meet their budgets with the slacks below. The completion
+port is the tight one. Its slack must still cover the clock tree's skew and
+the routed wires, which this check does not see, so the routed partition
+must be timed again before the budgets are taken as met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Slack after placement
+   * - ``req_in_valid``, ``req_in_desc``
+     - +91 ps
+   * - ``req_in_ready``
+     - +186 ps
+   * - ``cpl_out_valid``, ``cpl_out_data``
+     - +25 ps
+   * - ``cpl_out_ready``
+     - +43 ps
+   * - control port, ``ts_value``, ``link_rst_n``
+     - +62 ps
 
 Floorplan
 ---------
@@ -478,7 +628,8 @@ standard cells, taps and macros over the core. The first estimate was 26,000
 instances at about 0.14 um\ :sup:`2` each (a fifth are scan flops at
 0.36 um\ :sup:`2`), or 3,600 um\ :sup:`2`, plus 2,530 um\ :sup:`2` of macros
 (nine of 8.36 x 33.6 um). At 53% that is a core of about 11,600 um\ :sup:`2`,
-or 152 x 76 um.
+or 152 x 76 um. The frozen partition is 48% larger than that estimate (see
+Sizes), and the outline below comes from its netlist.
 
 The outline was fixed at RTL freeze from the frozen netlist at 12 tenants:
 
@@ -551,7 +702,10 @@ not from a utilization target. With the frozen netlists it is:
      - 237,700 um\ :sup:`2`
 
 The spine's own cells fill only about a tenth of it, because its width is set
-by wires. A top at 53% would be 15,000 um\ :sup:`2` larger for no gain.
+by wires. A top at 53% would be 15,000 um\ :sup:`2` larger for no gain. The
+figures above are from run T3. Removing the edge stages takes about
+1,000 um\ :sup:`2` of cells out of the spine (synthesized area 7,707 down to
+6,696 um\ :sup:`2`) and leaves the outline as it is.
 
 The grid has M1 and M2 rails, M5 straps every 5.4 um and M6 straps every
 10.8 um over the spine and the strip, and M7 straps every 10.8 um across the
