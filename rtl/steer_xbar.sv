@@ -82,7 +82,7 @@ module steer_xbar (
 
     assign steered_valid[m] = |grant[m];
 
-    // The mid-spine stage drives the partition's west pins, up to about 450 um
+    // The mid-spine stage drives the partition's west pins, up to about 480 um
     // away, because the partition's port register and skid follow the wire.
     skid_buffer #(.WIDTH(128)) u_output_stage (
       .clk         (clk),
