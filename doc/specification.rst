@@ -572,8 +572,8 @@ which the crossbar and the merge still had their edge stages:
 
 * The crossbar's output stages sit at mid-spine, 385 um above the die's
   south edge. Partition ``p`` starts 2.16 + 97.2 p um up, and its ``req_in``
-  pins lie 70 to 83 um above that, so the wire runs about 310 um north to
-  ``u_port0`` and 380 um south to ``u_port7``, with up to 100 um across the
+  pins lie 70 to 83 um above that, so the wire runs about 310 um south to
+  ``u_port0`` and 380 um north to ``u_port7``, with up to 100 um across the
   spine. That is up to about 480 um.
 * In T3 the 350 um hop from an output stage to an edge stage took about
   160 ps beyond the flop's 121 ps clock-to-output, or 0.45 ps per um of
