@@ -170,3 +170,91 @@ Second review
      - ``QUANTUM`` writes below 256 are raised to 256, reset value 256;
        weights are ratios above that floor.
      - ``shares`` (1:3 with quanta 256 and 768), ``latency``
+
+Edge-stage removal
+------------------
+
+The removal of the crossbar's and the merge's edge stages after the RTL freeze
+was reviewed in the same way, against the changed specification and
+interface note. The table below gives the faults that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``net_cpl_ready[1]`` is held low while ``u_port0`` returns
+       completions for network ports 1 and 2 in turn. The merge takes eight
+       for port 1 (four in the queue, two in each stage below it), and the
+       ninth waits on ``cpl_out`` with ``cpl_out_ready`` low. From then on no
+       completion of ``u_port0`` reaches ``net_cpl`` port 2, although its
+       ready is high (simulation of the merge's RTL alone). The interface
+       note says that a completion waiting for one network port never holds
+       completions for another. The edge stage had the same head-of-line
+       point.
+     - medium
+     - The interface note states that the queues separate completions only
+       once they have left the partition. A completion waiting on
+       ``cpl_out`` for a credit holds the partition's later completions for
+       every network port, so the network must not make one port's
+       ``net_cpl_ready`` wait for a completion on another. A bench case holds
+       one ``net_cpl_ready`` low and checks the stall and the in-order
+       restart.
+     - to be assigned
+   * - T2
+     - The ``cpl_out_ready`` loop is budgeted at 270 ps in the partition to
+       its pin, 45 + 196 + 45 ps in the top, 410 ps from the pin to the
+       partition's registers and 30 ps of uncertainty, which is 996 ps of the
+       1,000 ps cycle. Every other west port keeps 30 to 100 ps. The top's
+       196 ps comes from run T3, where the check drove only its own edge
+       stage, and the check stands 100 um from the pins, which costs 90 ps
+       of the loop. A top whose part is more than 4 ps slower than that
+       fails setup, and only a partition hardened again can give time back.
+     - medium
+     - The top's floorplan places the credit counters and check against each
+       partition's west pins, which takes most of the 90 ps of wire out of
+       the loop, and the ``cpl_out_ready`` budget keeps 30 ps of margin like
+       the other ports. If the routed top still misses, the merge sends eight
+       registered credit bits, one per network port, and the partition
+       selects among them with its own head's port field, so no
+       combinational path crosses the top.
+     - to be assigned
+   * - T3
+     - Top level says that every long spine wire starts at a register. The
+       push into a queue at mid-spine starts at the credit check beside the
+       partition (``cpl_out_valid`` and the credit selected by the port field
+       of ``cpl_out_data``) and runs about 400 um to the queue's clock gates.
+       By the derivation under Port budgets it arrives 655 ps after the pin,
+       of the 670 ps that the ``cpl_out`` budget leaves after its margin.
+     - low
+     - Top level names this wire as the one long spine wire that starts at
+       logic, with its figure, and the routed top reports its slack.
+     - to be assigned
+   * - T4
+     - RTL freeze gives the edge stages' cost as 2,480 flops. Eight 128-bit
+       and eight 27-bit two-entry stages hold 8 x 259 + 8 x 57 = 2,528 flops,
+       which is also the difference between the two synthesized tops
+       (17,702 less 15,174).
+     - low
+     - RTL freeze gives 2,528 flops and 32 clock gates.
+     - to be assigned
+   * - T5
+     - Sizes scales the top's placed count with its cells (1.55 x 38,240,
+       about 59,000), but gives the spine's long wires as the reason for the
+       ratio, and the change keeps them at full length. Keeping the 24,878
+       instances that run T3 placed beyond its synthesized cells gives about
+       63,100 for the top and 370,400 for the block, 65% over the plan. The
+       change then saves about 6,800 placed instances, not 11,000. The
+       Levels table also gives the top in synthesized cells and the
+       partition in placed instances.
+     - low
+     - Sizes estimates the top as its synthesized cells plus the repeaters,
+       tree and taps of run T3, less the clock buffers of the removed flops,
+       and the Levels table gives both levels in placed instances. The first
+       routed top replaces the estimate.
+     - to be assigned
