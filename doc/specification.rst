@@ -85,7 +85,8 @@ is listed here with it.
 
 * The edge stages of the crossbar and the merge were removed. They sat in the
   spine beside each partition and repeated the partition's own port register
-  and skid, at a cost of 2,480 flops with their clock gates and a cycle each
+  and skid, at a cost of 2,528 flops (2,048 and 432 of data, 48 of control)
+  with their 32 clock gates and a cycle each
   way. The timing report of the routed top in run T3 showed that they were
   not needed for timing: the hop from the crossbar's mid-spine output stage
   into them had about +0.59 ns of slack, and the merge's path from them to its
@@ -439,8 +440,12 @@ Top level
    * - ``reset_sync``
      - three-flop synchronizer, one per clock
 
-Every long spine wire starts at a register. Each stage that remains is there
-for a wire or a block of logic that fills its cycle. The slacks below are
+Every long spine wire starts at a register but one. The push into a
+completion queue at mid-spine starts at the merge's credit check beside the
+partition, which works on the partition's registered ``cpl_out`` valid and
+data, and runs about 400 um to the queue's clock gates. Its budget is derived
+under Port budgets. Each stage that remains is there for a wire or a block of
+logic that fills its cycle. The slacks below are
 from the routed top of run T3 at SS.
 
 * The crossbar's pin stage sits beside each network pin, because the
