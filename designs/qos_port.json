@@ -58,7 +58,8 @@
       "+test=ahb",
       "+test=mbist",
       "+test=random_dest",
-      "+test=cpl_backlog"
+      "+test=cpl_backlog",
+      "+test=cpl_stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -144,6 +144,7 @@ module tb;
   int          outstanding_bytes[PORTS][TENANT_CODES];
   int          outstanding_peak[PORTS][TENANT_CODES];
   logic [31:0] expected_cpl[PORTS][PORTS][$];                 // [link port][network port]
+  int          cpl_held_ahead[PORTS][PORTS][$];               // held-port completions taken before each one
   longint      issues_total[PORTS];
   longint      last_issue_cycle[PORTS];
   longint      rtt_cross_cycle[PORTS][TENANT_CODES];
@@ -160,10 +161,24 @@ module tb;
   int          window_completions[PORTS];
   int          window_tenant_issues[PORTS][TENANT_CODES];
 
+  // HELD NETWORK PORT
+  // A run may hold one network port's net_cpl_ready low. Per link port, the
+  // bench counts that port's completions taken on link_cpl and delivered, and
+  // for every other completion delivered, how many taken before it were
+  // still waiting.
+  localparam int MERGE_PAIR_LIMIT = 8;  // four in the pair's queue, two in each stage below it
+
+  int held_port;                // -1 for none
+  int held_taken[PORTS];
+  int held_delivered[PORTS];
+  int held_peak[PORTS];
+  int held_flow[PORTS];         // completions delivered to other network ports
+
   // SOURCES
   localparam int DEST_FIXED       = 0;
   localparam int DEST_PERMUTATION = 1;
   localparam int DEST_RANDOM      = 2;
+  localparam int DEST_AVOID       = 3;  // random, never source_dest
 
   bit      source_stream[PORTS];
   int      source_dest_mode[PORTS];
@@ -228,7 +243,12 @@ module tb;
       end
       for (int tag = 0; tag < tag_count; tag++) tag_table[port][tag].valid = 1'b0;
       for (int index = 0; index < link_pending[port].size(); index++) link_pending[port][index].stale = 1'b1;
-      for (int source = 0; source < port_count; source++) expected_cpl[port][source].delete();
+      for (int source = 0; source < port_count; source++) begin
+        expected_cpl[port][source].delete();
+        cpl_held_ahead[port][source].delete();
+      end
+      held_taken[port] = 0;
+      held_delivered[port] = 0;
       link_present_active[port] = 1'b0;
       sink_present_active[port] = 1'b0;
       if (regs[port] != null) regs[port].reset();
@@ -257,6 +277,7 @@ module tb;
     case (source_dest_mode[port])
       DEST_PERMUTATION: dest = permutation[port];
       DEST_RANDOM:      dest = int'($urandom_range(PORTS - 1));
+      DEST_AVOID:       dest = (source_dest[port] + 1 + int'($urandom_range(PORTS - 2))) % PORTS;
       default:          dest = source_dest[port];
     endcase
     if (source_tenants[port].size() > 0) begin
@@ -402,10 +423,13 @@ module tb;
       rtt_cross_cycle[port][tenant] = cycle;
     end
     expected_cpl[port][source].push_back(net_completion(desc, port, completion.data[8:7]));
+    cpl_held_ahead[port][source].push_back(held_taken[port]);
+    if (source == held_port) held_taken[port]++;
   endfunction
 
   function automatic void deliver_completion(int source, logic [31:0] data);
     int          port;
+    int          held;
     logic [31:0] expected;
     port = int'(data[2:0]);
     if (cycle >= window_first && cycle < window_last) window_completions[source]++;
@@ -417,6 +441,21 @@ module tb;
     if (data !== expected) begin
       fail($sformatf("network port %0d completion %h, expected %h (from link port %0d, in order)", source, data,
                      expected, port));
+    end
+
+    // A partition's completions leave it in order, so every held-port
+    // completion taken before this one had entered the merge when this one
+    // did.
+    held = cpl_held_ahead[port][source].pop_front() - held_delivered[port];
+    if (source == held_port) begin
+      held_delivered[port]++;
+    end else if (held_port >= 0) begin
+      held_flow[port]++;
+      if (held > held_peak[port]) held_peak[port] = held;
+      if (held > MERGE_PAIR_LIMIT) begin
+        fail($sformatf("network port %0d got a completion from link port %0d behind %0d for held network port %0d, limit %0d",
+                       source, port, held, held_port, MERGE_PAIR_LIMIT));
+      end
     end
   endfunction
 
@@ -2238,6 +2277,60 @@ module tb;
     check_counters();
   endtask
 
+  // RUN: cpl_stall
+  // Network port 1 holds net_cpl_ready low. Link port 0 returns completions
+  // for network ports 1 and 2 in turn, link port 5 returns four for port 1,
+  // and the other sources load link ports 1 to 7. Covers T1.
+  localparam int STALL_PORT   = 1;
+  localparam int OPEN_PORT    = 2;
+  localparam int STALL_LINK   = 0;
+  localparam int STALL_CYCLES = 1024;
+  localparam int STALL_LATE   = 512;
+
+  task automatic run_cpl_stall();
+    int flow_before[PORTS];
+
+    wait_drain_end();
+    set_link(100, 126);
+    set_sinks(100);
+    held_port = STALL_PORT;
+    sink_ready_percent[STALL_PORT] = 0;
+    for (int index = 0; index < 40; index++) begin
+      send(STALL_PORT, STALL_LINK, 3, 64, 1'b0);
+      send(OPEN_PORT, STALL_LINK, 3, 64, 1'b0);
+    end
+    for (int index = 0; index < 4; index++) send(STALL_PORT, 5, 3, 64, 1'b0);
+    for (int source = 0; source < port_count; source++) begin
+      if (source != STALL_PORT && source != OPEN_PORT) start_source(source, DEST_AVOID, STALL_LINK, 1, 256);
+    end
+
+    // late part of the stall, with link port 0 blocked
+    wait_cycles(STALL_CYCLES - STALL_LATE);
+    flow_before = held_flow;
+    wait_cycles(STALL_LATE);
+    $display("completions for network port %0d ahead of one for another port, most per link port: %0d %0d %0d %0d %0d %0d %0d %0d",
+             STALL_PORT, held_peak[0], held_peak[1], held_peak[2], held_peak[3], held_peak[4], held_peak[5],
+             held_peak[6], held_peak[7]);
+    if (held_peak[STALL_LINK] != MERGE_PAIR_LIMIT) begin
+      fail($sformatf("link port %0d reached %0d completions for held network port %0d in the merge, expected %0d",
+                     STALL_LINK, held_peak[STALL_LINK], STALL_PORT, MERGE_PAIR_LIMIT));
+    end
+    for (int port = 0; port < port_count; port++) begin
+      if (port == STALL_LINK && held_flow[port] != flow_before[port]) begin
+        fail($sformatf("link port %0d delivered %0d completions to other network ports behind its head for held port %0d",
+                       port, held_flow[port] - flow_before[port], STALL_PORT));
+      end
+      if (port != STALL_LINK && held_flow[port] == flow_before[port]) begin
+        fail($sformatf("link port %0d delivered no completion in the last %0d cycles of the stall", port, STALL_LATE));
+      end
+    end
+
+    // release and drain
+    quiesce();
+    held_port = -1;
+    check_counters();
+  endtask
+
   // MAIN
   initial begin
     int     seed;
@@ -2278,6 +2371,7 @@ module tb;
     latency_count = 0;
     window_first = -1;
     window_last = -1;
+    held_port = -1;
     for (int port = 0; port < port_count; port++) begin
       source_stream[port] = 1'b0;
       source_busy[port] = 1'b0;
@@ -2289,6 +2383,10 @@ module tb;
       sink_present_active[port] = 1'b0;
       issues_total[port] = 0;
       last_issue_cycle[port] = 0;
+      held_taken[port] = 0;
+      held_delivered[port] = 0;
+      held_peak[port] = 0;
+      held_flow[port] = 0;
       for (int tenant = 0; tenant < code_count; tenant++) begin
         inflight[port][tenant] = 0;
         outstanding_bytes[port][tenant] = 0;
@@ -2329,6 +2427,7 @@ module tb;
       "mbist":         run_mbist();
       "random_dest":   run_random_dest();
       "cpl_backlog":   run_cpl_backlog();
+      "cpl_stall":     run_cpl_stall();
       default:         fail($sformatf("unknown run %s", test_name));
     endcase
 
