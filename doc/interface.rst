@@ -471,8 +471,7 @@ Completions leave the partition in the order they were accepted on
 each network port, in round-robin order over the partitions. Completions from one
 partition to one network port keep their order, and between partitions the
 order is free. The merge queues completions for every pair of partition and
-network port separately (four places each), so a completion waiting for one
-network port never holds completions for another. When the partitions return
+network port separately (four places each). When the partitions return
 completions in the order descriptors arrived, the merge carries eight per
 cycle. When backlogged tenants reorder them, each network port is still loaded
 at one per cycle on average, and collisions that the queues cannot absorb cost
@@ -484,6 +483,21 @@ network port while that queue has a credit, so ``cpl_out_ready`` follows the
 port field of ``cpl_out_data`` in the same cycle and may be high while
 ``cpl_out_valid`` is low. The partition drives ``cpl_out_valid`` and
 ``cpl_out_data`` from registers, never from ``cpl_out_ready``.
+
+The queues separate completions by network port only once they have left the
+partition. While ``net_cpl_ready[n]`` is low, the merge takes at most eight
+completions of one partition for port ``n`` (four in the pair's queue and two
+in each of the two stages below it). The stages serve every partition, so a
+partition gets fewer than eight when completions of other partitions for port
+``n`` reach the stages first. The partition's next completion for port ``n``
+then waits on ``cpl_out`` with ``cpl_out_ready`` low, and its later
+completions for every other network port wait behind it until port ``n`` takes
+a completion. A partition whose next completion is for another port is not
+held.
+
+The network must not make one port's ``net_cpl_ready`` wait for a completion
+on another port. That completion can stand behind one for the waiting port in
+the same partition, and neither would then move.
 
 A full tenant queue holds ``req_in_ready`` low until a place frees, which also
 holds the descriptors of other tenants behind it on that port.
