@@ -205,7 +205,7 @@ interface note. The table below gives the faults that could be shown.
        ``net_cpl_ready`` wait for a completion on another. A bench case holds
        one ``net_cpl_ready`` low and checks the stall and the in-order
        restart.
-     - to be assigned
+     - ``cpl_stall``
    * - T2
      - The ``cpl_out_ready`` loop is budgeted at 270 ps in the partition to
        its pin, 45 + 196 + 45 ps in the top, 410 ps from the pin to the
