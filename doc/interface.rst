@@ -391,7 +391,7 @@ outstanding or its reserved bits are not zero. A dropped completion changes
 nothing else.
 
 Network completion (32 bits, on ``cpl_out_data`` and ``net_cpl_data``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
