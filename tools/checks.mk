@@ -23,7 +23,7 @@ FLAT_RUNS         = slow:func slow:shift fast:func fast:shift
 MEASURE_DIR       = $(CHECK_DIR)/measures
 
 .PHONY: signoff check-scan check-scan-port check-scan-top check-xprop check-measures \
-        check-flat check-ir-spread check-virus-ir check-cases
+        check-flat check-ir-spread check-virus-ir check-cases hold-classes
 
 # SCAN SHIFT
 # $(1) folder, $(2) partition netlist, $(3) top netlist, empty for the
@@ -99,6 +99,28 @@ check-measures:
 	  grep -h "^PASS\|^FAIL" $(MEASURE_DIR)/$$run.log; \
 	  tail -1 $(MEASURE_DIR)/$$run.txt 2> /dev/null | grep -qx complete \
 	    || { echo "FAIL measures: $$run did not finish, see $(MEASURE_DIR)/$$run.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# HOLD BUFFERS BY CLASS
+# Each level's hold buffers counted by the start and end points of their
+# paths, on the final netlist with the fast corner's views.
+HOLD_DIR          = $(CHECK_DIR)/hold
+HOLD_PORT_NETLIST = $(PORT_FINAL)/6_final.v
+HOLD_TOP_NETLIST  = $(TOP_FINAL)/6_final.v
+hold_run = HOLD_LEVEL=$(1) HOLD_NETLIST=$(2) HOLD_LIBS="$(call kit_libs,FF) $(3)" HOLD_OUT=$(HOLD_DIR)/$(1).txt \
+  $(STA) -no_splash -exit scripts/hold_classes.tcl > $(HOLD_DIR)/$(1).log 2>&1
+
+hold-classes:
+	mkdir -p $(HOLD_DIR)
+	rm -f $(HOLD_DIR)/*.txt
+	status=0; \
+	$(call hold_run,port,$(HOLD_PORT_NETLIST),$(MACRO_LIB)) || status=1; \
+	$(call hold_run,top,$(HOLD_TOP_NETLIST),$(PORT_VIEW_DIR)/qos_port_fast.lib) || status=1; \
+	for level in port top; do \
+	  grep -h "^FAIL\|^hold buffers\|^  " $(HOLD_DIR)/$$level.log; \
+	  tail -1 $(HOLD_DIR)/$$level.txt 2> /dev/null | grep -qx complete \
+	    || { echo "FAIL hold: $$level did not finish, see $(HOLD_DIR)/$$level.log"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -199,6 +221,9 @@ check-cases:
 	for rule in utilization_pct channel_max_um partition_skew_ps chip_link_clk_skew_ps chip_partition_insertion_ps; do \
 	  grep -q "^FAIL $$rule" $(CASE_DIR)/measures.log || { echo "no FAIL $$rule in $(CASE_DIR)/measures.log"; exit 1; }; \
 	done
+	tclsh tests/cases/hold_open_buffer.tcl $(PORT_FINAL)/6_final.v $(CASE_DIR)/hold_open_buffer.v
+	$(call expect_failure,FAIL hold,$(CASE_DIR)/hold.log,$(MAKE) --no-print-directory hold-classes \
+	  HOLD_PORT_NETLIST=$(CASE_DIR)/hold_open_buffer.v HOLD_DIR=$(CASE_DIR)/hold)
 	$(call expect_failure,FAIL flat,$(CASE_DIR)/flat.log,$(MAKE) --no-print-directory check-flat \
 	  FLAT_DIR=$(CASE_DIR)/flat FLAT_RUNS=slow:func FLAT_SDC_func=tests/cases/flat_setup_uncertainty.sdc)
 	$(call expect_failure,FAIL ir_spread_VDD_pct,$(CASE_DIR)/ir_spread.log,$(MAKE) --no-print-directory \
