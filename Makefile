@@ -139,11 +139,12 @@ TOP_ROUTE = flow/qos_regulator/config.mk flow/qos_regulator/route.mk $(FLOW_COMM
 
 cts-top: place-top
 	$(STAGE) build/flow/qos_regulator/cts.stamp build/flow/qos_regulator/place.stamp constraints \
-	  flow/clock_pre.tcl flow/clock_post.tcl $(TOP_ROUTE) -- \
+	  flow/clock_pre.tcl flow/clock_post.tcl flow/qos_regulator/clock_trunk.tcl $(TOP_ROUTE) -- \
 	  $(call orfs,qos_regulator) do-cts
 
 grt-top: cts-top
-	$(STAGE) build/flow/qos_regulator/grt.stamp build/flow/qos_regulator/cts.stamp $(TOP_ROUTE) -- \
+	$(STAGE) build/flow/qos_regulator/grt.stamp build/flow/qos_regulator/cts.stamp \
+	  flow/qos_regulator/clock_layers.tcl $(TOP_ROUTE) -- \
 	  $(call orfs,qos_regulator) do-5_1_grt
 
 route-top: grt-top

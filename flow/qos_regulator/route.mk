@@ -1,14 +1,22 @@
 # CLOCK TREE
-# The partitions' views give the insertion delay inside each partition, and
-# the tree builder balances the top's registers against the partitions' clock
-# pins with it. Slew and skew aims are the partition's.
+# The link clock's trunk (clock_trunk.tcl) ends in one tap net a partition,
+# and the tree builder works below the taps alone. It balances the spine's
+# registers at each tap against the partition's clock pin and the insertion
+# delay that the partition's view gives. The slew aim is the partition's.
+# Skew is held to 15 ps because each tap's tree is balanced on its own, and
+# the taps' trees differ by their own skew on top of it.
 export CTS_ARGS            = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-                             -max_slew 60 -max_skew 30 \
-                             -sink_clustering_size 20 -sink_clustering_max_diameter 20
-export PRE_CTS_TCL         = $(FLOW_DIR)/clock_pre.tcl
+                             -max_slew 60 -max_skew 15 \
+                             -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
+                             -clk_nets {hclk clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3 \
+                             clock_tap_4 clock_tap_5 clock_tap_6 clock_tap_7}
+export PRE_CTS_TCL         = $(LEVEL_DIR)/clock_trunk.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE       = $(SDC_FILE)
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/clock_layers.tcl
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN   = 10
