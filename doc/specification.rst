@@ -407,6 +407,76 @@ Clocks and modes
 * Clock gates are ICG cells behind the wrapper ``clock_gate``, with the test
   enable on ``scan_en``.
 
+Clock distribution
+------------------
+
+The top's ``link_clk`` reaches the eight partitions and the spine through a
+trunk of its own, and the tree builder works only below the trunk's taps.
+
+* The clock pin drives a BUFx12f beside it, and a wire across the spine to the
+  trunk's root at the mid height of the partition column, 50 um from the west
+  edge. From there a one-dimensional H-tree of BUFx12f cells runs north and
+  south: the root drives two branches of 194 um (each with a repeater half
+  way), each of those two of 97 um, and each of those two of 49 um, which end
+  in one tap at the height of each partition's clock pin. Every tap is six
+  cells and about 470 um of wire from the clock pin.
+* Trunk wires go on M6 and M7 (about 12 ohm/um, against 19 on M5) at twice the
+  width and spacing. The trunk's cells and nets are kept out of timing
+  repair.
+* Each tap drives its partition's clock pin, 51 um east, and every register
+  and clock gate of the spine nearest that height. The spine's registers sit
+  mostly at mid height, so the middle taps carry most of them.
+* Below each tap the tree builder balances the spine's registers against the
+  partition pin plus the insertion delay that the partition's timing view
+  gives (its ``max_clock_tree_path``), with a skew aim of 15 ps. The trees
+  behind the 368 clock gates are built first, so that the tap trees balance
+  gated and free registers alike.
+
+We match the partitions' internal tree with the spine's own tree, not with
+skew between the levels. A top register and a partition register that
+exchange data then tick together at both corners, so the partition's west
+ports keep their 0.1 ns margin, and every register of the chip sees the same
+clock for the port budgets. The spine's tree under a tap is built of the same
+buffers as the partition's tree, so the two scale alike from SS to FF. The
+cost is that the spine's registers carry the partition's 230 to 250 ps of
+internal tree as well.
+
+Insertion and skew follow from the stages below. Trunk figures are from the
+extracted layout of run T4, and the partition's tree is its own measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path (ps)
+     - SS
+     - FF
+   * - Clock pin to the first trunk cell's output
+     - 29
+     - 16
+   * - Five more trunk stages, 16 to 18 ps each at SS, 10 to 11 at FF
+     - 86
+     - 50
+   * - Tap to the partition's clock pin
+     - 3 to 7
+     - 3 to 6
+   * - Partition pin to its flops (partition's own tree)
+     - 227 to 251
+     - 130 to 146
+   * - Skew of two tap trees against each other, 15 ps each
+     - 30
+     - 30
+   * - Bound on insertion at any ``link_clk`` flop
+     - 410
+     - 250
+
+The skew bound stays at 100 ps over every ``link_clk`` flop of both levels,
+the margin that the partition's west ports keep. The trunk adds almost none:
+its eight taps are within 0.4 ps of each other. Expected skew is the tap
+trees' 15 ps each plus the partition's own 24 ps at SS (17 ps at FF).
+
+The top's scan chains keep each clock gate's flops together, so that a shift
+path from one stage to the next mostly stays on one branch of the tree.
+
 Port budgets
 ------------
 

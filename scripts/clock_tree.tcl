@@ -7,22 +7,25 @@ proc setting {name default} {
   return $default
 }
 
+set level $::env(CLOCK_LEVEL)
+set corner $::env(CLOCK_CORNER)
+if {$corner ni {slow fast}} {
+  puts "FAIL clock: unknown corner $corner"
+  exit 1
+}
+
 # The partition's west ports keep 0.1 ns of their budget as margin for the
 # offset between the spine's registers and the partition's own, so no level
 # and no pair of levels may spread its flops' clock wider than that.
 set skew_limit_ps [setting CLOCK_SKEW_LIMIT_PS 100]
 
-# No target sets the insertion delay. Port budgets count from the mean arrival
-# of this block's own tree, which assumes that the network and the link layers
-# clock their registers within about the same delay, so the tree is held to
-# half a link cycle.
-set insertion_limit_ps [setting CLOCK_INSERTION_LIMIT_PS 500]
-
-set level $::env(CLOCK_LEVEL)
+# The insertion bounds are the specification's, derived from the trunk's
+# stages, the partition's own tree and the tap trees' skew.
+set insertion_limit_ps [setting CLOCK_INSERTION_LIMIT_PS [dict get {slow 410 fast 250} $corner]]
 
 # DESIGN
-# Slow corner, functional mode, extracted wires. The partition alone is timed
-# from its own clock pin. The flat design links every partition copy, so that
+# One corner a session, functional mode, extracted wires. The partition alone
+# is timed from its own clock pin. The flat design links every partition copy, so that
 # the partitions' flops are seen from the top's pin.
 foreach lib $::env(CLOCK_LIBS) {
   read_liberty $lib
@@ -68,7 +71,8 @@ set results [open $::env(CLOCK_OUT) w]
 proc judge {name value limit text} {
   global failures results
   set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
-  puts [format "%s %s: %s, limit %s ps" $verdict $name $text $limit]
+  global corner
+  puts [format "%s %s at %s: %s, limit %s ps" $verdict $name $corner $text $limit]
   puts $results [format "%s %.1f %s" $name $value $verdict]
   if {$verdict ne "PASS"} {
     incr failures
