@@ -72,18 +72,19 @@ check-xprop:
 
 # PLACEMENT AND CLOCK MEASURES
 # Threshold share, partition utilization and channels from each level's final
-# DEF; clock insertion and skew at the slow corner from each level's SPEF. The
-# limits can be changed on the command line (SLVT_LIMIT_PCT,
+# DEF; clock insertion and skew at the slow and fast corners from each level's
+# SPEF. The limits can be changed on the command line (SLVT_LIMIT_PCT,
 # UTILIZATION_TARGET_PCT, UTILIZATION_TOLERANCE_PCT, CHANNEL_LIMIT_UM,
 # CLOCK_SKEW_LIMIT_PS, CLOCK_INSERTION_LIMIT_PS).
 measure_run = MEASURE_LEVEL=$(1) MEASURE_DEF=$(2) MEASURE_LEFS="$(3)" MEASURE_OUT=$(MEASURE_DIR)/$(1).txt \
   $(OPENROAD) -no_splash -exit -threads 1 scripts/measures.tcl > $(MEASURE_DIR)/$(1).log 2>&1
 
-clock_run = CLOCK_LEVEL=$(1) CLOCK_LIBS="$(call kit_libs,SS) $(MACRO_LIB)" \
+# $(1) level, $(2) SDC, $(3) corner, $(4) its kit corner
+clock_run = CLOCK_LEVEL=$(1) CLOCK_CORNER=$(3) CLOCK_LIBS="$(call kit_libs,$(4)) $(MACRO_LIB)" \
   CLOCK_PORT_NETLIST=$(PORT_FINAL)/6_final.v CLOCK_PORT_SPEF=$(PORT_FINAL)/6_final.spef \
   CLOCK_TOP_NETLIST=$(TOP_FINAL)/6_final.v CLOCK_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
-  CLOCK_SDC=$(2) CLOCK_OUT=$(MEASURE_DIR)/clock_$(1).txt \
-  $(STA) -no_splash -exit scripts/clock_tree.tcl > $(MEASURE_DIR)/clock_$(1).log 2>&1
+  CLOCK_SDC=$(2) CLOCK_OUT=$(MEASURE_DIR)/clock_$(1)_$(3).txt \
+  $(STA) -no_splash -exit scripts/clock_tree.tcl > $(MEASURE_DIR)/clock_$(1)_$(3).log 2>&1
 
 check-measures:
 	mkdir -p $(MEASURE_DIR)
@@ -92,10 +93,13 @@ check-measures:
 	$(call measure_run,port,$(PORT_FINAL)/6_final.def,$(KIT_LEFS) $(MACRO_LEF)) || status=1; \
 	MEASURE_PORT_RESULT=$(MEASURE_DIR)/port.txt \
 	  $(call measure_run,top,$(TOP_FINAL)/6_final.def,$(KIT_LEFS) $(PORT_VIEW_LEF)) || status=1; \
-	( $(call clock_run,port,constraints/qos_port.func.sdc) ) & port_clock=$$!; \
-	$(call clock_run,flat,constraints/qos_regulator.func.sdc) || status=1; \
-	wait $$port_clock || status=1; \
-	for run in port top clock_port clock_flat; do \
+	clocks=""; \
+	for corner in slow:SS fast:FF; do \
+	  ( $(call clock_run,port,constraints/qos_port.func.sdc,$${corner%:*},$${corner#*:}) ) & clocks="$$clocks $$!"; \
+	  ( $(call clock_run,flat,constraints/qos_regulator.func.sdc,$${corner%:*},$${corner#*:}) ) & clocks="$$clocks $$!"; \
+	done; \
+	for job in $$clocks; do wait $$job || status=1; done; \
+	for run in port top clock_port_slow clock_port_fast clock_flat_slow clock_flat_fast; do \
 	  grep -h "^PASS\|^FAIL" $(MEASURE_DIR)/$$run.log; \
 	  tail -1 $(MEASURE_DIR)/$$run.txt 2> /dev/null | grep -qx complete \
 	    || { echo "FAIL measures: $$run did not finish, see $(MEASURE_DIR)/$$run.log"; status=1; }; \
