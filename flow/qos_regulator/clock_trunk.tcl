@@ -40,10 +40,12 @@ foreach entry $partitions {
 
 set ::trunk_cells {}
 set ::trunk_nets {}
+# A net never takes the name of an instance: the parasitics reader would take
+# the net's inner nodes for pins of that instance, and drop the net.
 proc trunk_buffer {name x y input} {
   global block trunk_cell trunk_cells trunk_nets
   set inst [odb::dbInst_create $block $trunk_cell $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -120,9 +122,11 @@ foreach iterm $sinks {
   $iterm connect $nearest
 }
 
-# The trunk keeps its cells and wires through every later repair, and its
-# nets get wide, widely spaced wires.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# The trunk keeps its cells and wires through every later repair. Its nets
+# get the narrowest wide wires that the layers allow, 0.12 um on M4 and M5 and
+# 0.16 um on M6 and M7, five times the default, since the router falls back to
+# default wires for any other width.
+create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
 foreach net $::trunk_nets {
   if {[string match clock_tap_* [$net getName]]} continue
   assign_ndr -ndr clock_trunk -net [$net getName]
