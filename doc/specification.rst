@@ -420,9 +420,10 @@ trunk of its own, and the tree builder works only below the trunk's taps.
   way), each of those two of 97 um, and each of those two of 49 um, which end
   in one tap at the height of each partition's clock pin. Every tap is six
   cells and about 470 um of wire from the clock pin.
-* Trunk wires go on M6 and M7 (about 12 ohm/um, against 19 on M5) at twice the
-  width and spacing. The trunk's cells and nets are kept out of timing
-  repair.
+* Trunk wires go on M6 and M7 (about 12 ohm/um at the default width, against
+  19 on M5) at 0.16 um, five times the default width and the narrowest wide
+  wire that those layers allow. The trunk's cells and nets are kept out of
+  timing repair.
 * Each tap drives its partition's clock pin, 51 um east, and every register
   and clock gate of the spine nearest that height. The spine's registers sit
   mostly at mid height, so the middle taps carry most of them.
@@ -441,6 +442,11 @@ buffers as the partition's tree, so the two scale alike from SS to FF. The
 cost is that the spine's registers carry the partition's 230 to 250 ps of
 internal tree as well.
 
+Each trunk stage drives 50 to 200 um of wire, and takes 40 to 54 ps at SS, so
+the trunk costs about as much as a tree built from the clock pin. What it
+gives is equal arrival at every tap, within 1 ps, and a structure that does
+not move with the spine's logic.
+
 Insertion and skew follow from the stages below. Trunk figures are from the
 extracted layout of run T4, and the partition's tree is its own measure.
 
@@ -451,14 +457,14 @@ extracted layout of run T4, and the partition's tree is its own measure.
      - SS
      - FF
    * - Clock pin to the first trunk cell's output
-     - 29
-     - 16
-   * - Five more trunk stages, 16 to 18 ps each at SS, 10 to 11 at FF
-     - 86
-     - 50
+     - 39
+     - 19
+   * - Five more trunk stages
+     - 210
+     - 123
    * - Tap to the partition's clock pin
-     - 3 to 7
-     - 3 to 6
+     - 4 to 9
+     - 4 to 7
    * - Partition pin to its flops (partition's own tree)
      - 227 to 251
      - 130 to 146
@@ -466,12 +472,11 @@ extracted layout of run T4, and the partition's tree is its own measure.
      - 30
      - 30
    * - Bound on insertion at any ``link_clk`` flop
-     - 410
-     - 250
+     - 540
+     - 330
 
 The skew bound stays at 100 ps over every ``link_clk`` flop of both levels,
-the margin that the partition's west ports keep. The trunk adds almost none:
-its eight taps are within 0.4 ps of each other. Expected skew is the tap
+the margin that the partition's west ports keep. Expected skew is the tap
 trees' 15 ps each plus the partition's own 24 ps at SS (17 ps at FF).
 
 The top's scan chains keep each clock gate's flops together, so that a shift
