@@ -510,6 +510,81 @@ Clocks and modes
 * Clock gates are ICG cells behind the wrapper ``clock_gate``, with the test
   enable on ``scan_en``.
 
+Clock distribution
+------------------
+
+The top's ``link_clk`` reaches the eight partitions and the spine through a
+trunk of its own, and the tree builder works only below the trunk's taps.
+
+* The clock pin drives a BUFx12f beside it, and a wire across the spine to the
+  trunk's root at the mid height of the partition column, 50 um from the west
+  edge. From there a one-dimensional H-tree of BUFx12f cells runs north and
+  south: the root drives two branches of 194 um (each with a repeater half
+  way), each of those two of 97 um, and each of those two of 49 um, which end
+  in one tap at the height of each partition's clock pin. Every tap is six
+  cells and about 470 um of wire from the clock pin.
+* Trunk wires go on M6 and M7 (about 12 ohm/um at the default width, against
+  19 on M5) at 0.16 um, five times the default width and the narrowest wide
+  wire that those layers allow. The trunk's cells and nets are kept out of
+  timing repair.
+* Each tap drives its partition's clock pin, 51 um east, and every register
+  and clock gate of the spine nearest that height. The spine's registers sit
+  mostly at mid height, so the middle taps carry most of them.
+* Below each tap the tree builder balances the spine's registers against the
+  partition pin plus the insertion delay that the partition's timing view
+  gives (its ``max_clock_tree_path``), with a skew aim of 15 ps. The trees
+  behind the 368 clock gates are built first, so that the tap trees balance
+  gated and free registers alike.
+
+We match the partitions' internal tree with the spine's own tree, not with
+skew between the levels. A top register and a partition register that
+exchange data then tick together at both corners, so the partition's west
+ports keep their 0.1 ns margin, and every register of the chip sees the same
+clock for the port budgets. The spine's tree under a tap is built of the same
+buffers as the partition's tree, so the two scale alike from SS to FF. The
+cost is that the spine's registers carry the partition's 230 to 250 ps of
+internal tree as well.
+
+Each trunk stage drives 50 to 200 um of wire, and takes 40 to 54 ps at SS, so
+the trunk costs about as much as a tree built from the clock pin. What it
+gives is equal arrival at every tap, within 1 ps, and a structure that does
+not move with the spine's logic.
+
+Insertion and skew follow from the stages below. Trunk figures are from the
+extracted layout of run T4, and the partition's tree is its own measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path (ps)
+     - SS
+     - FF
+   * - Clock pin to the first trunk cell's output
+     - 39
+     - 19
+   * - Five more trunk stages
+     - 210
+     - 123
+   * - Tap to the partition's clock pin
+     - 4 to 9
+     - 4 to 7
+   * - Partition pin to its flops (partition's own tree)
+     - 227 to 251
+     - 130 to 146
+   * - Skew of two tap trees against each other, 15 ps each
+     - 30
+     - 30
+   * - Bound on insertion at any ``link_clk`` flop
+     - 540
+     - 330
+
+The skew bound stays at 100 ps over every ``link_clk`` flop of both levels,
+the margin that the partition's west ports keep. Expected skew is the tap
+trees' 15 ps each plus the partition's own 24 ps at SS (17 ps at FF).
+
+The top's scan chains keep each clock gate's flops together, so that a shift
+path from one stage to the next mostly stays on one branch of the tree.
+
 Port budgets
 ------------
 

@@ -25,7 +25,7 @@ FLAT_RUNS         = slow:func slow:shift fast:func fast:shift
 MEASURE_DIR       = $(CHECK_DIR)/measures
 
 .PHONY: signoff check-scan check-scan-port check-scan-top check-xprop check-measures \
-        check-flat check-ir-spread check-virus-ir check-mbist check-cases
+        check-flat check-ir-spread check-virus-ir check-mbist check-cases hold-classes
 
 # SCAN SHIFT
 # $(1) folder, $(2) partition netlist, $(3) top netlist, empty for the
@@ -91,18 +91,19 @@ check-mbist:
 
 # PLACEMENT AND CLOCK MEASURES
 # Threshold share, partition utilization and channels from each level's final
-# DEF; clock insertion and skew at the slow corner from each level's SPEF. The
-# limits can be changed on the command line (SLVT_LIMIT_PCT,
+# DEF; clock insertion and skew at the slow and fast corners from each level's
+# SPEF. The limits can be changed on the command line (SLVT_LIMIT_PCT,
 # UTILIZATION_TARGET_PCT, UTILIZATION_TOLERANCE_PCT, CHANNEL_LIMIT_UM,
 # CLOCK_SKEW_LIMIT_PS, CLOCK_INSERTION_LIMIT_PS).
 measure_run = MEASURE_LEVEL=$(1) MEASURE_DEF=$(2) MEASURE_LEFS="$(3)" MEASURE_OUT=$(MEASURE_DIR)/$(1).txt \
   $(OPENROAD) -no_splash -exit -threads 1 scripts/measures.tcl > $(MEASURE_DIR)/$(1).log 2>&1
 
-clock_run = CLOCK_LEVEL=$(1) CLOCK_LIBS="$(call kit_libs,SS) $(MACRO_LIB)" \
+# $(1) level, $(2) SDC, $(3) corner, $(4) its kit corner
+clock_run = CLOCK_LEVEL=$(1) CLOCK_CORNER=$(3) CLOCK_LIBS="$(call kit_libs,$(4)) $(MACRO_LIB)" \
   CLOCK_PORT_NETLIST=$(PORT_FINAL)/6_final.v CLOCK_PORT_SPEF=$(PORT_FINAL)/6_final.spef \
   CLOCK_TOP_NETLIST=$(TOP_FINAL)/6_final.v CLOCK_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
-  CLOCK_SDC=$(2) CLOCK_OUT=$(MEASURE_DIR)/clock_$(1).txt \
-  $(STA) -no_splash -exit scripts/clock_tree.tcl > $(MEASURE_DIR)/clock_$(1).log 2>&1
+  CLOCK_SDC=$(2) CLOCK_OUT=$(MEASURE_DIR)/clock_$(1)_$(3).txt \
+  $(STA) -no_splash -exit scripts/clock_tree.tcl > $(MEASURE_DIR)/clock_$(1)_$(3).log 2>&1
 
 check-measures:
 	mkdir -p $(MEASURE_DIR)
@@ -111,13 +112,38 @@ check-measures:
 	$(call measure_run,port,$(PORT_FINAL)/6_final.def,$(KIT_LEFS) $(MACRO_LEF)) || status=1; \
 	MEASURE_PORT_RESULT=$(MEASURE_DIR)/port.txt \
 	  $(call measure_run,top,$(TOP_FINAL)/6_final.def,$(KIT_LEFS) $(PORT_VIEW_LEF)) || status=1; \
-	( $(call clock_run,port,constraints/qos_port.func.sdc) ) & port_clock=$$!; \
-	$(call clock_run,flat,constraints/qos_regulator.func.sdc) || status=1; \
-	wait $$port_clock || status=1; \
-	for run in port top clock_port clock_flat; do \
+	clocks=""; \
+	for corner in slow:SS fast:FF; do \
+	  ( $(call clock_run,port,constraints/qos_port.func.sdc,$${corner%:*},$${corner#*:}) ) & clocks="$$clocks $$!"; \
+	  ( $(call clock_run,flat,constraints/qos_regulator.func.sdc,$${corner%:*},$${corner#*:}) ) & clocks="$$clocks $$!"; \
+	done; \
+	for job in $$clocks; do wait $$job || status=1; done; \
+	for run in port top clock_port_slow clock_port_fast clock_flat_slow clock_flat_fast; do \
 	  grep -h "^PASS\|^FAIL" $(MEASURE_DIR)/$$run.log; \
 	  tail -1 $(MEASURE_DIR)/$$run.txt 2> /dev/null | grep -qx complete \
 	    || { echo "FAIL measures: $$run did not finish, see $(MEASURE_DIR)/$$run.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# HOLD BUFFERS BY CLASS
+# Each level's hold buffers counted by the start and end points of their
+# paths, on the final netlist with the fast corner's views.
+HOLD_DIR          = $(CHECK_DIR)/hold
+HOLD_PORT_NETLIST = $(PORT_FINAL)/6_final.v
+HOLD_TOP_NETLIST  = $(TOP_FINAL)/6_final.v
+hold_run = HOLD_LEVEL=$(1) HOLD_NETLIST=$(2) HOLD_LIBS="$(call kit_libs,FF) $(3)" HOLD_OUT=$(HOLD_DIR)/$(1).txt \
+  $(STA) -no_splash -exit scripts/hold_classes.tcl > $(HOLD_DIR)/$(1).log 2>&1
+
+hold-classes:
+	mkdir -p $(HOLD_DIR)
+	rm -f $(HOLD_DIR)/*.txt
+	status=0; \
+	$(call hold_run,port,$(HOLD_PORT_NETLIST),$(MACRO_LIB)) || status=1; \
+	$(call hold_run,top,$(HOLD_TOP_NETLIST),$(PORT_VIEW_DIR)/qos_port_fast.lib) || status=1; \
+	for level in port top; do \
+	  grep -h "^FAIL\|^hold buffers\|^  " $(HOLD_DIR)/$$level.log; \
+	  tail -1 $(HOLD_DIR)/$$level.txt 2> /dev/null | grep -qx complete \
+	    || { echo "FAIL hold: $$level did not finish, see $(HOLD_DIR)/$$level.log"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -232,6 +258,9 @@ check-cases:
 	for rule in utilization_pct channel_max_um partition_skew_ps chip_link_clk_skew_ps chip_partition_insertion_ps; do \
 	  grep -q "^FAIL $$rule" $(CASE_DIR)/measures.log || { echo "no FAIL $$rule in $(CASE_DIR)/measures.log"; exit 1; }; \
 	done
+	tclsh tests/cases/hold_open_buffer.tcl $(PORT_FINAL)/6_final.v $(CASE_DIR)/hold_open_buffer.v
+	$(call expect_failure,FAIL hold,$(CASE_DIR)/hold.log,$(MAKE) --no-print-directory hold-classes \
+	  HOLD_PORT_NETLIST=$(CASE_DIR)/hold_open_buffer.v HOLD_DIR=$(CASE_DIR)/hold)
 	$(call expect_failure,FAIL flat,$(CASE_DIR)/flat.log,$(MAKE) --no-print-directory check-flat \
 	  FLAT_DIR=$(CASE_DIR)/flat FLAT_RUNS=slow:func FLAT_SDC_func=tests/cases/flat_setup_uncertainty.sdc)
 	$(call expect_failure,FAIL ir_spread_VDD_pct,$(CASE_DIR)/ir_spread.log,$(MAKE) --no-print-directory \
