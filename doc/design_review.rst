@@ -216,14 +216,14 @@ interface note. The table below gives the faults that could be shown.
        of the loop. A top whose part is more than 4 ps slower than that
        fails setup, and only a partition hardened again can give time back.
      - medium
-     - The top's floorplan places the credit counters and check against each
-       partition's west pins, which takes most of the 90 ps of wire out of
-       the loop, and the ``cpl_out_ready`` budget keeps 30 ps of margin like
-       the other ports. If the routed top still misses, the merge sends eight
-       registered credit bits, one per network port, and the partition
-       selects among them with its own head's port field, so no
-       combinational path crosses the top.
-     - to be assigned
+     - None in the design. The routed tops met the loop with margin: the
+       worst ``cpl_out_ready`` path had +73.8 ps at SS in run T4a and
+       +29.5 ps in run T5 (``u_port6``), in the flow's extracted timing with
+       the partition's views. Should a later top miss, the fallback is eight
+       registered credit bits, one per network port, from which the
+       partition selects with its own head's port field.
+     - runs T4a and T5, path report through each ``u_portN/cpl_out_ready``;
+       sign-off slack of run T5
    * - T3
      - Top level says that every long spine wire starts at a register. The
        push into a queue at mid-spine starts at the credit check beside the
@@ -233,8 +233,10 @@ interface note. The table below gives the faults that could be shown.
        of the 670 ps that the ``cpl_out`` budget leaves after its margin.
      - low
      - Top level names this wire as the one long spine wire that starts at
-       logic, with its figure, and the routed top reports its slack.
-     - to be assigned
+       logic. In run T5 the worst path from a partition's ``cpl_out`` pins to
+       the merge's queue and credit registers had +95.8 ps at SS
+       (``u_port4``).
+     - run T5, path report from each ``u_portN/cpl_out_*``
    * - T4
      - RTL freeze gives the edge stages' cost as 2,480 flops. Eight 128-bit
        and eight 27-bit two-entry stages hold 8 x 259 + 8 x 57 = 2,528 flops,
@@ -242,7 +244,7 @@ interface note. The table below gives the faults that could be shown.
        (17,702 less 15,174).
      - low
      - RTL freeze gives 2,528 flops and 32 clock gates.
-     - to be assigned
+     - the top's synthesis at commit 5b24d41 (15,174 flops against 17,702)
    * - T5
      - Sizes scales the top's placed count with its cells (1.55 x 38,240,
        about 59,000), but gives the spine's long wires as the reason for the
@@ -253,8 +255,7 @@ interface note. The table below gives the faults that could be shown.
        Levels table also gives the top in synthesized cells and the
        partition in placed instances.
      - low
-     - Sizes estimates the top as its synthesized cells plus the repeaters,
-       tree and taps of run T3, less the clock buffers of the removed flops,
-       and the Levels table gives both levels in placed instances. The first
-       routed top replaces the estimate.
-     - to be assigned
+     - Sizes and the Levels table give both levels as cells and macros after
+       routing, measured on the routed partition of run P7 (37,673) and top
+       of run T5 (56,345), and the block as 357,729.
+     - runs P7 and T5, instance count of the final layouts

@@ -28,12 +28,12 @@ Levels
    * - top
      - ``qos_regulator``
      - 1
-     - 38,240 own cells after synthesis
+     - 38,240 cells after synthesis, 56,345 after routing (run T5)
      - none
    * - partition
      - ``qos_port``
      - ``u_port0`` to ``u_port7``
-     - 38,412 placed instances at 12 tenants
+     - 33,438 cells after synthesis, 37,673 after routing (run P7), at 12 tenants
      - 9 x ``fakeregfile_128x64``
 
 ``TENANTS`` (tenants per port) is the parameter that sets the size. It may be
@@ -55,10 +55,10 @@ design as it stands. Nothing was added or left out to meet the plan:
   with 5,490, 6,406 and 8,238 flops. Most of a tenant's logic is the
   parallel candidate logic of its ready and eligible bits. The rest of the
   partition is about 5,600 cells.
-* The routed partition of run P5 holds 33,553 cells after synthesis and
-  38,412 placed instances with taps, clock tree and buffers, 14% more. The
-  same partition placed at commit f9b05e6 holds 37,742 instances before its
-  clock tree.
+* Counts after routing below are standard cells and macros, without taps
+  and fill. The routed partition of run P7 holds 37,673, 13% more than its
+  33,438 cells after synthesis, for its clock tree, hold and repair buffers,
+  and 1,169 taps besides.
 * A two-entry stage holds its data twice plus three control flops: 259
   flops at 128 bits and 57 at 27 bits. The crossbar has three stages for
   each of its eight ports (6,216 flops) and eight arbiters of 8 flops. The
@@ -66,12 +66,15 @@ design as it stands. Nothing was added or left out to meet the plan:
   a count), 64 three-bit credits, 64 return flags, eight arbiters and two
   stages for each network port (912 flops).
 * The top synthesized at commit 5b24d41 holds 38,240 cells and 15,174 flops,
-  against 45,070 cells and 17,702 flops with the edge stages (run T3). The
-  routed top of T3 held 69,948 placed instances, 1.55 per synthesized cell,
-  because the spine's long wires take many repeaters. At that ratio the top
-  now places about 59,000.
-* The block is therefore about 8 x 38,412 + 59,000, or 366,000 instances,
-  64% over the plan's 224,000. With the edge stages it was 377,244 (T3).
+  against 45,070 cells and 17,702 flops with the edge stages (run T3). After
+  routing, the top of run T5 holds 56,345 cells of its own, 1.47 per
+  synthesized cell, because the spine's long wires take about 10,400
+  repeaters and the tree 2,300 clock buffers. It has 3,006 hold buffers. The
+  top of run T3 held 69,948, 10,079 of them hold buffers. The top also has
+  15,634 taps, since its rows run the full height of the die.
+* The block is therefore 8 x 37,673 + 56,345, or 357,729 cells and macros
+  after routing, 60% over the plan's 224,000, or 382,715 with taps. With the
+  edge stages it was 8 x 38,412 + 69,948, or 377,244 (runs P5 and T3).
 
 RTL freeze
 ----------
