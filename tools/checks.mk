@@ -219,10 +219,14 @@ check-handoff:
 
 # SIGN-OFF
 # Both levels through the sign-off command, then every check above. All of
-# them run, and the target fails if any one failed.
+# them run, and the target fails if any one failed. SIGNOFF_FLAGS passes
+# options to the command, such as --record.
+SIGNOFF_FLAGS =
+
 signoff: final-top macro-lib
 	@status=0; \
-	for step in "signoff run signoff/qos_port.toml" "signoff run signoff/qos_regulator.toml" \
+	for step in "signoff run signoff/qos_port.toml $(SIGNOFF_FLAGS)" \
+	    "signoff run signoff/qos_regulator.toml $(SIGNOFF_FLAGS)" \
 	    "$(MAKE) --no-print-directory check-scan" "$(MAKE) --no-print-directory check-xprop" \
 	    "$(MAKE) --no-print-directory check-mbist" \
 	    "$(MAKE) --no-print-directory check-measures" "$(MAKE) --no-print-directory check-flat" \
