@@ -1,23 +1,23 @@
 name,figure,value
-qos_port,bench_cpl_backlog_issue_per_cycle,7.535
+qos_port,bench_cpl_backlog_issue_per_cycle,7.492
 qos_port,bench_issue_latency_cycles,6
 qos_port,bench_issue_per_cycle,8
 qos_port,bench_port_issue_per_cycle,1
-qos_port,bench_random_dest_issue_per_cycle,5.018
+qos_port,bench_random_dest_issue_per_cycle,4.979
 qos_port,bench_window_end_ns,4020
 qos_port,bench_window_start_ns,1972
-qos_port,cell_area_um2,5267.32
+qos_port,cell_area_um2,5186.43
 qos_port,core_area_um2,14020.4
 qos_port,die_area_um2,14567.7
 qos_port,excepted_endpoints,0
 qos_port,exceptions,2
-qos_port,hold_slack_ns,0.00629
+qos_port,hold_slack_ns,0.009697
 qos_port,period_ns,1
-qos_port,power_mw,21.7697
-qos_port,setup_slack_ns,0.02989
-qos_port,synth_cells,33553
+qos_port,power_mw,21.7876
+qos_port,setup_slack_ns,0.025243
+qos_port,synth_cells,33429
 qos_port,timed_endpoints,23832
-qos_port,wire_length_um,304118
+qos_port,wire_length_um,329317
 qos_regulator,bench_cpl_backlog_issue_per_cycle,7.535
 qos_regulator,bench_issue_latency_cycles,6
 qos_regulator,bench_issue_per_cycle,8
