@@ -220,37 +220,81 @@ and the top 1.9%, so that 1.25 times virus power stays within 3%.
      - Limit
      - Run
    * - ``qos_port``, each copy
-     - 21.77 mW
+     - 21.79 mW
      - 31.1 mA
-     - 0.343%
-     - 0.336%
+     - 0.202%
+     - 0.208%
      - 0.5%
-     - P5, sign-off
+     - P7, sign-off
    * - ``qos_regulator`` with its partitions, sign-off
-     - 188.4 mW
-     - 269 mA
-     - 2.69%
-     - 2.36%
+     - 189.8 mW
+     - 271 mA
+     - 2.68%
+     - 2.24%
      - 1.9%
-     - T3, sign-off (open)
+     - T5, sign-off (open)
    * - ``qos_regulator``, partition current spread over the M7 straps
-     - 188.4 mW
-     - 269 mA
-     - 1.309%
-     - 1.394%
+     - 189.8 mW
+     - 271 mA
+     - 1.060%
+     - 1.166%
      - 1.9%
-     - T3, ``make check-ir-spread``
+     - T5, own spread-current check
    * - whole block at 1.25 times virus power
-     - 235.5 mW
-     - 336 mA
-     - 2.065%
-     - 2.162%
+     - 237.2 mW
+     - 339 mA
+     - 1.578%
+     - 1.718%
      - 3%
-     - P5 and T3, ``make check-virus-ir``
+     - P7 and T5, own virus check
 
-The top's own cells take 14.2 mW of the 188.4 mW. These figures will change
-with later runs. ``runs/signoff.csv`` and the run records hold the current
-ones.
+The top's own cells take 15.5 mW of the 189.8 mW. All of these are
+estimates in part: each macro is counted at the specification's 1.5 mW,
+because the register file has no characterized power, and its timing view is
+typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst node
+     - VDD
+     - VSS
+   * - ``qos_port`` (P7)
+     - 1.42 mV at 157.2, 37.0 um, a filler beside the macro row
+     - 1.46 mV at 91.7, 36.7 um, a cell beside ``clkbuf_macro_5``
+   * - ``qos_regulator``, sign-off (T5)
+     - 18.7 mV at ``u_port7``'s centre node, 185.9, 725.0 um
+     - 15.7 mV at the same node
+   * - ``qos_regulator``, spread current (T5)
+     - 7.42 mV at ``u_port7``'s northern strap crossings, 165.7, 755.7 um
+     - 8.16 mV at 219.1, 755.7 um
+   * - top's own cells (T5)
+     - 4.75 mV (0.679%) at ``clkbuf_leaf_1_clock_tap_3``, 20.3, 364.8 um
+     - 4.05 mV (0.579%) at 20.1, 342.4 um
+
+The hot-spot work of runs P6 to T5 took these from the figures below, and
+runs/p6_t5_closure.rst gives the steps. doc/figures/ir holds a drop map of
+each rail and level before and after, made by ``scripts/drop_map.py`` from
+the voltage files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst drop, VDD / VSS
+     - Before
+     - After
+   * - ``qos_port``, sign-off
+     - 0.343% / 0.336% (P5)
+     - 0.202% / 0.208% (P7)
+   * - ``qos_regulator``, spread current
+     - 1.309% / 1.394% (T3)
+     - 1.060% / 1.166% (T5)
+   * - ``qos_regulator``, own cells in sign-off
+     - 0.600% / 0.616% (T3)
+     - 0.679% / 0.579% (T5)
+   * - whole block at 1.25 times virus power
+     - 2.065% / 2.162% (P5, T3)
+     - 1.578% / 1.718% (P7, T5)
 
 Clocks
 ------
@@ -382,8 +426,11 @@ setup check. In the ``shift`` mode the functional ports keep their budgets,
 and the scan ports take 2.0 ns of the tester's 10 ns period.
 
 The partition's own budgets apply only where the chip times the block flat.
-Its west ports have 0.35 ns and its east ports 0.45 ns, with the east inputs'
-hold padded for 20 ps before the clock, and its scan ports have 0.35 ns in
+Its west ports have 0.35 ns, but for ``req_in`` (0.45 ns in, 0.50 ns for
+the ready out) and ``cpl_out`` (0.70 ns out, 0.56 ns for the ready in), which
+the crossbar's and the merge's mid-spine logic drive and take without a stage
+beside the partition. Its east ports have 0.45 ns, with the east inputs' hold
+padded for 20 ps before the clock, and its scan ports have 0.35 ns in
 ``func`` and 2.0 ns in ``shift``. The *Specification*, section "Port
 budgets", derives them from the top's wires.
 
@@ -445,7 +492,7 @@ stages is a scan flop.
    * - 32 to 46, top
      - ``scan_in[46:32]``, ``scan_out[46:32]``
      - ``link_clk``
-     - 1,172
+     - 1,003 or 1,004
    * - 47, top
      - ``scan_in[47]``, ``scan_out[47]``
      - ``hclk``
@@ -454,7 +501,9 @@ stages is a scan flop.
 The tester shifts with ``scan_en`` at 1 and both clocks at 100 MHz. No chain
 mixes the two clocks. ASAP7's scan flop has only an inverted output, so each
 stage inverts: a pattern leaves a chain of odd length inverted. The lengths
-come from the stitching reports of run H1. ``scan_en`` has a buffer tree in
+come from the stitching reports of runs P7 and T5. Each chain keeps the
+flops behind one clock gate together, so that a shift path mostly stays on
+one branch of the clock tree. ``scan_en`` has a buffer tree in
 both levels and must be held at 0 in functional operation. The clock gates
 take ``scan_en`` as their test enable, so every gated register is clocked
 during shift.
@@ -552,9 +601,10 @@ Some points to note when reading them:
 What is not signed off
 ----------------------
 
-The partition's whole sign-off run (P5) ended in SIGNOFF PASS and the top's
-(T3) in SIGNOFF OPEN. The block is not signed off. Each open item stands in
-``signoff/pending``:
+The partition's whole sign-off run (P7) ended in SIGNOFF PASS. At the top,
+every check passes but the sign-off's IR drop, which stands in
+``signoff/pending``, so the top's whole run ends in SIGNOFF OPEN and the
+block is not signed off:
 
 .. list-table::
    :header-rows: 1
@@ -564,26 +614,20 @@ The partition's whole sign-off run (P5) ended in SIGNOFF PASS and the top's
      - Limit
      - Cause and what stands in
    * - ``qos_regulator:ir``
-     - 2.69% (VDD), 2.36% (VSS) in T3's sign-off
+     - 2.68% (VDD), 2.24% (VSS) in T5's sign-off
      - 1.9%
      - The sign-off command draws each partition's whole power from one node
-       at its centre, where every worst node lies. The project's own check
-       with the current spread over the top's straps reads 1.309% and
-       1.394%, and stands in.
-   * - ``clock_insertion``
-     - top registers 492.4 to 526.4 ps, partition registers 472.4 to
-       514.1 ps after the top's ``link_clk`` pin
-     - 500 ps
-     - The project's own measure. The top's tree balances its registers to
-       the partitions' latest clock pin across a 770 um column.
+       at its centre, where the worst node lies (``u_port7``). The project's
+       own check with the current spread over the top's straps reads 1.060%
+       and 1.166%, and stands in.
 
 The top's router ends with 8 metal spacing markers on M6, on ``VDD`` at
-the south-west corner of each partition (run H1). T3's sign-off run passed
-its DRC check, and the markers are not on the pending list, but they have not
-been looked into.
+the south-west corner of each partition (runs H1 and T5). The sign-off's
+routing and DRC checks pass, and the markers are not on the pending list,
+but they have not been looked into.
 
-About 8,500 hold buffers stand at the top, on input port, partition output
-and scan paths. Their area and power are in the figures above.
+The top keeps 3,006 hold buffers, 2,273 of them on input ports, whose minimum
+delay counts from the mean register arrival without common-path credit.
 
 The hand-off views themselves are not checked by the sign-off command. The
 top's Liberty views have not been compared with flat timing.

@@ -103,3 +103,57 @@ cells without macros.
      - 0 and 8 (router's markers, open)
      - 33,553 and 45,070 cells, area not read
      - :doc:`handoff_first_build`
+   * - P6a
+     - ``qos_port``, grid and macro clock buffers
+     - routed, sign-off subset
+     - +26.6 / 0
+     - not read / +7.2
+     - not read
+     - 0 (sign-off routing)
+     - not read
+     - :doc:`p6_t5_closure`
+   * - P6b
+     - ``qos_port``, new west budgets
+     - routed, sign-off subset
+     - +28.6 / 0
+     - not read / +5.1
+     - not read
+     - not run
+     - not read
+     - :doc:`p6_t5_closure`
+   * - P7
+     - ``qos_port``, chains by clock gate
+     - routed, GDS, whole sign-off (PASS)
+     - +25.2 / 0
+     - +21.6 (flow) / +9.7
+     - not read
+     - 0
+     - 37,673 / 5,186
+     - :doc:`p6_t5_closure`
+   * - T4
+     - ``qos_regulator``, clock trunk on the T3 netlist
+     - routed, sign-off subset
+     - +14.0 / 0
+     - not read / +10.6
+     - 47 tracks
+     - 8 (router's markers)
+     - 63,904 cells
+     - :doc:`p6_t5_closure`
+   * - T4a
+     - ``qos_regulator``, edge stages removed, new grid
+     - routed (flow's report)
+     - -10.3 / -11.3
+     - +31.2 / +7.9
+     - not read
+     - not read
+     - not read
+     - :doc:`p6_t5_closure`
+   * - T5
+     - ``qos_regulator``, trunk, chains by clock gate
+     - routed, GDS, sign-off subsets
+     - +11.7 / 0
+     - +27.7 (flow) / +7.4
+     - not read
+     - 8 (router's markers)
+     - 56,345 / not read
+     - :doc:`p6_t5_closure`
