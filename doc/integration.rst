@@ -329,7 +329,7 @@ must be clocked later by the top's insertion delay, because every port budget
 counts from the mean clock arrival at the top's own registers. The figures
 below are the earliest and the latest arrival at the top's clock sinks (min
 and max clock tree path, rising edge, 0 ps slew at the pin), read from the
-Liberty views of run H1, which are timed with the views' 5% OCV. A 40 ps slew
+Liberty views of the release run R1, which are timed with the views' 5% OCV. A 40 ps slew
 at the pin adds about 11 ps at SS, 10 ps at TT and 8 ps at FF.
 
 .. list-table::
@@ -341,34 +341,38 @@ at the pin adds about 11 ps at SS, 10 ps at TT and 8 ps at FF.
      - Latest (ps)
    * - ``link_clk``
      - SS
-     - 393.4
-     - 483.9
+     - 395.8
+     - 474.9
    * - ``link_clk``
      - TT
-     - 308.6
-     - 362.6
+     - 299.8
+     - 348.0
    * - ``link_clk``
      - FF
-     - 257.4
-     - 298.9
+     - 239.7
+     - 278.7
    * - ``hclk``
      - SS
-     - 121.1
-     - 127.8
+     - 125.9
+     - 132.9
    * - ``hclk``
      - TT
-     - 90.0
-     - 95.4
+     - 94.1
+     - 99.6
    * - ``hclk``
      - FF
-     - 72.7
-     - 77.2
+     - 76.4
+     - 81.1
 
-Inside each partition the tree from its ``link_clk`` pin takes 167.4 to
-223.8 ps at SS, 131.1 to 165.0 ps at TT and 110.3 to 132.4 ps at FF (the
-partition's views of run H1). The top's tree balances its own registers to
-the partitions' latest clock pin, so its ``link_clk`` tree is deep, and the
-project's own measure of it is open (see below).
+Inside each partition the tree from its ``link_clk`` pin takes 164.3 to
+224.2 ps at SS, 130.5 to 168.5 ps at TT and 107.2 to 138.1 ps at FF (the
+partition's views of R1). The top's ``link_clk`` runs through a trunk of its
+own to one tap at each partition's clock pin, and the tree builder balances
+the spine's registers under each tap against the partition's pin plus its
+internal tree. The *Specification*, section "Clock distribution", derives the
+bounds (540 ps at SS, 330 ps at FF), and the project's own measure of R1 reads
+488.4 to 519.6 ps at the top's flops and 473.8 to 512.6 ps at the partitions'
+flops at SS.
 
 Port budgets, drivers and loads
 -------------------------------

@@ -157,3 +157,12 @@ cells without macros.
      - 8 (router's markers)
      - 56,345 / not read
      - :doc:`p6_t5_closure`
+   * - R1
+     - both levels, from a clean clone of f7c80e8
+     - routed, GDS, whole sign-off at both levels, own checks
+     - +25.2 / 0 and +11.7 / 0
+     - +9.7 and +7.4 (worst corner)
+     - not read
+     - 0 and 0 (sign-off routing)
+     - 33,429 and 38,232 synthesized cells
+     - :doc:`p6_t5_closure`

@@ -298,13 +298,82 @@ figures in runs/signoff.csv: setup +25.2 ps, hold +9.7 ps, 21.79 mW, IR drop
      - +25.2 / +9.7
      - 0.202% / 0.208%
 
+Release run R1
+--------------
+
+R1 ran ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+f7c80e8 with an empty build folder: both levels from synthesis to GDS, the
+whole sign-off at ``qos_port`` and then at ``qos_regulator``, and every own
+check. Its layouts equal those of P7 and T5 byte for byte (final DEF
+checksums), and its figures are recorded in runs/signoff.csv::
+
+    SIGNOFF PASS qos_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    OPEN  ir           0 of 2 items passed, 1684 s
+    SIGNOFF OPEN qos_regulator (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (R1)
+     - ``qos_port``
+     - ``qos_regulator``
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, on the 'tool:' IR row alone
+   * - Setup / hold slack (ps)
+     - +25.2 / +9.7
+     - +11.7 / +7.4
+   * - Power on the workload (mW)
+     - 21.79
+     - 189.78
+   * - IR drop in sign-off
+     - 0.208%
+     - 2.68%, at ``u_port7``'s centre node
+   * - Mutants, all / control
+     - 28/30, 19/20
+     - 29/30, 19/20
+   * - Coverage, lines / branches
+     - 99.0% / 98.9%
+     - 98.9% / 98.9%
+   * - Cells after synthesis
+     - 33,429
+     - 38,232
+
+The own checks of the same ``make signoff`` all passed, and ``make signoff``
+ended with status 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check (R1)
+     - Result
+   * - Scan shift
+     - all 4 partition chains and all 48 chains of the block shift a pattern
+   * - Four-state reset
+     - no control output unknown in 1,247 cycles after reset
+   * - Memory test with planted faults
+     - all 19 memory tests as expected
+   * - Utilization, channels, SLVT
+     - 55.27% (53% within 3 points), 11.34 um, chip 12.03% SLVT
+   * - Clock insertion and skew
+     - top 488.4 to 519.6 ps (SS), 271.3 to 301.7 ps (FF); chip skew 45.7
+       and 31.0 ps
+   * - Flat timing
+     - setup +16.5 ps, hold +9.8 ps over both modes and corners
+   * - Top IR with spread partition current
+     - 1.060% (VDD), 1.166% (VSS) against 1.9%
+   * - Chip at 1.25 x virus power
+     - 1.577% (VDD), 1.717% (VSS) against 3%
+
+``make handoff`` then built every view of both levels in the same clone and
+its check passed (``PASS handoff: qos_port qos_regulator``, 2,871 pins at
+the top).
+
 Not run or not cleared
 ----------------------
 
-* T5 had no whole sign-off run of its own. The release run R1 rebuilt both
-  levels from a clean checkout of the same flow inputs, with layouts equal to
-  P7's and T5's byte for byte, and ran the whole sign-off at both levels
-  with ``--record``.
+* T5 had no whole sign-off run of its own. R1 is that run, on equal
+  layouts.
 * The router's log of T5, as of T3 and H1, ends with 8 M6 spacing markers on
   ``VDD``, one at each partition's south-west corner. The sign-off's routing
   and DRC checks pass; the markers were not looked into.

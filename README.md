@@ -18,25 +18,34 @@ on the west.*
 
 ## Release 1.0
 
-Release 1.0 is the commit that the release run R1 built from a clean checkout
-with `make signoff SIGNOFF_FLAGS=--record` and `make handoff`.
-RELEASE_VERDICT
+Release 1.0 is commit f7c80e8, which the release run R1 built from a clean
+checkout with `make signoff SIGNOFF_FLAGS=--record` and `make handoff`. Later
+commits change only documents and the sign-off record.
+
+- `qos_port`: SIGNOFF PASS (28 checks passed, the rest not applicable).
+- `qos_regulator`: SIGNOFF OPEN. 28 checks pass; IR drop is open on the
+  pending row whose reason starts with 'tool:' (below).
+- Every own check passes, and `make handoff` built and checked the views of
+  both levels.
+
+The design is therefore not signed off: the top's sign-off IR check is open.
+runs/p6_t5_closure.rst records R1.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; runs/index.rst lists
 them, and runs/p6_t5_closure.rst records P7 and T5. Timing is sign-off timing
 with extracted parasitics, 5% OCV and 30 ps setup and 8 ps hold uncertainty.
-The layouts of P7 and T5 were built from commit f7c80e8's flow inputs, the
-same as R1's.
+The layouts of P7 and T5 were built from the flow inputs of commit f7c80e8,
+and R1's layouts equal them byte for byte, so their figures are R1's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Block throughput, destinations a permutation | 8.0 descriptors per cycle | 8.000 | bench `workload`, RTL |
 | Lowest port throughput | 1.0 per cycle | 1.000 | bench `workload`, RTL |
 | Acceptance-to-issue latency | at most 7 cycles | 6 | bench `latency`, RTL |
-| Setup at SS, 1.0 GHz link clock | slack >= 0 | partition +25.2 ps, top +11.7 ps | P7, T5 |
-| Hold at SS, TT and FF | slack >= 0 | partition +9.7 ps, top +7.4 ps | P7, T5 |
+| Setup at SS, 1.0 GHz link clock | slack >= 0 | partition +25.2 ps, top +11.7 ps | R1 (P7, T5) |
+| Hold at SS, TT and FF | slack >= 0 | partition +9.7 ps, top +7.4 ps | R1 (P7, T5) |
 | Partition outline | 2:1 at 53% | core 167.508 x 83.700 um, 53.0% of the frozen netlist, 55.3% after routing | P7 |
 | Top outline | locked die area at most 224,720 um2 | 292.032 x 769.500 um | T5 |
 | Channels between partitions | at most 12 um | 11.34 um widest (own measure) | T5 |
@@ -46,7 +55,7 @@ same as R1's.
 | SLVT share of instances | at most 35% | partition 12.5%, top 9.3%, chip 12.0% (own measure) | P7, T5 |
 | Flat timing across the hierarchy at SS and FF | slack >= 0 | setup +16.5 ps, hold +9.8 ps, both modes at both corners (own check) | T5 |
 | Clock insertion and skew (own bound, derived in the specification) | at most 540 ps at SS, 330 ps at FF; skew 100 ps | top 488 to 520 ps, partitions 474 to 513 ps from the top's pin at SS; 271 to 302 ps at FF; skew 45.7 ps at SS | T5 |
-| Scan chains | about 1,500 flops or fewer | partition 4, top 16 chains; every chain shifts a pattern (own check) | R1 |
+| Scan chains | about 1,500 flops or fewer | partition 4 x 1,372 or 1,373, top 15 x 1,003 or 1,004 and 1 x 117; all 48 of the block shift a pattern (own check) | R1 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.0% and 98.9%, branches 98.9% and 98.9%; mutants 28/30 and 19/20 at the partition, 29/30 and 19/20 at the top | P7, R1 |
 | Planned size | partition about 26,000 instances, top about 16,000 | partition 37,673 cells and macros after routing, top 56,345, block 357,729 (specification, Sizes) | P7, T5 |
 | Hold buffers (own count by class) | none set | partition 671 (1,365 in P5), top 3,006 (10,079 in T3) | P7, T5 |
