@@ -8,6 +8,7 @@
     "rtl/skid_buffer.sv",
     "rtl/steer_xbar.sv",
     "rtl/cpl_merge.sv",
+    "rtl/tie_bit.sv",
     "rtl/ahb_slave.sv",
     "rtl/ctl_bridge.sv",
     "rtl/timestamp.sv",

@@ -25,7 +25,16 @@ module ahb_slave (
   input  logic        link_reset
 );
 
-  localparam logic [31:0] TOP_ID = 32'h5153_0100;
+  // The version field (TOP_ID bits 15:0) comes from tie cells, so that a
+  // metal-only change can move it.
+  localparam logic [15:0] VERSION = 16'h0100;
+  localparam logic [15:0] PRODUCT = 16'h5153;
+
+  logic [15:0] version;
+
+  for (genvar i = 0; i < 16; i++) begin : g_version
+    tie_bit #(.VALUE(VERSION[i])) u_bit (.q(version[i]));
+  end
 
   typedef enum logic [2:0] {
     IDLE,
@@ -83,7 +92,7 @@ module ahb_slave (
 
   always_comb begin
     case (address[11:2])
-      10'h000: local_data = TOP_ID;
+      10'h000: local_data = {PRODUCT, version};
       10'h001: local_data = {31'd0, link_reset};
       default: local_data = 32'd0;
     endcase
