@@ -64,8 +64,8 @@ floorplan-port: synth-port
 
 place-port: floorplan-port
 	$(STAGE) build/flow/qos_port/place.stamp build/flow/qos_port/floorplan.stamp \
-	  flow/scan_stitch.tcl flow/port_buffers.tcl flow/write_def.tcl $(addprefix flow/qos_port/,config.mk \
-	  blockages.tcl scan.tcl) $(FLOW_COMMON) -- \
+	  flow/scan_stitch.tcl flow/port_buffers.tcl flow/spare_cells.tcl flow/write_def.tcl \
+	  $(addprefix flow/qos_port/,config.mk blockages.tcl scan.tcl spares.tcl post_place.tcl) $(FLOW_COMMON) -- \
 	  $(call orfs,qos_port) do-place
 
 # Clock tree, with the post-tree repair in its hook, then global route, then
@@ -139,8 +139,8 @@ floorplan-top: synth-top views-port
 
 place-top: floorplan-top
 	$(STAGE) build/flow/qos_regulator/place.stamp build/flow/qos_regulator/floorplan.stamp \
-	  flow/scan_stitch.tcl flow/port_buffers.tcl flow/write_def.tcl $(addprefix flow/qos_regulator/,config.mk \
-	  scan.tcl) $(FLOW_COMMON) -- \
+	  flow/scan_stitch.tcl flow/port_buffers.tcl flow/spare_cells.tcl flow/write_def.tcl \
+	  $(addprefix flow/qos_regulator/,config.mk scan.tcl spares.tcl post_place.tcl) $(FLOW_COMMON) -- \
 	  $(call orfs,qos_regulator) do-place
 
 TOP_ROUTE = flow/qos_regulator/config.mk flow/qos_regulator/route.mk $(FLOW_COMMON)

@@ -36,7 +36,7 @@ export MAX_ROUTING_LAYER   = M6
 # PLACEMENT
 export PLACE_DENSITY       = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/blockages.tcl
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_def.tcl
 
 include $(LEVEL_DIR)/route.mk

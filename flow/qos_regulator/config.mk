@@ -39,7 +39,7 @@ export MAX_ROUTING_LAYER   = M7
 
 # PLACEMENT
 export PLACE_DENSITY       = 0.60
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_def.tcl
 
 include $(LEVEL_DIR)/route.mk

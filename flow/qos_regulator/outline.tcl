@@ -23,3 +23,17 @@ set core_uy [expr {$margin + $core_height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_ux $core_uy]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]]
 puts "Outline: core $::env(CORE_AREA), die $::env(DIE_AREA)"
+
+# VERSION TIES
+# Held as synthesis left them, one load each, so that a metal-only change
+# finds each bit's pair of tie cells by name.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "u_ahb_slave.g_version*.u_bit.u_*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
