@@ -20,32 +20,33 @@ FLOW_COMMON  = tools/tools.mk flow/kit.mk flow/stage.sh
 
 .PHONY: all synth-port floorplan-port place-port report-port check-port report-top \
         cts-port grt-port route-port final-port views-port \
-        cts-top grt-top route-top final-top \
+        cts-top grt-top route-top final-top eco-rtl synth-top-eco eco-top \
         synth-top floorplan-top place-top ci-flow test-checks figures macro-lib handoff clean
 
-all: report-port check-port final-top
+all: report-port check-port eco-top
 
 # SYNTHESIS
-# $(1) level, $(2) modules kept as black boxes
+# $(1) level, $(2) modules kept as black boxes, $(3) output folder, $(4) design
+# file
 define synth_recipe
-	mkdir -p build/synth/$(1)
-	tclsh flow/file_list.tcl designs/$(1).json > build/synth/$(1)/files.f
-	$(call synth_run,$(1),build/synth/$(1)/files.f,constraints/$(1).flow.sdc,build/synth/$(1),$(2)) \
-	  || { tail -20 build/synth/$(1)/synth.log; exit 1; }
-	grep -h "FLOW-040" build/synth/$(1)/synth.log
+	mkdir -p $(3)
+	tclsh flow/file_list.tcl $(4) > $(3)/files.f
+	$(call synth_run,$(1),$(3)/files.f,constraints/$(1).flow.sdc,$(3),$(2)) \
+	  || { tail -20 $(3)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(3)/synth.log
 endef
 
 synth-port:
 	$(STAGE) build/synth/qos_port.stamp designs/qos_port.json rtl constraints \
 	  tools/synth.tcl flow/file_list.tcl Makefile $(FLOW_COMMON) -- $(MAKE) --no-print-directory do-synth-port
 do-synth-port:
-	$(call synth_recipe,qos_port,)
+	$(call synth_recipe,qos_port,,build/synth/qos_port,designs/qos_port.json)
 
 synth-top:
 	$(STAGE) build/synth/qos_regulator.stamp designs/qos_regulator.json rtl constraints \
 	  tools/synth.tcl flow/file_list.tcl Makefile $(FLOW_COMMON) -- $(MAKE) --no-print-directory do-synth-top
 do-synth-top:
-	$(call synth_recipe,qos_regulator,qos_port)
+	$(call synth_recipe,qos_regulator,qos_port,build/synth/qos_regulator,designs/qos_regulator.json)
 
 # PLACE AND ROUTE
 # The stock flow's Makefile runs the steps, with the router and the level's
@@ -53,8 +54,14 @@ do-synth-top:
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/flow/$(1) \
   $(PNR_FLOW_VARS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
-results = build/flow/$(1)/results/asap7/$(1)/base
-reports = build/flow/$(1)/reports/asap7/$(1)/base
+results = build/flow/$(1)/results/asap7/$(1)/$(or $(2),base)
+reports = build/flow/$(1)/reports/asap7/$(1)/$(or $(2),base)
+
+# Each level's final layout: the partition's base, and the top's ECO on its
+# base.
+final_variant = $(if $(filter qos_regulator,$(1)),eco,base)
+final_results = $(call results,$(1),$(call final_variant,$(1)))
+final_reports = $(call reports,$(1),$(call final_variant,$(1)))
 
 floorplan-port: synth-port
 	$(STAGE) build/flow/qos_port/floorplan.stamp build/synth/qos_port.stamp constraints \
@@ -90,18 +97,18 @@ final-port: route-port
 	  flow/report_final.tcl $(PORT_ROUTE) -- $(MAKE) --no-print-directory do-final-port
 do-final-port:
 	$(call orfs,qos_port) do-finish do-gds
-	$(call final_recipe,qos_port,$(MACRO_LIB) $(MACRO_LIB))
+	$(call final_recipe,qos_port,$(MACRO_LIB) $(MACRO_LIB),base)
 
 # The final database, DEF and GDS, with port shapes copied onto drawn metal,
 # and timing on extracted wires at both corners. $(1) level, $(2) its own
-# views of hardened blocks: Liberty at SS, at FF
+# views of hardened blocks: Liberty at SS, at FF, $(3) flow variant
 define final_recipe
-	python3 flow/gds_pins.py $(call results,$(1))/6_1_merged.gds $(call results,$(1))/6_final.gds
-	PLATFORM_DIR=$(KIT_DIR) REPORT_DB=$(call results,$(1))/6_final.odb REPORT_SDC=constraints/$(1).func.sdc \
-	REPORT_OUT=$(call reports,$(1))/final_timing.rpt \
+	python3 flow/gds_pins.py $(call results,$(1),$(3))/6_1_merged.gds $(call results,$(1),$(3))/6_final.gds
+	PLATFORM_DIR=$(KIT_DIR) REPORT_DB=$(call results,$(1),$(3))/6_final.odb REPORT_SDC=constraints/$(1).func.sdc \
+	REPORT_OUT=$(call reports,$(1),$(3))/final_timing.rpt \
 	SLOW_LIBS="$(call kit_libs,SS) $(word 1,$(2))" FAST_LIBS="$(call kit_libs,FF) $(word 2,$(2))" \
-	  $(call pnr_run,flow/report_final.tcl) > $(call reports,$(1))/final_timing.log
-	grep -A4 "^slow\|^fast" $(call reports,$(1))/final_timing.rpt
+	  $(call pnr_run,flow/report_final.tcl) > $(call reports,$(1),$(3))/final_timing.log
+	grep -A4 "^slow\|^fast" $(call reports,$(1),$(3))/final_timing.rpt
 endef
 
 # LEF abstract and pin list, then Liberty at SS, TT and FF, each written in a
@@ -114,7 +121,7 @@ define views_recipe
 	  corner=$${view%:*}; blocks="$(4)"; \
 	  PLATFORM_DIR=$(KIT_DIR) VIEW_CORNER=$$corner \
 	  VIEW_LIBS="$(call kit_libs,$${view#*:}) $${blocks//CORNER/$${corner/lef/typical}}" \
-	  VIEW_DB=$(call results,$(1))/6_final.odb VIEW_SDC=$(3) VIEW_DIR=$(2) VIEW_SPEF=$(5) \
+	  VIEW_DB=$(call final_results,$(1))/6_final.odb VIEW_SDC=$(3) VIEW_DIR=$(2) VIEW_SPEF=$(5) \
 	    $(call pnr_run,flow/abstract.tcl) > $(2)/$$corner.log 2>&1 \
 	    || { tail -20 $(2)/$$corner.log; exit 1; }; \
 	done
@@ -165,7 +172,50 @@ final-top: route-top
 	  $(MAKE) --no-print-directory do-final-top
 do-final-top:
 	$(call orfs,qos_regulator) do-finish do-gds
-	$(call final_recipe,qos_regulator,$(PORT_VIEWS))
+	$(call final_recipe,qos_regulator,$(PORT_VIEWS),base)
+
+# METAL-ONLY ECO
+# A release after the base is a list of patches to a copy of the RTL, model
+# and bench, and a list of layout changes that apply to the top's routed base
+# in the order given here. The changed nets are routed again, and the layout
+# is extracted and streamed out as the flow variant eco.
+ECO_DIR         = build/eco
+TOP_ECO_PATCHES = eco/qos_regulator_1_1.patch
+TOP_ECO_CHANGES = eco/qos_regulator_1_1.tcl
+TOP_ECO         = $(call results,qos_regulator,eco)
+TOP_ECO_LOG     = build/flow/qos_regulator/logs/asap7/qos_regulator/eco/6_0_eco.log
+
+eco-rtl:
+	$(STAGE) $(ECO_DIR)/source.stamp designs/qos_regulator.json rtl model tb $(TOP_ECO_PATCHES) Makefile -- \
+	  $(MAKE) --no-print-directory do-eco-rtl
+do-eco-rtl:
+	rm -rf $(ECO_DIR)/source
+	mkdir -p $(ECO_DIR)/source
+	cp -r rtl model tb $(ECO_DIR)/source/
+	for patch in $(TOP_ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR)/source < $$patch || exit 1; done
+	sed -e 's#"\(rtl\|model\|tb\)/#"$(ECO_DIR)/source/\1/#' designs/qos_regulator.json > $(ECO_DIR)/qos_regulator.json
+
+synth-top-eco: eco-rtl
+	$(STAGE) build/synth/qos_regulator_eco.stamp $(ECO_DIR)/source.stamp constraints \
+	  tools/synth.tcl flow/file_list.tcl Makefile $(FLOW_COMMON) -- $(MAKE) --no-print-directory do-synth-top-eco
+do-synth-top-eco:
+	$(call synth_recipe,qos_regulator,qos_port,build/synth/qos_regulator_eco,$(ECO_DIR)/qos_regulator.json)
+
+eco-top: final-top
+	$(STAGE) build/flow/qos_regulator/eco.stamp build/flow/qos_regulator/final.stamp $(TOP_ECO_CHANGES) \
+	  flow/eco.tcl flow/qos_regulator/final_rc.tcl flow/gds_pins.py flow/report_final.tcl $(TOP_ROUTE) -- \
+	  $(MAKE) --no-print-directory do-eco-top
+do-eco-top:
+	rm -rf $(TOP_ECO) $(call reports,qos_regulator,eco)
+	mkdir -p $(TOP_ECO) $(call reports,qos_regulator,eco) $(dir $(TOP_ECO_LOG))
+	PLATFORM_DIR=$(KIT_DIR) ECO_BASE_DB=$(call results,qos_regulator)/6_final.odb ECO_CHANGES="$(TOP_ECO_CHANGES)" \
+	ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M7 \
+	ECO_REPORTS=$(call reports,qos_regulator,eco) ECO_OUT=$(TOP_ECO)/6_1_fill.odb \
+	  $(call pnr_run,flow/eco.tcl) > $(TOP_ECO_LOG) 2>&1 || { tail -20 $(TOP_ECO_LOG); exit 1; }
+	grep "^ECO:" $(TOP_ECO_LOG)
+	cp $(call results,qos_regulator)/5_route.sdc $(call results,qos_regulator)/6_1_fill.sdc $(TOP_ECO)/
+	$(call orfs,qos_regulator) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(call final_recipe,qos_regulator,$(PORT_VIEWS),eco)
 
 # HAND-OFF
 # Each level's routed database with the flow's constraints, DEF, GDS and
@@ -179,15 +229,15 @@ HANDOFF_DIR = build/handoff
 define handoff_recipe
 	rm -rf $(HANDOFF_DIR)/$(1)
 	mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(call results,$(1))/6_final.odb $(HANDOFF_DIR)/$(1)/$(1).odb
-	cp $(call results,$(1))/6_final.sdc $(HANDOFF_DIR)/$(1)/$(1).flow.sdc
-	cp $(call results,$(1))/6_final.def $(HANDOFF_DIR)/$(1)/$(1).def
-	cp $(call results,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(call results,$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(call final_results,$(1))/6_final.odb $(HANDOFF_DIR)/$(1)/$(1).odb
+	cp $(call final_results,$(1))/6_final.sdc $(HANDOFF_DIR)/$(1)/$(1).flow.sdc
+	cp $(call final_results,$(1))/6_final.def $(HANDOFF_DIR)/$(1)/$(1).def
+	cp $(call final_results,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(call final_results,$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	$(call views_recipe,$(1),$(HANDOFF_DIR)/$(1),constraints/$(1).views.sdc,$(2),1)
 	for mode in func shift; do \
 	  blocks="$(2)"; \
-	  PLATFORM_DIR=$(KIT_DIR) MODE_DB=$(call results,$(1))/6_final.odb MODE_SDC=constraints/$(1).$$mode.sdc \
+	  PLATFORM_DIR=$(KIT_DIR) MODE_DB=$(call final_results,$(1))/6_final.odb MODE_SDC=constraints/$(1).$$mode.sdc \
 	  SLOW_LIBS="$(call kit_libs,SS) $${blocks//CORNER/slow}" FAST_LIBS="$(call kit_libs,FF) $${blocks//CORNER/fast}" \
 	  MODE_OUT=$(HANDOFF_DIR)/$(1)/$(1).$$mode.sdc \
 	    $(call pnr_run,flow/mode_sdc.tcl) > $(HANDOFF_DIR)/$(1)/$$mode.log 2>&1 \
@@ -195,8 +245,8 @@ define handoff_recipe
 	done
 endef
 
-handoff: final-port final-top
-	$(STAGE) $(HANDOFF_DIR)/handoff.stamp build/flow/qos_port/final.stamp build/flow/qos_regulator/final.stamp \
+handoff: final-port eco-top
+	$(STAGE) $(HANDOFF_DIR)/handoff.stamp build/flow/qos_port/final.stamp build/flow/qos_regulator/eco.stamp \
 	  build/flow/qos_port/views.stamp flow/abstract.tcl flow/mode_sdc.tcl constraints Makefile -- \
 	  $(MAKE) --no-print-directory do-handoff
 	$(MAKE) --no-print-directory check-handoff || { rm -f $(HANDOFF_DIR)/handoff.stamp; exit 1; }
@@ -242,11 +292,11 @@ macro-lib:
 
 # FIGURES
 # Pictures of both routed levels for the documents, without the supply grid.
-figure = VIEW_LEFS="$(KIT_LEFS) $(2)" VIEW_DEF=$(call results,$(1))/6_final.def \
+figure = VIEW_LEFS="$(KIT_LEFS) $(2)" VIEW_DEF=$(call final_results,$(1))/6_final.def \
   VIEW_IMAGE=doc/figures/$(1)_final.png QT_QPA_PLATFORM=offscreen \
-  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(call reports,$(1))/final_picture.log 2>&1
+  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(call final_reports,$(1))/final_picture.log 2>&1
 
-figures: final-top
+figures: eco-top
 	$(call figure,qos_port,$(MACRO_LEF))
 	$(call figure,qos_regulator,$(PORT_VIEW_DIR)/qos_port.lef)
 

@@ -3,6 +3,7 @@ CI_DIR      := build/ci
 CI_CORES    := 8
 CI_VERDICTS  = $(CI_DIR)/verdicts.txt
 CI_BENCH     = lock,design,bench,mutants,coverage
+CI_ECO_BENCH = lock,design,bench
 PORT_PLACED  = build/flow/qos_port/results/asap7/qos_port/base/3_place.def
 PORT_TIMING  = build/flow/qos_port/reports/asap7/qos_port/base/place_timing.log
 TOP_SYNTH    = build/synth/qos_regulator/qos_regulator.v
@@ -32,6 +33,8 @@ ci:
 
 	@$(call ci_step,bench-port,$(call ci_signoff,qos_port,--only $(CI_BENCH) --out $(CI_DIR)/qos_port.bench))
 	@$(call ci_step,bench-top,$(call ci_signoff,qos_regulator,--only $(CI_BENCH) --out $(CI_DIR)/qos_regulator.bench))
+	@$(call ci_step,bench-eco,$(MAKE) --no-print-directory eco-rtl && \
+	  $(call ci_signoff,qos_regulator,-D variant=eco --only $(CI_ECO_BENCH) --out $(CI_DIR)/qos_regulator.eco))
 	@$(call ci_step,mbist,$(MAKE) --no-print-directory check-mbist)
 
 	@$(call ci_step,flow-port,$(MAKE) --no-print-directory ci-flow && $(ci_unmatched))

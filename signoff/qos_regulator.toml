@@ -1,11 +1,10 @@
-include = "signoff/qos_regulator.limits.toml"
-design = "designs/qos_regulator.json"
+include = ["signoff/qos_regulator.limits.toml", "signoff/qos_regulator.$variant.toml"]
+name = "qos_regulator-$variant"
 patience = 3
 
-[files]
-synth = "build/synth/qos_regulator/qos_regulator.v"
-def = "build/flow/qos_regulator/results/asap7/qos_regulator/base/6_final.def"
-gds = "build/flow/qos_regulator/results/asap7/qos_regulator/base/6_final.gds"
+# The base layout, or with -D variant=eco the release's metal-only ECO of it
+[vars]
+variant = "base"
 
 [[mode]]
 name = "func"
