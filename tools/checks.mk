@@ -7,7 +7,8 @@ SIM_THREADS   := 4
 STA           := sta
 CELL_MODEL_DIR = $(KIT_DIR)/verilog/stdcell
 PORT_FINAL     = $(call results,qos_port)
-TOP_FINAL      = $(call results,qos_regulator)
+TOP_FINAL      = $(call final_results,qos_regulator)
+TOP_SIGNOFF    = build/signoff/qos_regulator-eco
 PORT_VIEW_LEF  = $(PORT_VIEW_DIR)/qos_port.lef
 
 # Inputs, which the cases in tests/cases replace with bad ones
@@ -24,7 +25,7 @@ FLAT_SDC_shift    = constraints/qos_regulator.shift.sdc
 FLAT_RUNS         = slow:func slow:shift fast:func fast:shift
 MEASURE_DIR       = $(CHECK_DIR)/measures
 
-.PHONY: signoff check-scan check-scan-port check-scan-top check-xprop check-measures \
+.PHONY: signoff check-scan check-scan-port check-scan-top check-xprop check-measures check-spares \
         check-flat check-ir-spread check-virus-ir check-mbist check-cases hold-classes
 
 # SCAN SHIFT
@@ -57,8 +58,9 @@ check-scan-top:
 check-scan: check-scan-port check-scan-top
 
 # UNKNOWNS AFTER RESET
-# The RTL top in four states, with the kit's clock gate model. XPROP_REPLACE
-# takes FILE=COPY pairs that swap an RTL file for an edited copy.
+# The RTL top in four states, with the kit's models of the clock gate and the
+# tie cells. XPROP_REPLACE takes FILE=COPY pairs that swap an RTL file for an
+# edited copy.
 check-xprop:
 	mkdir -p $(XPROP_DIR)
 	tclsh flow/file_list.tcl designs/qos_regulator.json > $(XPROP_DIR)/rtl.f
@@ -66,6 +68,7 @@ check-xprop:
 	    -e '' $(XPROP_DIR)/rtl.f; \
 	  echo rtl/macro/fakeregfile_128x64.sv; \
 	  echo $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+	  echo $(CELL_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v; \
 	  echo tests/checks/xprop_tb.sv; } > $(XPROP_DIR)/files.f
 	$(SIM) sim -f $(XPROP_DIR)/files.f --top xprop_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
 	  > $(XPROP_DIR)/xprop.log 2>&1 \
@@ -125,6 +128,21 @@ check-measures:
 	done; \
 	exit $$status
 
+# SPARE CELL REACH
+# Every register of the logic that a level's spare cells serve lies within a
+# wire distance of a cluster, on the level's final layout. The limits can be
+# changed on the command line.
+SPARE_REACH_PORT_UM = 20
+SPARE_REACH_TOP_UM  = 40
+SPARE_PORT_DEF      = $(PORT_FINAL)/6_final.def
+
+check-spares:
+	status=0; \
+	python3 scripts/spare_reach.py $(SPARE_PORT_DEF) $(SPARE_REACH_PORT_UM) flow/qos_port/spares.tcl || status=1; \
+	python3 scripts/spare_reach.py $(TOP_FINAL)/6_final.def $(SPARE_REACH_TOP_UM) flow/qos_regulator/spares.tcl \
+	  || status=1; \
+	exit $$status
+
 # HOLD BUFFERS BY CLASS
 # Each level's hold buffers counted by the start and end points of their
 # paths, on the final netlist with the fast corner's views.
@@ -166,8 +184,8 @@ check-flat:
 	  FLAT_OUT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
 	    $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1 & \
 	done; wait
-	tclsh scripts/flat_compare.tcl $(FLAT_DIR) "$(FLAT_RUNS)" build/signoff/qos_regulator/report.json \
-	  $(call reports,qos_regulator)/final_timing.rpt
+	tclsh scripts/flat_compare.tcl $(FLAT_DIR) "$(FLAT_RUNS)" $(TOP_SIGNOFF)/report.json \
+	  $(call final_reports,qos_regulator)/final_timing.rpt
 
 # TOP IR DROP WITH SPREAD PARTITION CURRENT
 # The sign-off draws each partition's power from one node at its centre. This
@@ -180,14 +198,14 @@ SPREAD_DEF       = $(TOP_FINAL)/6_final.def
 spread_run = PLATFORM_DIR=$(KIT_DIR) SPREAD_NET=$(1) SPREAD_LIMIT_PCT=$(SPREAD_LIMIT_PCT) \
   SPREAD_PARTITION_MW=$$(python3 scripts/virus_ir.py --power build/signoff/qos_port/report.json) \
   SPREAD_LEFS="$(KIT_LEFS) $(KIT_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef $(PORT_VIEW_LEF) $(MACRO_LEF)" \
-  SPREAD_DEF=$(SPREAD_DEF) SPREAD_POWER=build/signoff/qos_regulator/power/instances.tsv \
+  SPREAD_DEF=$(SPREAD_DEF) SPREAD_POWER=$(TOP_SIGNOFF)/power/instances.tsv \
   SPREAD_SOURCES=signoff/qos_regulator.toml SPREAD_DIR=$(SPREAD_DIR) SPREAD_OUT=$(SPREAD_DIR)/$(1).txt \
   $(OPENROAD) -no_splash -exit -threads 1 scripts/ir_spread.tcl > $(SPREAD_DIR)/$(1).log 2>&1
 
 check-ir-spread:
 	mkdir -p $(SPREAD_DIR)
 	rm -f $(SPREAD_DIR)/*.txt
-	python3 scripts/virus_ir.py --fresh build/signoff/qos_regulator/report.json
+	python3 scripts/virus_ir.py --fresh $(TOP_SIGNOFF)/report.json
 	status=0; \
 	($(call spread_run,VDD)) & ($(call spread_run,VSS)) & wait; \
 	for net in VDD VSS; do \
@@ -218,18 +236,21 @@ check-handoff:
 	python3 scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_LEVELS)
 
 # SIGN-OFF
-# Both levels through the sign-off command, then every check above. All of
-# them run, and the target fails if any one failed. SIGNOFF_FLAGS passes
-# options to the command, such as --record.
+# The partition, the top's base and the top's release ECO through the
+# sign-off command, then every check above on the final layouts. All of them
+# run, and the target fails if any one failed. SIGNOFF_FLAGS passes options to
+# the command, such as --record.
 SIGNOFF_FLAGS =
 
-signoff: final-top macro-lib
+signoff: eco-top synth-top-eco macro-lib
 	@status=0; \
 	for step in "signoff run signoff/qos_port.toml $(SIGNOFF_FLAGS)" \
 	    "signoff run signoff/qos_regulator.toml $(SIGNOFF_FLAGS)" \
+	    "signoff run signoff/qos_regulator.toml -D variant=eco $(SIGNOFF_FLAGS)" \
 	    "$(MAKE) --no-print-directory check-scan" "$(MAKE) --no-print-directory check-xprop" \
 	    "$(MAKE) --no-print-directory check-mbist" \
-	    "$(MAKE) --no-print-directory check-measures" "$(MAKE) --no-print-directory check-flat" \
+	    "$(MAKE) --no-print-directory check-measures" "$(MAKE) --no-print-directory check-spares" \
+	    "$(MAKE) --no-print-directory check-flat" \
 	    "$(MAKE) --no-print-directory check-ir-spread" "$(MAKE) --no-print-directory check-virus-ir"; do \
 	  echo "== $$step"; \
 	  $$step || { echo "FAILED: $$step"; status=1; }; \
@@ -262,6 +283,8 @@ check-cases:
 	for rule in utilization_pct channel_max_um partition_skew_ps chip_link_clk_skew_ps chip_partition_insertion_ps; do \
 	  grep -q "^FAIL $$rule" $(CASE_DIR)/measures.log || { echo "no FAIL $$rule in $(CASE_DIR)/measures.log"; exit 1; }; \
 	done
+	$(call expect_failure,FAIL spare_reach_um,$(CASE_DIR)/spares.log,$(MAKE) --no-print-directory check-spares \
+	  SPARE_REACH_PORT_UM=5)
 	tclsh tests/cases/hold_open_buffer.tcl $(PORT_FINAL)/6_final.v $(CASE_DIR)/hold_open_buffer.v
 	$(call expect_failure,FAIL hold,$(CASE_DIR)/hold.log,$(MAKE) --no-print-directory hold-classes \
 	  HOLD_PORT_NETLIST=$(CASE_DIR)/hold_open_buffer.v HOLD_DIR=$(CASE_DIR)/hold)
