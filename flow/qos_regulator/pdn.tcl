@@ -37,5 +37,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells qos_port
+# The halo of one M6 spacing below each partition keeps the top's VDD strap
+# there from reaching into the partition's column. Without it, the strap ends
+# in the via of the M7 strap that crosses the partition's west edge, 0.039 um
+# below the partition's M6 blockage, where the layer needs 0.072 um.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells qos_port -halo {0 0.072 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
