@@ -259,3 +259,68 @@ interface note. The table below gives the faults that could be shown.
        routing, measured on the routed partition of run P7 (37,673) and top
        of run T5 (56,345), and the block as 357,729.
      - runs P7 and T5, instance count of the final layouts
+
+Version tie cells
+-----------------
+
+The tie cells behind ``TOP_ID``'s version field, added after the freeze, were
+reviewed against the specification and the requirements by a reviewer who had
+no part in the change. The reviewer read the change, simulated the base and
+ECO netlists at gate level with the kit's models, timed the read path on the
+extracted parasitics and compared the two DEF files. Each bit of ``TOP_ID``
+flipped alone when its tie net was forced to the other value, every bit has
+a tie of the other value 0.6 to 2.4 um away, the ECO changed one net's
+wiring and removed one empty net, and the read path has +1,329 ps of setup
+and +65.7 ps of hold at FF. The table gives the faults that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - No step of ``make signoff`` built the netlist that the top's
+       equivalence check read. In a working build it was a stale netlist
+       without the tie cells, which reads 0x5153_0100 at gate level, against
+       0x5153_0101 of the ECO's layout. From a clean checkout it would be
+       missing, and the size, structure, equivalence and gate-level checks
+       could not run.
+     - high
+     - ``make signoff`` builds the base's netlist through the layout and
+       the ECO's from the patched copy (``synth-top-eco``).
+     - the release run's ``make signoff`` from a clean checkout
+   * - E2
+     - The first version edited rtl/ and the model in place to 0x0101 and
+       built the base at 0x0100 by a synthesis define, and only the ECO's
+       layout had a sign-off run. The requirements keep a frozen design's RTL
+       and scripts as they are, and want an ECO's RTL change as a patch in
+       eco/ applied to a copy, with a sign-off run of its own and a
+       ``[frozen]`` table.
+     - high
+     - rtl/ keeps 0x0100 and the base layout is signed off as it stands.
+       The RTL and model change of release 1.1 is eco/qos_regulator_1_1.patch,
+       applied to a copy by ``make eco-rtl``, and the ECO has its own run
+       (variant ``eco``) with ``[frozen]`` and goals of its own. The base
+       with the spare cells and tie cells is itself new in every layer, so
+       ``[frozen]`` shows that release 1.1 is metal-only against its own base,
+       not against release 1.0.
+     - the release run's sign-off of both variants
+   * - E3
+     - The change lists were taken in the sorted order of their names, so a
+       list ``_1_10`` would run before ``_1_2`` and find a state it does not
+       expect.
+     - low
+     - The Makefile lists the change lists in order, and each list checks
+       the pins it starts from and stops with an error otherwise.
+     - the ECO stage's log (``ECO: applying``)
+   * - E4
+     - The specification cited review cases that did not exist yet, gave
+       40 um spare squares at the top where the script used 30 um, and the
+       interface note still gave 0x5153_0100 as the reset value.
+     - low
+     - Corrected.
+     - this review

@@ -28,12 +28,14 @@ Levels
    * - top
      - ``qos_regulator``
      - 1
-     - 38,240 cells after synthesis, 56,345 after routing (run T5)
+     - 38,497 cells after synthesis, 56,772 after routing with 684 spare cells
+       (run T6)
      - none
    * - partition
      - ``qos_port``
      - ``u_port0`` to ``u_port7``
-     - 33,438 cells after synthesis, 37,673 after routing (run P7), at 12 tenants
+     - 33,438 cells after synthesis, 38,423 after routing with 552 spare cells
+       (run P8), at 12 tenants
      - 9 x ``fakeregfile_128x64``
 
 ``TENANTS`` (tenants per port) is the parameter that sets the size. It may be
@@ -75,6 +77,13 @@ design as it stands. Nothing was added or left out to meet the plan:
 * The block is therefore 8 x 37,673 + 56,345, or 357,729 cells and macros
   after routing, 60% over the plan's 224,000, or 382,715 with taps. With the
   edge stages it was 8 x 38,412 + 69,948, or 377,244 (runs P5 and T3).
+* Release 1.1 adds the spare cells (see Spare cells and metal-only changes):
+  552 to the partition and 684 to the top. The routed partition of run P8
+  holds 38,423 cells and macros and the top of run T6 56,772, so the block
+  holds 8 x 38,423 + 56,772, or 364,156. Against T5 the top gained 684 spares
+  and 276 synthesized cells (the 32 version ties among them), while its
+  repair placed 435 fewer rebuffers and 238 fewer slew buffers, and 211 more
+  hold buffers (3,217).
 
 RTL freeze
 ----------
@@ -97,6 +106,16 @@ is listed here with it.
   ``req_in`` pins, and the merge checks credits on the partition's registered
   ``cpl_out`` valid and data. The partition's budgets for those ports were
   derived again (see Port budgets).
+
+* The version field of ``TOP_ID`` (bits 15:0) now comes from a pair of tie
+  cells for each bit (``tie_bit``), kept by name through synthesis and
+  layout. The netlist of release 1.0 shows that synthesis had folded the
+  version into the read mux as constants, so a fix after tape-out could not
+  be told apart by software without a full new mask set. The change adds 32 tie cells to the top and no
+  register, and reads 0x5153_0100 as before. It was reviewed against this
+  specification and the requirements (design review, cases E1 to E4).
+  Release 1.1 moves the field to 0x0101 by a metal-only change (see Spare
+  cells and metal-only changes), and leaves rtl/ as it is.
 
 The outlines fixed at the freeze are given under Floorplan: the partition's
 core is 167.508 x 83.700 um and the top's die 292.03 x 769.50 um.
@@ -862,3 +881,111 @@ sixteen of its own, fifteen on ``link_clk`` and one on ``hclk``. Chains are
 stitched by location after global placement and hold about 1,500 flops or
 fewer each. ASAP7's scan flop has only an inverted output, so a chain inverts
 at every odd stage; the shift test accounts for it.
+
+Spare cells and metal-only changes
+----------------------------------
+
+A fix found after tape-out most often touches control logic, not data paths:
+a decode or an enable in a register slave, a grant term of an arbiter, the
+limit of a counter or the next state of a state machine. Spare cells are
+spread over that logic at both levels, so that such a fix costs new metal
+masks and not a new base.
+
+* In the partition: the register slave (``control_regs``), the issue
+  arbiter, tenant state and rate control (``tenant_state``, ``aimd``),
+  completion, the queue control of ingress and egress, and the memory test.
+* At the top: the register slave and the bridge (``ahb_slave``,
+  ``ctl_bridge``), the time base (``timestamp``), and the crossbar and the
+  merge with their arbiters.
+
+Each cluster holds the cells that such fixes take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a term added to a decode or an enable
+   * - ``INVx1``
+     - 2
+     - the polarity of a select or an enable
+   * - ``BUFx2``
+     - 1
+     - a moved load, or delay on a short path
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a 2:1 select or a two-term decode in one cell
+   * - ``SDFHx1``
+     - 1
+     - a new state bit or a pipeline stage
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the cluster's own input ties, and constants for a fix
+
+A cluster is 12 cells, 1.254 um\ :sup:`2` and 4.64 um of row. The AOI and
+OAI inputs are tied to the cluster's high tie and all other inputs to its low
+tie, the flop's clock and scan pins included. Outputs stay open. The clusters
+are placed after the scan chains are stitched and before the clock tree, so
+no spare flop joins a chain or the tree. Every spare but the flop is under
+dont_touch, and all keep their names (``spare_N_ROLE``) to the final netlist.
+
+The core is cut into squares, and each square that holds cells of the logic
+above gets one cluster at the mean place of those cells. A fix then finds a
+cluster within about one square's side of any register of that logic, wire
+distance. The side is chosen so that the spares come to about 1.5% of the
+level's cells:
+
+* Partition, 16 um squares. The logic covers the north half of the core and
+  the channel mouths, 46 squares in run P8, so 46 clusters or 552 cells
+  against the 37,673 of the routed partition without spares (1.5%). A detour
+  of 2 x 16 um on M3 and M4 costs a few picoseconds, which most control paths
+  have to spare.
+* Top, 30 um squares. The spine's control and the registers beside each
+  partition cover 57 squares in run T6, so 57 clusters or 684 cells against
+  56,345 (1.2%). The spine's paths run at budgets of 0.45 to 0.5 ns, where a
+  detour of 2 x 30 um is still small.
+
+The own check ``make check-spares`` holds every register of that logic within
+20 um of a cluster's centre in the partition and 40 um at the top, which
+leaves room above the measured 16.6 and 31.8 um (runs P8 and T6) for a
+cluster that legalization moves. The spares add 57.7 um\ :sup:`2` (0.41% of
+the core) to the partition and 71.5 um\ :sup:`2` (0.03%) to the top, and their
+leakage is below 0.1 uW at each level, since all are RVT cells that never
+switch.
+
+The version field
+~~~~~~~~~~~~~~~~~
+
+``TOP_ID`` reads 0x5153 in bits 31:16 and the release in bits 15:0. Each
+version bit comes from a pair of tie cells,
+``u_ahb_slave.g_version[i].u_bit.u_high`` and ``.u_low``, kept by name through
+synthesis and layout. The bit is wired to the cell that its value names, and
+the other stands beside it with its output open. A metal-only change moves a
+bit by wiring it to the other cell of its pair.
+
+The RTL in rtl/ is the base design and reads 0x0100. Release 1.1 reads
+0x0101. It is the base layout changed by wiring alone, and its RTL and model
+are the base's with the patch in eco/ applied to a copy.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+A release after the base consists of patches to the RTL, model and bench,
+and change lists for the layout, both in eco/. ``make eco-rtl`` copies rtl/,
+model/ and tb/ and applies the patches to the copy, and ``make
+synth-top-eco`` synthesizes it. ``make eco-top`` opens the top's routed base,
+applies the change lists in the order that the Makefile gives, and fails if a
+list adds or removes a cell. Each list first checks that it finds the state it
+expects. The stage then routes again every net whose pins changed, with all
+other wires loaded and kept where they can stay, and extracts and writes the
+database, DEF, netlist and GDS as the flow variant ``eco``.
+
+The base and the ECO have sign-off runs of their own, from one configuration
+with the variant ``base`` or ``eco``. The ECO's run reads the patched RTL and
+the netlist synthesized from it, and its ``[frozen]`` section holds the
+layout to the base: the same cells in the same places, the same pins, pin
+order, outline and clock tree. Its own targets are no cell added or removed
+and one net routed again.
