@@ -11,8 +11,12 @@ proc read_file {path} {
   return $text
 }
 
+# Spare flops (spare_N_flop) stand outside the chains by design.
 proc scan_flops {netlist} {
-  regexp -all -line {^\s*SDFH\w+\s} [read_file $netlist]
+  set text [read_file $netlist]
+  set flops [regexp -all -line {^\s*SDFH\w+\s} $text]
+  set spares [regexp -all -line {^\s*SDFH\w+\s+spare_\d+_flop\s} $text]
+  return [expr {$flops - $spares}]
 }
 
 proc chains {report} {
