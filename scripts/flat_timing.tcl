@@ -53,7 +53,10 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
 }
 set unannotated {}
 foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
-  set pattern [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+  set pattern $name
+  if {![string match {*\\\[*} $name]} {
+    set pattern [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+  }
   set pin [get_pins -quiet $pattern]
   if {$pin eq ""} {
     set pin [get_ports -quiet $pattern]
@@ -71,10 +74,21 @@ foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
 }
 puts "unannotated drivers with loads: [llength $unannotated] [lrange $unannotated 0 9]"
 
+# Spare flops clock from a tie by design, and are listed apart.
 with_output_to_variable unclocked_text { check_setup -verbose -no_clock }
 puts $unclocked_text
-if {![regexp {There (?:is|are) (\d+) unclocked} $unclocked_text -> unclocked]} {
-  set unclocked 0
+set unclocked 0
+set spare_flops 0
+foreach {line pin} [regexp -all -inline -line {^\s+(\S+)$} $unclocked_text] {
+  if {[regexp {(^|/)spare_\d+_flop/CLK$} $pin]} {
+    incr spare_flops
+  } else {
+    incr unclocked
+  }
+}
+if {[regexp {There (?:is|are) (\d+) unclocked} $unclocked_text -> listed] && $listed != $unclocked + $spare_flops} {
+  puts "FAIL flat: $listed unclocked pins reported, [expr {$unclocked + $spare_flops}] read"
+  exit 1
 }
 
 # SLACK
@@ -92,6 +106,7 @@ puts $report "hold_tns_ps [format %.1f $hold_tns]"
 puts $report "unannotated_drivers [llength $unannotated]"
 puts $report "partially_annotated_drivers $partial"
 puts $report "unclocked_registers $unclocked"
+puts $report "spare_flops $spare_flops"
 close $report
 
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1
