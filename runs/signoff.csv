@@ -6,35 +6,55 @@ qos_port,bench_port_issue_per_cycle,1
 qos_port,bench_random_dest_issue_per_cycle,4.979
 qos_port,bench_window_end_ns,4020
 qos_port,bench_window_start_ns,1972
-qos_port,cell_area_um2,5186.43
+qos_port,cell_area_um2,5276.6
 qos_port,core_area_um2,14020.4
 qos_port,die_area_um2,14567.7
 qos_port,excepted_endpoints,0
 qos_port,exceptions,2
-qos_port,hold_slack_ns,0.009697
+qos_port,hold_slack_ns,0.009805
 qos_port,period_ns,1
-qos_port,power_mw,21.7876
-qos_port,setup_slack_ns,0.025243
+qos_port,power_mw,21.8054
+qos_port,setup_slack_ns,0.025419
 qos_port,synth_cells,33429
 qos_port,timed_endpoints,23832
-qos_port,wire_length_um,329317
-qos_regulator,bench_cpl_backlog_issue_per_cycle,7.492
-qos_regulator,bench_issue_latency_cycles,6
-qos_regulator,bench_issue_per_cycle,8
-qos_regulator,bench_port_issue_per_cycle,1
-qos_regulator,bench_random_dest_issue_per_cycle,4.979
-qos_regulator,bench_window_end_ns,4020
-qos_regulator,bench_window_start_ns,1972
-qos_regulator,cell_area_um2,9747.07
-qos_regulator,core_area_um2,222430
-qos_regulator,die_area_um2,224719
-qos_regulator,excepted_endpoints,608
-qos_regulator,exceptions,10
-qos_regulator,hold_slack_ns,0.007437
-qos_regulator,max_delays_ns,13
-qos_regulator,period_ns,1
-qos_regulator,power_mw,189.775
-qos_regulator,setup_slack_ns,0.011669
-qos_regulator,synth_cells,38232
-qos_regulator,timed_endpoints,67714
-qos_regulator,wire_length_um,1.02563e+06
+qos_port,wire_length_um,331031
+qos_regulator-base,bench_cpl_backlog_issue_per_cycle,7.492
+qos_regulator-base,bench_issue_latency_cycles,6
+qos_regulator-base,bench_issue_per_cycle,8
+qos_regulator-base,bench_port_issue_per_cycle,1
+qos_regulator-base,bench_random_dest_issue_per_cycle,4.979
+qos_regulator-base,bench_window_end_ns,4020
+qos_regulator-base,bench_window_start_ns,1972
+qos_regulator-base,cell_area_um2,9762.68
+qos_regulator-base,core_area_um2,222430
+qos_regulator-base,die_area_um2,224719
+qos_regulator-base,excepted_endpoints,608
+qos_regulator-base,exceptions,10
+qos_regulator-base,hold_slack_ns,0.007873
+qos_regulator-base,max_delays_ns,13
+qos_regulator-base,period_ns,1
+qos_regulator-base,power_mw,189.562
+qos_regulator-base,setup_slack_ns,0.007113
+qos_regulator-base,synth_cells,38489
+qos_regulator-base,timed_endpoints,67714
+qos_regulator-base,wire_length_um,1.0181e+06
+qos_regulator-eco,bench_cpl_backlog_issue_per_cycle,7.492
+qos_regulator-eco,bench_issue_latency_cycles,6
+qos_regulator-eco,bench_issue_per_cycle,8
+qos_regulator-eco,bench_port_issue_per_cycle,1
+qos_regulator-eco,bench_random_dest_issue_per_cycle,4.979
+qos_regulator-eco,bench_window_end_ns,4020
+qos_regulator-eco,bench_window_start_ns,1972
+qos_regulator-eco,cell_area_um2,9762.68
+qos_regulator-eco,core_area_um2,222430
+qos_regulator-eco,die_area_um2,224719
+qos_regulator-eco,excepted_endpoints,608
+qos_regulator-eco,exceptions,10
+qos_regulator-eco,hold_slack_ns,0.007873
+qos_regulator-eco,max_delays_ns,13
+qos_regulator-eco,period_ns,1
+qos_regulator-eco,power_mw,189.562
+qos_regulator-eco,setup_slack_ns,0.007113
+qos_regulator-eco,synth_cells,38401
+qos_regulator-eco,timed_endpoints,67714
+qos_regulator-eco,wire_length_um,1.01811e+06
