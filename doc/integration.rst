@@ -220,35 +220,35 @@ and the top 1.9%, so that 1.25 times virus power stays within 3%.
      - Limit
      - Run
    * - ``qos_port``, each copy
-     - 21.79 mW
-     - 31.1 mA
-     - 0.202%
-     - 0.208%
+     - 21.81 mW
+     - 31.2 mA
+     - 0.185%
+     - 0.190%
      - 0.5%
-     - P7, sign-off
+     - P8, sign-off
    * - ``qos_regulator`` with its partitions, sign-off
-     - 189.8 mW
+     - 189.6 mW
      - 271 mA
      - 2.68%
      - 2.24%
      - 1.9%
-     - T5, sign-off (open)
+     - T7, sign-off (open)
    * - ``qos_regulator``, partition current spread over the M7 straps
-     - 189.8 mW
+     - 189.6 mW
      - 271 mA
      - 1.060%
-     - 1.166%
+     - 1.167%
      - 1.9%
-     - T5, own spread-current check
+     - T7, own spread-current check
    * - whole block at 1.25 times virus power
-     - 237.2 mW
+     - 237.0 mW
      - 339 mA
-     - 1.578%
-     - 1.718%
+     - 1.557%
+     - 1.696%
      - 3%
-     - P7 and T5, own virus check
+     - P8 and T7, own virus check
 
-The top's own cells take 15.5 mW of the 189.8 mW. All of these are
+The top's own cells take 15.1 mW of the 189.6 mW. All of these are
 estimates in part: each macro is counted at the specification's 1.5 mW,
 because the register file has no characterized power, and its timing view is
 typical only.
@@ -259,18 +259,18 @@ typical only.
    * - Worst node
      - VDD
      - VSS
-   * - ``qos_port`` (P7)
-     - 1.42 mV at 157.2, 37.0 um, a filler beside the macro row
-     - 1.46 mV at 91.7, 36.7 um, a cell beside ``clkbuf_macro_5``
-   * - ``qos_regulator``, sign-off (T5)
-     - 18.7 mV at ``u_port7``'s centre node, 185.9, 725.0 um
+   * - ``qos_port`` (P8)
+     - 1.30 mV at ``clkbuf_macro_3``, 59.4, 37.0 um
+     - 1.33 mV at the same buffer, 59.4, 36.7 um
+   * - ``qos_regulator``, sign-off (T7)
+     - 18.8 mV at ``u_port7``'s centre node, 185.9, 725.0 um
      - 15.7 mV at the same node
-   * - ``qos_regulator``, spread current (T5)
+   * - ``qos_regulator``, spread current (T7)
      - 7.42 mV at ``u_port7``'s northern strap crossings, 165.7, 755.7 um
-     - 8.16 mV at 219.1, 755.7 um
-   * - top's own cells (T5)
-     - 4.75 mV (0.679%) at ``clkbuf_leaf_1_clock_tap_3``, 20.3, 364.8 um
-     - 4.05 mV (0.579%) at 20.1, 342.4 um
+     - 8.17 mV at 219.1, 755.7 um
+   * - top's own cells in sign-off (T7)
+     - 4.14 mV (0.592%) at ``clkbuf_leaf_5_clock_tap_3``, 30.6, 377.2 um
+     - 4.20 mV (0.600%) at a filler, 67.7, 371.5 um
 
 The hot-spot work of runs P6 to T5 took these from the figures below, and
 runs/p6_t5_closure.rst gives the steps. doc/figures/ir holds a drop map of
@@ -329,7 +329,7 @@ must be clocked later by the top's insertion delay, because every port budget
 counts from the mean clock arrival at the top's own registers. The figures
 below are the earliest and the latest arrival at the top's clock sinks (min
 and max clock tree path, rising edge, 0 ps slew at the pin), read from the
-Liberty views of the release run R1, which are timed with the views' 5% OCV. A 40 ps slew
+Liberty views of the release run R2, which are timed with the views' 5% OCV. A 40 ps slew
 at the pin adds about 11 ps at SS, 10 ps at TT and 8 ps at FF.
 
 .. list-table::
@@ -341,37 +341,37 @@ at the pin adds about 11 ps at SS, 10 ps at TT and 8 ps at FF.
      - Latest (ps)
    * - ``link_clk``
      - SS
-     - 395.8
-     - 474.9
+     - 398.9
+     - 497.5
    * - ``link_clk``
      - TT
-     - 299.8
-     - 348.0
+     - 302.6
+     - 361.2
    * - ``link_clk``
      - FF
-     - 239.7
-     - 278.7
+     - 244.7
+     - 285.3
    * - ``hclk``
      - SS
-     - 125.9
-     - 132.9
+     - 143.1
+     - 150.2
    * - ``hclk``
      - TT
-     - 94.1
-     - 99.6
+     - 105.4
+     - 110.6
    * - ``hclk``
      - FF
-     - 76.4
-     - 81.1
+     - 83.4
+     - 87.7
 
-Inside each partition the tree from its ``link_clk`` pin takes 164.3 to
-224.2 ps at SS, 130.5 to 168.5 ps at TT and 107.2 to 138.1 ps at FF (the
-partition's views of R1). The top's ``link_clk`` runs through a trunk of its
+Inside each partition the tree from its ``link_clk`` pin takes 163.1 to
+236.8 ps at SS, 129.9 to 169.4 ps at TT and 108.2 to 132.2 ps at FF (the
+partition's views of R2). The top's ``link_clk`` runs through a trunk of its
 own to one tap at each partition's clock pin, and the tree builder balances
 the spine's registers under each tap against the partition's pin plus its
 internal tree. The *Specification*, section "Clock distribution", derives the
-bounds (540 ps at SS, 330 ps at FF), and the project's own measure of R1 reads
-488.4 to 519.6 ps at the top's flops and 473.8 to 512.6 ps at the partitions'
+bounds (540 ps at SS, 330 ps at FF), and the project's own measure of R2 reads
+495.4 to 538.3 ps at the top's flops and 478.6 to 530.6 ps at the partitions'
 flops at SS.
 
 Port budgets, drivers and loads
@@ -546,6 +546,64 @@ same time. Each access crosses into ``link_clk`` through the register bridge
 and takes several ``hclk`` wait states. The *Interface* note, sections
 "Register bridge" and "Partition registers", gives the register map.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry clusters of spare cells over their control logic, so that a
+late fix can be made in metal alone. Each cluster holds two ``NAND2x1``, two
+``NOR2x1``, two ``INVx1``, a ``BUFx2``, an ``AOI22x1``, an ``OAI22x1``, a scan
+flop ``SDFHx1`` and a tie cell of each value, named ``spare_N_ROLE``
+(``spare_12_nand_0``, ``spare_12_flop``, ``spare_12_tie_low`` and so on). The
+gates' inputs are tied to the cluster's own ties, their outputs are open, and
+the flop is in no scan chain and off the clock tree. A fix that uses a spare
+flop must also wire its clock from a nearby leaf of the tree and, if it is to
+be tested, splice it into a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area (um\ :sup:`2`)
+     - Farthest register of the logic from a cluster
+   * - ``qos_port``
+     - @PORT_CLUSTERS@
+     - @PORT_SPARES@
+     - @PORT_SPARE_AREA@
+     - @PORT_REACH@ um
+   * - ``qos_regulator``
+     - @TOP_CLUSTERS@
+     - @TOP_SPARES@
+     - @TOP_SPARE_AREA@
+     - @TOP_REACH@ um
+
+A release after the base is made in eco/: a patch to the RTL and model,
+which ``make eco-rtl`` applies to a copy, and a change list for the layout,
+which ``make eco-top`` applies to the top's routed base. The list finds cells
+and nets by name and rewires pins with plain database commands
+(``findInst``, ``findITerm``, ``disconnect``, ``connect``), and checks first
+that it finds the state it expects. The stage refuses a list that adds or
+removes a cell, routes again each net whose pins changed with every other
+wire loaded, and extracts and streams out the result as the flow variant
+``eco``. The ECO has its own sign-off run (``signoff run
+signoff/qos_regulator.toml -D variant=eco``) on the patched RTL and its own
+synthesis, and its ``[frozen]`` check holds the layout to the base (same cells
+in the same places, pins, pin order, outline and clock tree), so a pass there
+means that only metal and via masks changed.
+
+The version register
+~~~~~~~~~~~~~~~~~~~~
+
+``TOP_ID`` (offset 0x000 of the top's registers, 0x8000) reads 0x5153 in
+bits 31:16 and the release in bits 15:0. Each version bit is driven by one of
+a pair of tie cells, ``u_ahb_slave.g_version[i].u_bit.u_high`` and ``u_low``,
+placed side by side, and a metal change moves a bit by wiring it to the other
+cell of its pair. The base design reads 0x0100. Release 1.1 is the base
+layout changed by ``eco/qos_regulator_1_1.tcl``, which moves bit 0 from
+``u_low`` to ``u_high``, so that ``TOP_ID`` reads 0x5153_0101. Its RTL and
+model are the base's with ``eco/qos_regulator_1_1.patch``.
+
 Hand-off views
 --------------
 
@@ -605,10 +663,10 @@ Some points to note when reading them:
 What is not signed off
 ----------------------
 
-The partition's whole sign-off run (P7) ended in SIGNOFF PASS. At the top,
-every check passes but the sign-off's IR drop, which stands in
-``signoff/pending``, so the top's whole run ends in SIGNOFF OPEN and the
-block is not signed off:
+The partition's whole sign-off run in the release run R2 ended in SIGNOFF
+PASS. At the top, both the base and release 1.1's ECO pass every check but
+the sign-off's IR drop, which stands in ``signoff/pending``, so both runs end
+in SIGNOFF OPEN and the block is not signed off:
 
 .. list-table::
    :header-rows: 1
@@ -618,20 +676,17 @@ block is not signed off:
      - Limit
      - Cause and what stands in
    * - ``qos_regulator:ir``
-     - 2.68% (VDD), 2.24% (VSS) in T5's sign-off
+     - 2.68% (VDD), 2.24% (VSS) in R2's sign-off, both variants
      - 1.9%
      - The sign-off command draws each partition's whole power from one node
        at its centre, where the worst node lies (``u_port7``). The project's
        own check with the current spread over the top's straps reads 1.060%
-       and 1.166%, and stands in.
+       and 1.167%, and stands in.
 
-The top's router ends with 8 metal spacing markers on M6, on ``VDD`` at
-the south-west corner of each partition (runs H1 and T5). The sign-off's
-routing and DRC checks pass, and the markers are not on the pending list,
-but they have not been looked into.
-
-The top keeps 3,006 hold buffers, 2,273 of them on input ports, whose minimum
-delay counts from the mean register arrival without common-path credit.
+The top's setup margin is +7.1 ps and its clock insertion at SS reaches
+538.3 ps against the own bound of 540 ps. The top keeps 3,217 hold buffers,
+2,538 of them on input ports, whose minimum delay counts from the mean
+register arrival without common-path credit.
 
 The hand-off views themselves are not checked by the sign-off command. The
 top's Liberty views have not been compared with flat timing.

@@ -948,6 +948,12 @@ level's cells:
   56,345 (1.2%). The spine's paths run at budgets of 0.45 to 0.5 ns, where a
   detour of 2 x 30 um is still small.
 
+.. figure:: figures/qos_port_spares.svg
+
+   Spare clusters (red) over the registers of the control logic (grey) and
+   the macro row of the partition, run P8. doc/figures/qos_regulator_spares.svg
+   shows the top of run T7 in the same way.
+
 The own check ``make check-spares`` holds every register of that logic within
 20 um of a cluster's centre in the partition and 40 um at the top, which
 leaves room above the measured 16.6 and 31.8 um (runs P8 and T6) for a

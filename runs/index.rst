@@ -166,3 +166,40 @@ cells without macros.
      - 0 and 0 (sign-off routing)
      - 33,429 and 38,232 synthesized cells
      - :doc:`p6_t5_closure`
+   * - P8
+     - ``qos_port``, spare cells
+     - routed, GDS, whole sign-off (SIGNOFF PASS)
+     - +25.4 / 0
+     - +23.5 / +9.8
+     - not read
+     - 0 (sign-off routing)
+     - 38,423 / 5,277
+     - :doc:`p8_t7_release_1_1`
+   * - T6
+     - ``qos_regulator`` base, spare cells, version ties, grid halo
+     - routed, GDS, whole sign-off (SIGNOFF OPEN on IR)
+     - +7.1 / 0
+     - +25.2 / +7.9
+     - not read
+     - 0 (router's markers and sign-off routing)
+     - 56,772 / 9,763
+     - :doc:`p8_t7_release_1_1`
+   * - T7
+     - ``qos_regulator``, release 1.1's ECO on T6
+     - ECO routed, GDS, whole sign-off (SIGNOFF OPEN on IR), frozen
+     - +7.1 / 0
+     - +25.2 / +7.9
+     - not read
+     - 0 (router's markers and sign-off routing)
+     - 56,772 / 9,763
+     - :doc:`p8_t7_release_1_1`
+   * - R2
+     - both levels, from a clean clone of e35676b
+     - routed, GDS, whole sign-off at the partition and both top variants,
+       own checks (two fixed and run again at 47ade41), hand-off
+     - +25.4 / 0 and +7.1 / 0
+     - +9.8 and +7.9 (worst corner)
+     - not read
+     - 0 and 0 (sign-off routing)
+     - 33,429 and 38,489 synthesized cells
+     - :doc:`p8_t7_release_1_1`
