@@ -193,12 +193,14 @@ if {[llength $wrong_side]} {
 # SCAN CHAINS
 # Each chain runs from scan_in[n] through SI and QN of scan flops to
 # scan_out[n], through any buffers that repair put on the way, and every flop
-# is a scan flop on exactly one chain. A chain holds about 1,500 flops at most,
+# is a scan flop on exactly one chain, but the spare flops (spare_N_flop),
+# which stand outside the chains. A chain holds about 1,500 flops at most,
 # taken as 5% over.
 set flops {}
 set plain {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[regexp {^spare_\d+_flop$} [$inst getName]]} continue
   if {[string match SDFH* $master]} {
     lappend flops [$inst getName]
   } elseif {[string match DFF* $master]} {
