@@ -272,6 +272,10 @@ commit 47ade41 every own check then passed on R2's build:
 top's from the ECO's layout, and its check passed (``PASS handoff: qos_port
 qos_regulator``, 2,871 pins at the top).
 
+CI's check of the placed partition (scripts/check_floorplan.tcl) counted
+the spare flops in the same way (``FAIL chains: 5490 flops on chains, 5536
+scan flops in the design``) and was fixed the same way (commit 1d2c91f).
+
 Not run or not cleared
 ----------------------
 

@@ -19,14 +19,15 @@ qos_regulator_spares.svg show where the spare cell clusters stand (R2).*
 
 ## Release 1.1
 
-Release 1.1 is commit 47ade41. The release run R2 built it from a clean
+Release 1.1 is commit 1d2c91f. The release run R2 built it from a clean
 checkout of commit e35676b with `make signoff SIGNOFF_FLAGS=--record` and
-`make handoff`. Two of its own checks failed there on the spare cells
-(scan and flat timing counted the spare flops as registers that should be
-in a chain and on the clock); both checks were fixed in scripts/, and at
-47ade41 every own check passed on R2's build. The commits between change
-no flow input, so 47ade41 builds the same layouts. Later commits change only
-documents and the sign-off record.
+`make handoff`. Two of its own checks failed there on the spare cells (scan
+and flat timing counted the spare flops as registers that should be in a
+chain and on the clock), and CI's placed-floorplan check failed the same
+way. The three checks were fixed in scripts/, and at 47ade41 every own check
+of `make signoff` passed on R2's build. The commits between e35676b and
+1d2c91f change no flow input, so 1d2c91f builds the same layouts. Later
+commits change only documents and the sign-off record.
 
 It adds spare cell clusters over the control logic of both levels, drives
 `TOP_ID`'s version field from a named pair of tie cells for each bit, and
