@@ -267,11 +267,11 @@ The tie cells behind ``TOP_ID``'s version field, added after the freeze, were
 reviewed against the specification and the requirements by a reviewer who had
 no part in the change. The reviewer read the change, simulated the base and
 ECO netlists at gate level with the kit's models, timed the read path on the
-extracted parasitics and compared the two DEF files. Each bit of ``TOP_ID``
-flipped alone when its tie net was forced to the other value, every bit has
-a tie of the other value 0.6 to 2.4 um away, the ECO changed one net's
-wiring and removed one empty net, and the read path has +1,329 ps of setup
-and +65.7 ps of hold at FF. The table gives the faults that could be shown.
+extracted parasitics and compared the two DEF files of an earlier build.
+Each bit of ``TOP_ID`` flipped alone when its tie net was forced to the other
+value, every bit had a tie of the other value 0.6 to 2.4 um away (0.16 to
+1.40 um in the release layout), the ECO changed one net's wiring, and the
+read path had +1,329 ps of setup and +65.7 ps of hold at FF. The table gives the faults that could be shown.
 
 .. list-table::
    :header-rows: 1
