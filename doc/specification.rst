@@ -941,12 +941,14 @@ level's cells:
 * Partition, 16 um squares. The logic covers the north half of the core and
   the channel mouths, 46 squares in run P8, so 46 clusters or 552 cells
   against the 37,673 of the routed partition without spares (1.5%). A detour
-  of 2 x 16 um on M3 and M4 costs a few picoseconds, which most control paths
-  have to spare.
+  of 2 x 16 um on M3 and M4, about 0.6 kohm and 6 fF at 20 ohm/um and
+  0.2 fF/um, costs an x1 spare gate roughly 10 to 15 ps at SS, which most
+  control paths have to spare.
 * Top, 30 um squares. The spine's control and the registers beside each
   partition cover 57 squares in run T6, so 57 clusters or 684 cells against
-  56,345 (1.2%). The spine's paths run at budgets of 0.45 to 0.5 ns, where a
-  detour of 2 x 30 um is still small.
+  56,345 (1.2%). A detour of 2 x 30 um costs about twice the partition's,
+  which the spine's control paths, mostly one register to the next within
+  the spine, can take more easily than its port paths.
 
 .. figure:: figures/qos_port_spares.svg
 
