@@ -29,15 +29,28 @@ report_checks -corner fast -path_delay min -group_path_count 3 -digits 1 >> $::e
 # CHECKS
 # An unconstrained endpoint, an illegal placement or an open supply net stops
 # the flow here. Constraints that match nothing show in the log as STA
-# warnings, which the Makefile looks for.
+# warnings, which the Makefile looks for. The spare flops clock from a tie by
+# design, so their clock pins alone may go unclocked.
 set faults {}
 with_output_to_variable setup_text {
-  check_setup -verbose
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints \
+    -loops -generated_clocks -clock_gating
 }
 if {[string trim $setup_text] ne ""} {
   puts $setup_text
   lappend faults constraints
 }
+with_output_to_variable clock_text {
+  check_setup -verbose -no_clock
+}
+set spare_flops [regexp -all -line {^\s+spare_\d+_flop/CLK$} $clock_text]
+set listed [regexp -all -line {^\s+\S+$} $clock_text]
+if {$listed != $spare_flops
+    || [regexp {There (?:is|are) (\d+) unclocked} $clock_text -> unclocked] && $unclocked != $spare_flops} {
+  puts $clock_text
+  lappend faults clocks
+}
+puts "spare flops clocked from a tie: $spare_flops"
 if {[catch {check_placement -verbose} message]} {
   puts $message
   lappend faults placement
