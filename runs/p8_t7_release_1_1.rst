@@ -274,7 +274,15 @@ qos_regulator``, 2,871 pins at the top).
 
 CI's check of the placed partition (scripts/check_floorplan.tcl) counted
 the spare flops in the same way (``FAIL chains: 5490 flops on chains, 5536
-scan flops in the design``) and was fixed the same way (commit 1d2c91f).
+scan flops in the design``) and was fixed the same way (commit 1d2c91f). The
+flow's timing check after placement (flow/report_timing.tcl) then failed on
+the spare flops' tied clock pins (``Warning: There are 46 unclocked
+register/latch pins``); it now lets those pins alone through and still fails
+on any other unclocked pin, as an SDC without the clock showed by hand
+(commit 7af1020).
+``make check-cases`` then ran on R2's build at commit 036b23b, and every own
+check failed on its bad input as expected, the new spare reach case (limit
+5 um) among them.
 
 Not run or not cleared
 ----------------------

@@ -19,15 +19,16 @@ qos_regulator_spares.svg show where the spare cell clusters stand (R2).*
 
 ## Release 1.1
 
-Release 1.1 is commit 1d2c91f. The release run R2 built it from a clean
+Release 1.1 is commit 7af1020. The release run R2 built it from a clean
 checkout of commit e35676b with `make signoff SIGNOFF_FLAGS=--record` and
 `make handoff`. Two of its own checks failed there on the spare cells (scan
 and flat timing counted the spare flops as registers that should be in a
-chain and on the clock), and CI's placed-floorplan check failed the same
-way. The three checks were fixed in scripts/, and at 47ade41 every own check
+chain and on the clock), and so did two checks of CI's partition flow (the
+placed floorplan check and the placed timing check). The four checks were
+fixed in scripts/ and flow/report_timing.tcl, and at 47ade41 every own check
 of `make signoff` passed on R2's build. The commits between e35676b and
-1d2c91f change no flow input, so 1d2c91f builds the same layouts. Later
-commits change only documents and the sign-off record.
+7af1020 change no input of a layout stage, so 7af1020 builds the same
+layouts. Later commits change only documents and the sign-off record.
 
 It adds spare cell clusters over the control logic of both levels, drives
 `TOP_ID`'s version field from a named pair of tie cells for each bit, and
