@@ -279,7 +279,8 @@ flow's timing check after placement (flow/report_timing.tcl) then failed on
 the spare flops' tied clock pins (``Warning: There are 46 unclocked
 register/latch pins``); it now lets those pins alone through and still fails
 on any other unclocked pin, as an SDC without the clock showed by hand
-(commit 7af1020).
+(commit 7af1020). CI then passed on a fresh clone of commit 535b0a6 with
+HOME unset, 9 steps of 9 in 1,638 s, the new ECO bench step among them.
 ``make check-cases`` then ran on R2's build at commit 036b23b, and every own
 check failed on its bad input as expected, the new spare reach case (limit
 5 um) among them.
