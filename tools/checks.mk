@@ -8,7 +8,7 @@ STA           := sta
 CELL_MODEL_DIR = $(KIT_DIR)/verilog/stdcell
 PORT_FINAL     = $(call results,qos_port)
 TOP_FINAL      = $(call final_results,qos_regulator)
-TOP_SIGNOFF    = build/signoff/qos_regulator-eco
+TOP_SIGNOFF    = build/signoff/qos_regulator-$(call final_variant,qos_regulator)
 PORT_VIEW_LEF  = $(PORT_VIEW_DIR)/qos_port.lef
 
 # Inputs, which the cases in tests/cases replace with bad ones
@@ -236,17 +236,17 @@ check-handoff:
 	python3 scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_LEVELS)
 
 # SIGN-OFF
-# The partition, the top's base and the top's release ECO through the
-# sign-off command, then every check above on the final layouts. All of them
-# run, and the target fails if any one failed. SIGNOFF_FLAGS passes options to
-# the command, such as --record.
+# The partition and the top's base through the sign-off command, and the
+# top's release ECO where there is one, then every check above on the final
+# layouts. All of them run, and the target fails if any one failed.
+# SIGNOFF_FLAGS passes options to the command, such as --record.
 SIGNOFF_FLAGS =
+SIGNOFF_ECO   = $(if $(TOP_ECO_CHANGES),"signoff run signoff/qos_regulator.toml -D variant=eco $(SIGNOFF_FLAGS)")
 
-signoff: eco-top synth-top-eco macro-lib
+signoff: top-final $(if $(TOP_ECO_CHANGES),synth-top-eco) macro-lib
 	@status=0; \
 	for step in "signoff run signoff/qos_port.toml $(SIGNOFF_FLAGS)" \
-	    "signoff run signoff/qos_regulator.toml $(SIGNOFF_FLAGS)" \
-	    "signoff run signoff/qos_regulator.toml -D variant=eco $(SIGNOFF_FLAGS)" \
+	    "signoff run signoff/qos_regulator.toml $(SIGNOFF_FLAGS)" $(SIGNOFF_ECO) \
 	    "$(MAKE) --no-print-directory check-scan" "$(MAKE) --no-print-directory check-xprop" \
 	    "$(MAKE) --no-print-directory check-mbist" \
 	    "$(MAKE) --no-print-directory check-measures" "$(MAKE) --no-print-directory check-spares" \
