@@ -20,10 +20,10 @@ FLOW_COMMON  = tools/tools.mk flow/kit.mk flow/stage.sh
 
 .PHONY: all synth-port floorplan-port place-port report-port check-port report-top \
         cts-port grt-port route-port final-port views-port \
-        cts-top grt-top route-top final-top eco-rtl synth-top-eco eco-top \
+        cts-top grt-top route-top final-top top-final eco-rtl synth-top-eco eco-top \
         synth-top floorplan-top place-top ci-flow test-checks figures macro-lib handoff clean
 
-all: report-port check-port eco-top
+all: report-port check-port top-final
 
 # SYNTHESIS
 # $(1) level, $(2) modules kept as black boxes, $(3) output folder, $(4) design
@@ -57,9 +57,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = build/flow/$(1)/results/asap7/$(1)/$(or $(2),base)
 reports = build/flow/$(1)/reports/asap7/$(1)/$(or $(2),base)
 
-# Each level's final layout: the partition's base, and the top's ECO on its
-# base.
-final_variant = $(if $(filter qos_regulator,$(1)),eco,base)
+# Each level's final layout: the partition's base, and the top's base, or its
+# ECO where the release has one (TOP_ECO_CHANGES).
+final_variant = $(if $(and $(filter qos_regulator,$(1)),$(TOP_ECO_CHANGES)),eco,base)
 final_results = $(call results,$(1),$(call final_variant,$(1)))
 final_reports = $(call reports,$(1),$(call final_variant,$(1)))
 
@@ -180,8 +180,10 @@ do-final-top:
 # in the order given here. The changed nets are routed again, and the layout
 # is extracted and streamed out as the flow variant eco.
 ECO_DIR         = build/eco
-TOP_ECO_PATCHES = eco/qos_regulator_1_1.patch
-TOP_ECO_CHANGES = eco/qos_regulator_1_1.tcl
+# Release 1.2 is a new base and carries no change list or patch. Release 1.1's
+# stand in eco/ at its own commit.
+TOP_ECO_PATCHES =
+TOP_ECO_CHANGES =
 TOP_ECO         = $(call results,qos_regulator,eco)
 TOP_ECO_LOG     = build/flow/qos_regulator/logs/asap7/qos_regulator/eco/6_0_eco.log
 
@@ -201,7 +203,12 @@ synth-top-eco: eco-rtl
 do-synth-top-eco:
 	$(call synth_recipe,qos_regulator,qos_port,build/synth/qos_regulator_eco,$(ECO_DIR)/qos_regulator.json)
 
+# The top's final layout, with the release's ECO if it has one.
+TOP_FINAL_STAMP = build/flow/qos_regulator/$(if $(TOP_ECO_CHANGES),eco,final).stamp
+top-final: $(if $(TOP_ECO_CHANGES),eco-top,final-top)
+
 eco-top: final-top
+	@test -n "$(TOP_ECO_CHANGES)" || { echo "eco-top: this release has no change list"; exit 1; }
 	$(STAGE) build/flow/qos_regulator/eco.stamp build/flow/qos_regulator/final.stamp $(TOP_ECO_CHANGES) \
 	  flow/eco.tcl flow/qos_regulator/final_rc.tcl flow/gds_pins.py flow/report_final.tcl $(TOP_ROUTE) -- \
 	  $(MAKE) --no-print-directory do-eco-top
@@ -245,8 +252,8 @@ define handoff_recipe
 	done
 endef
 
-handoff: final-port eco-top
-	$(STAGE) $(HANDOFF_DIR)/handoff.stamp build/flow/qos_port/final.stamp build/flow/qos_regulator/eco.stamp \
+handoff: final-port top-final
+	$(STAGE) $(HANDOFF_DIR)/handoff.stamp build/flow/qos_port/final.stamp $(TOP_FINAL_STAMP) \
 	  build/flow/qos_port/views.stamp flow/abstract.tcl flow/mode_sdc.tcl constraints Makefile -- \
 	  $(MAKE) --no-print-directory do-handoff
 	$(MAKE) --no-print-directory check-handoff || { rm -f $(HANDOFF_DIR)/handoff.stamp; exit 1; }
@@ -296,7 +303,7 @@ figure = VIEW_LEFS="$(KIT_LEFS) $(2)" VIEW_DEF=$(call final_results,$(1))/6_fina
   VIEW_IMAGE=doc/figures/$(1)_final.png QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) -no_splash -exit flow/picture.tcl > $(call final_reports,$(1))/final_picture.log 2>&1
 
-figures: eco-top
+figures: top-final
 	$(call figure,qos_port,$(MACRO_LEF))
 	$(call figure,qos_regulator,$(PORT_VIEW_DIR)/qos_port.lef)
 
