@@ -1,6 +1,5 @@
 # CONTINUOUS INTEGRATION
 CI_DIR      := build/ci
-CI_CORES    := 8
 CI_VERDICTS  = $(CI_DIR)/verdicts.txt
 CI_BENCH     = lock,design,bench,mutants,coverage
 CI_ECO_BENCH = lock,design,bench
@@ -20,10 +19,14 @@ ci_step = start=$$(date +%s); \
 # so the flow step also fails on such a line in its log.
 ci_unmatched = ! grep -H '^\[WARNING STA-[0-9]*\] .* not found' $(PORT_TIMING)
 
-# $(1) configuration, $(2) options
-ci_signoff = if [ -f signoff/$(1).toml ]; then signoff run signoff/$(1).toml -j $(CI_CORES) $(2); \
+# $(1) configuration, $(2) threads, $(3) options
+ci_signoff = if [ -f signoff/$(1).toml ]; then signoff run signoff/$(1).toml -j $(2) $(3); \
   else echo "signoff/$(1).toml is missing"; false; fi
 
+# Four independent lanes run side by side on the machine's 15 cores: the
+# top's bench, the partition's bench with the ECO copy's and the memory test,
+# the partition's flow with its checks, and the top's early sign-off. The
+# benches' mutant runs take most of the time, so they get most of the cores.
 .PHONY: ci
 ci:
 	@rm -rf $(CI_DIR)
@@ -31,20 +34,19 @@ ci:
 	@date +%s > $(CI_DIR)/start
 	@$(MAKE) --no-print-directory macro-lib > $(CI_DIR)/macro-lib.log
 
-	@$(call ci_step,bench-port,$(call ci_signoff,qos_port,--only $(CI_BENCH) --out $(CI_DIR)/qos_port.bench))
-	@$(call ci_step,bench-top,$(call ci_signoff,qos_regulator,--only $(CI_BENCH) --out $(CI_DIR)/qos_regulator.bench))
-	@$(call ci_step,bench-eco,$(MAKE) --no-print-directory eco-rtl && \
-	  $(call ci_signoff,qos_regulator,-D variant=eco --only $(CI_ECO_BENCH) --out $(CI_DIR)/qos_regulator.eco))
-	@$(call ci_step,mbist,$(MAKE) --no-print-directory check-mbist)
-
-	@$(call ci_step,flow-port,$(MAKE) --no-print-directory ci-flow && $(ci_unmatched))
-	@$(call ci_step,test-checks,$(MAKE) --no-print-directory test-checks)
-	@$(call ci_step,equiv-port,$(MAKE) --no-print-directory equiv-port)
-
-	@$(call ci_step,early-port,$(call ci_signoff,qos_port,--early $(PORT_PLACED) --out $(CI_DIR)/qos_port.early))
-	@$(call ci_step,early-top,$(MAKE) --no-print-directory synth-top && \
-	  $(call ci_signoff,qos_regulator,--early $(TOP_SYNTH) --out $(CI_DIR)/qos_regulator.early))
+	@( $(call ci_step,bench-top,$(call ci_signoff,qos_regulator,6,--only $(CI_BENCH) --out $(CI_DIR)/qos_regulator.bench)) ) & \
+	( $(call ci_step,bench-port,$(call ci_signoff,qos_port,4,--only $(CI_BENCH) --out $(CI_DIR)/qos_port.bench)); \
+	  $(call ci_step,bench-eco,$(MAKE) --no-print-directory eco-rtl && \
+	    $(call ci_signoff,qos_regulator,4,-D variant=eco --only $(CI_ECO_BENCH) --out $(CI_DIR)/qos_regulator.eco)); \
+	  $(call ci_step,mbist,$(MAKE) --no-print-directory check-mbist) ) & \
+	( $(call ci_step,flow-port,$(MAKE) --no-print-directory ci-flow && $(ci_unmatched)); \
+	  $(call ci_step,test-checks,$(MAKE) --no-print-directory test-checks); \
+	  $(call ci_step,equiv-port,$(MAKE) --no-print-directory equiv-port); \
+	  $(call ci_step,early-port,$(call ci_signoff,qos_port,4,--early $(PORT_PLACED) --out $(CI_DIR)/qos_port.early)) ) & \
+	( $(call ci_step,early-top,$(MAKE) --no-print-directory synth-top && \
+	    $(call ci_signoff,qos_regulator,4,--early $(TOP_SYNTH) --out $(CI_DIR)/qos_regulator.early)) ) & \
+	wait
 
 	@echo "total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"
 	@passed=$$(grep -c '^PASS' $(CI_VERDICTS)); failed=$$(grep -c '^FAIL' $(CI_VERDICTS)); \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -eq 9 ]
