@@ -74,6 +74,21 @@ proc kinds {pins direction} {
   return [lsort $found]
 }
 
+# An input port's group is its prefix: the network and link ports by
+# direction, the AHB port and scan.
+set groups {net_req net_cpl link_req link_cpl ahb scan other}
+
+proc port_group {pins} {
+  foreach pin $pins {
+    if {![$pin is_top_level_port]} continue
+    if {[regexp {^(net_req|net_cpl|link_req|link_cpl|ahb|scan)_} [get_full_name $pin] -> group]} {
+      return $group
+    }
+    return other
+  }
+  return other
+}
+
 # The chain's head is the first hold buffer after the path's last gate.
 proc chain_head {cell} {
   while 1 {
@@ -95,6 +110,11 @@ set counts [dict create]
 foreach class $classes {
   dict set counts $class 0
 }
+set group_counts [dict create]
+foreach group $groups {
+  dict set group_counts $group 0
+}
+set group_of [dict create]
 set pairs [dict create]
 set starts_of [dict create]
 set unclassified 0
@@ -114,6 +134,10 @@ foreach cell $buffers {
 
   if {"input" in $starts} {
     set class input_ports
+    if {![dict exists $group_of $head]} {
+      dict set group_of $head [port_group [get_fanin -to [get_pins $head/A] -startpoints_only -flat]]
+    }
+    dict incr group_counts [dict get $group_of $head]
   } elseif {"partition" in $ends} {
     set class partition_in
   } elseif {"partition" in $starts} {
@@ -136,6 +160,9 @@ puts $results "hold_buffers [llength $buffers]"
 foreach class $classes {
   puts $results [format "%-22s %6d" $class [dict get $counts $class]]
 }
+foreach group $groups {
+  puts $results [format "input_ports.%-10s %6d" $group [dict get $group_counts $group]]
+}
 foreach pair [lsort [dict keys $pairs]] {
   puts $results [format "path %-40s %6d" $pair [dict get $pairs $pair]]
 }
@@ -151,4 +178,7 @@ close $results
 puts "hold buffers on $level: [llength $buffers]"
 foreach class $classes {
   puts [format "  %-22s %6d" $class [dict get $counts $class]]
+}
+foreach group $groups {
+  puts [format "    %-20s %6d" $group [dict get $group_counts $group]]
 }
