@@ -102,6 +102,37 @@ dict for {key iterms} $macro_pins {
 }
 global_connect
 
+# PARTITION CLOCK PINS
+# Each hardened block's clock pin gets a buffer of CTS_BLOCK_DELAY_CELL once
+# the tree that balances it stands, so that the block's registers tick that
+# much after the top's. The link ports' inputs into the partitions count from
+# the top's mean arrival and miss setup by up to 14 ps without it, while the
+# partitions' outputs to the top have more than 100 ps to spare (release 1.2,
+# run T16). The loop through cpl_out_ready starts and ends in the same block.
+if {[info exists ::env(CTS_BLOCK_DELAY_CELL)]} {
+  set master [[ord::get_db] findMaster $::env(CTS_BLOCK_DELAY_CELL)]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+      set buffer [odb::dbInst_create $block $master "clkbuf_block_$index"]
+      set output [odb::dbNet_create $block "clknet_block_$index"]
+      $output setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $iterm connect $output
+      set box [$iterm getBBox]
+      $buffer setLocation [expr {[$box xMin] - [ord::microns_to_dbu 3.0]}] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      puts "Block pin [$inst getName]/[[$iterm getMTerm] getName] clocked through clkbuf_block_$index"
+      incr index
+    }
+  }
+}
+
 # POST-TREE REPAIR
 # Port budgets count from the registers' mean clock arrival, which exists only
 # now, so the constraints are read again before timing is repaired.

@@ -14,6 +14,12 @@ sdc = ["constraints/qos_regulator.func.sdc"]
 name = "shift"
 sdc = ["constraints/qos_regulator.shift.sdc"]
 
+# Release 1.2's outline: the spine and strip derived from the wires that
+# cross them (specification, Top)
+[[goal]]
+figure = "die_area_um2"
+max = 190000
+
 # The partition, hardened once and placed eight times
 # Budgets the locked limits leave to the team: scan ports in both modes, and
 # the functional ports in shift, where they keep their functional budgets
@@ -79,8 +85,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # Bump feed points on the M9 straps, written by scripts/bump_sources.tcl from
 # the final database
 [power]
-sources.VDD = [["M9", 26.500, 19.000], ["M9", 26.500, 25.000], ["M9", 26.500, 31.000], ["M9", 26.500, 119.000], ["M9", 26.500, 125.000], ["M9", 26.500, 131.000], ["M9", 26.500, 219.000], ["M9", 26.500, 225.000], ["M9", 26.500, 231.000], ["M9", 26.500, 319.000], ["M9", 26.500, 325.000], ["M9", 26.500, 331.000], ["M9", 26.500, 419.000], ["M9", 26.500, 425.000], ["M9", 26.500, 431.000], ["M9", 26.500, 519.000], ["M9", 26.500, 525.000], ["M9", 26.500, 531.000], ["M9", 26.500, 619.000], ["M9", 26.500, 625.000], ["M9", 26.500, 631.000], ["M9", 26.500, 719.000], ["M9", 26.500, 725.000], ["M9", 26.500, 731.000], ["M9", 76.500, 69.000], ["M9", 76.500, 75.000], ["M9", 76.500, 81.000], ["M9", 76.500, 169.000], ["M9", 76.500, 175.000], ["M9", 76.500, 181.000], ["M9", 76.500, 269.000], ["M9", 76.500, 275.000], ["M9", 76.500, 281.000], ["M9", 76.500, 369.000], ["M9", 76.500, 375.000], ["M9", 76.500, 381.000], ["M9", 76.500, 469.000], ["M9", 76.500, 475.000], ["M9", 76.500, 481.000], ["M9", 76.500, 569.000], ["M9", 76.500, 575.000], ["M9", 76.500, 581.000], ["M9", 76.500, 669.000], ["M9", 76.500, 675.000], ["M9", 76.500, 681.000], ["M9", 126.500, 19.000], ["M9", 126.500, 25.000], ["M9", 126.500, 31.000], ["M9", 126.500, 119.000], ["M9", 126.500, 125.000], ["M9", 126.500, 131.000], ["M9", 126.500, 219.000], ["M9", 126.500, 225.000], ["M9", 126.500, 231.000], ["M9", 126.500, 319.000], ["M9", 126.500, 325.000], ["M9", 126.500, 331.000], ["M9", 126.500, 419.000], ["M9", 126.500, 425.000], ["M9", 126.500, 431.000], ["M9", 126.500, 519.000], ["M9", 126.500, 525.000], ["M9", 126.500, 531.000], ["M9", 126.500, 619.000], ["M9", 126.500, 625.000], ["M9", 126.500, 631.000], ["M9", 126.500, 719.000], ["M9", 126.500, 725.000], ["M9", 126.500, 731.000], ["M9", 176.500, 69.000], ["M9", 176.500, 75.000], ["M9", 176.500, 81.000], ["M9", 176.500, 169.000], ["M9", 176.500, 175.000], ["M9", 176.500, 181.000], ["M9", 176.500, 269.000], ["M9", 176.500, 275.000], ["M9", 176.500, 281.000], ["M9", 176.500, 369.000], ["M9", 176.500, 375.000], ["M9", 176.500, 381.000], ["M9", 176.500, 469.000], ["M9", 176.500, 475.000], ["M9", 176.500, 481.000], ["M9", 176.500, 569.000], ["M9", 176.500, 575.000], ["M9", 176.500, 581.000], ["M9", 176.500, 669.000], ["M9", 176.500, 675.000], ["M9", 176.500, 681.000], ["M9", 226.500, 19.000], ["M9", 226.500, 25.000], ["M9", 226.500, 31.000], ["M9", 226.500, 119.000], ["M9", 226.500, 125.000], ["M9", 226.500, 131.000], ["M9", 226.500, 219.000], ["M9", 226.500, 225.000], ["M9", 226.500, 231.000], ["M9", 226.500, 319.000], ["M9", 226.500, 325.000], ["M9", 226.500, 331.000], ["M9", 226.500, 419.000], ["M9", 226.500, 425.000], ["M9", 226.500, 431.000], ["M9", 226.500, 519.000], ["M9", 226.500, 525.000], ["M9", 226.500, 531.000], ["M9", 226.500, 619.000], ["M9", 226.500, 625.000], ["M9", 226.500, 631.000], ["M9", 226.500, 719.000], ["M9", 226.500, 725.000], ["M9", 226.500, 731.000], ["M9", 276.500, 69.000], ["M9", 276.500, 75.000], ["M9", 276.500, 81.000], ["M9", 276.500, 169.000], ["M9", 276.500, 175.000], ["M9", 276.500, 181.000], ["M9", 276.500, 269.000], ["M9", 276.500, 275.000], ["M9", 276.500, 281.000], ["M9", 276.500, 369.000], ["M9", 276.500, 375.000], ["M9", 276.500, 381.000], ["M9", 276.500, 469.000], ["M9", 276.500, 475.000], ["M9", 276.500, 481.000], ["M9", 276.500, 569.000], ["M9", 276.500, 575.000], ["M9", 276.500, 581.000], ["M9", 276.500, 669.000], ["M9", 276.500, 675.000], ["M9", 276.500, 681.000]]
-sources.VSS = [["M9", 23.500, 69.000], ["M9", 23.500, 75.000], ["M9", 23.500, 81.000], ["M9", 23.500, 169.000], ["M9", 23.500, 175.000], ["M9", 23.500, 181.000], ["M9", 23.500, 269.000], ["M9", 23.500, 275.000], ["M9", 23.500, 281.000], ["M9", 23.500, 369.000], ["M9", 23.500, 375.000], ["M9", 23.500, 381.000], ["M9", 23.500, 469.000], ["M9", 23.500, 475.000], ["M9", 23.500, 481.000], ["M9", 23.500, 569.000], ["M9", 23.500, 575.000], ["M9", 23.500, 581.000], ["M9", 23.500, 669.000], ["M9", 23.500, 675.000], ["M9", 23.500, 681.000], ["M9", 73.500, 19.000], ["M9", 73.500, 25.000], ["M9", 73.500, 31.000], ["M9", 73.500, 119.000], ["M9", 73.500, 125.000], ["M9", 73.500, 131.000], ["M9", 73.500, 219.000], ["M9", 73.500, 225.000], ["M9", 73.500, 231.000], ["M9", 73.500, 319.000], ["M9", 73.500, 325.000], ["M9", 73.500, 331.000], ["M9", 73.500, 419.000], ["M9", 73.500, 425.000], ["M9", 73.500, 431.000], ["M9", 73.500, 519.000], ["M9", 73.500, 525.000], ["M9", 73.500, 531.000], ["M9", 73.500, 619.000], ["M9", 73.500, 625.000], ["M9", 73.500, 631.000], ["M9", 73.500, 719.000], ["M9", 73.500, 725.000], ["M9", 73.500, 731.000], ["M9", 123.500, 69.000], ["M9", 123.500, 75.000], ["M9", 123.500, 81.000], ["M9", 123.500, 169.000], ["M9", 123.500, 175.000], ["M9", 123.500, 181.000], ["M9", 123.500, 269.000], ["M9", 123.500, 275.000], ["M9", 123.500, 281.000], ["M9", 123.500, 369.000], ["M9", 123.500, 375.000], ["M9", 123.500, 381.000], ["M9", 123.500, 469.000], ["M9", 123.500, 475.000], ["M9", 123.500, 481.000], ["M9", 123.500, 569.000], ["M9", 123.500, 575.000], ["M9", 123.500, 581.000], ["M9", 123.500, 669.000], ["M9", 123.500, 675.000], ["M9", 123.500, 681.000], ["M9", 173.500, 19.000], ["M9", 173.500, 25.000], ["M9", 173.500, 31.000], ["M9", 173.500, 119.000], ["M9", 173.500, 125.000], ["M9", 173.500, 131.000], ["M9", 173.500, 219.000], ["M9", 173.500, 225.000], ["M9", 173.500, 231.000], ["M9", 173.500, 319.000], ["M9", 173.500, 325.000], ["M9", 173.500, 331.000], ["M9", 173.500, 419.000], ["M9", 173.500, 425.000], ["M9", 173.500, 431.000], ["M9", 173.500, 519.000], ["M9", 173.500, 525.000], ["M9", 173.500, 531.000], ["M9", 173.500, 619.000], ["M9", 173.500, 625.000], ["M9", 173.500, 631.000], ["M9", 173.500, 719.000], ["M9", 173.500, 725.000], ["M9", 173.500, 731.000], ["M9", 223.500, 69.000], ["M9", 223.500, 75.000], ["M9", 223.500, 81.000], ["M9", 223.500, 169.000], ["M9", 223.500, 175.000], ["M9", 223.500, 181.000], ["M9", 223.500, 269.000], ["M9", 223.500, 275.000], ["M9", 223.500, 281.000], ["M9", 223.500, 369.000], ["M9", 223.500, 375.000], ["M9", 223.500, 381.000], ["M9", 223.500, 469.000], ["M9", 223.500, 475.000], ["M9", 223.500, 481.000], ["M9", 223.500, 569.000], ["M9", 223.500, 575.000], ["M9", 223.500, 581.000], ["M9", 223.500, 669.000], ["M9", 223.500, 675.000], ["M9", 223.500, 681.000], ["M9", 273.500, 19.000], ["M9", 273.500, 25.000], ["M9", 273.500, 31.000], ["M9", 273.500, 119.000], ["M9", 273.500, 125.000], ["M9", 273.500, 131.000], ["M9", 273.500, 219.000], ["M9", 273.500, 225.000], ["M9", 273.500, 231.000], ["M9", 273.500, 319.000], ["M9", 273.500, 325.000], ["M9", 273.500, 331.000], ["M9", 273.500, 419.000], ["M9", 273.500, 425.000], ["M9", 273.500, 431.000], ["M9", 273.500, 519.000], ["M9", 273.500, 525.000], ["M9", 273.500, 531.000], ["M9", 273.500, 619.000], ["M9", 273.500, 625.000], ["M9", 273.500, 631.000], ["M9", 273.500, 719.000], ["M9", 273.500, 725.000], ["M9", 273.500, 731.000]]
+sources.VDD = [["M9", 26.500, 19.000], ["M9", 26.500, 25.000], ["M9", 26.500, 31.000], ["M9", 26.500, 119.000], ["M9", 26.500, 125.000], ["M9", 26.500, 131.000], ["M9", 26.500, 219.000], ["M9", 26.500, 225.000], ["M9", 26.500, 231.000], ["M9", 26.500, 319.000], ["M9", 26.500, 325.000], ["M9", 26.500, 331.000], ["M9", 26.500, 419.000], ["M9", 26.500, 425.000], ["M9", 26.500, 431.000], ["M9", 26.500, 519.000], ["M9", 26.500, 525.000], ["M9", 26.500, 531.000], ["M9", 26.500, 619.000], ["M9", 26.500, 625.000], ["M9", 26.500, 631.000], ["M9", 26.500, 719.000], ["M9", 26.500, 725.000], ["M9", 26.500, 731.000], ["M9", 76.500, 69.000], ["M9", 76.500, 75.000], ["M9", 76.500, 81.000], ["M9", 76.500, 169.000], ["M9", 76.500, 175.000], ["M9", 76.500, 181.000], ["M9", 76.500, 269.000], ["M9", 76.500, 275.000], ["M9", 76.500, 281.000], ["M9", 76.500, 369.000], ["M9", 76.500, 375.000], ["M9", 76.500, 381.000], ["M9", 76.500, 469.000], ["M9", 76.500, 475.000], ["M9", 76.500, 481.000], ["M9", 76.500, 569.000], ["M9", 76.500, 575.000], ["M9", 76.500, 581.000], ["M9", 76.500, 669.000], ["M9", 76.500, 675.000], ["M9", 76.500, 681.000], ["M9", 126.500, 19.000], ["M9", 126.500, 25.000], ["M9", 126.500, 31.000], ["M9", 126.500, 119.000], ["M9", 126.500, 125.000], ["M9", 126.500, 131.000], ["M9", 126.500, 219.000], ["M9", 126.500, 225.000], ["M9", 126.500, 231.000], ["M9", 126.500, 319.000], ["M9", 126.500, 325.000], ["M9", 126.500, 331.000], ["M9", 126.500, 419.000], ["M9", 126.500, 425.000], ["M9", 126.500, 431.000], ["M9", 126.500, 519.000], ["M9", 126.500, 525.000], ["M9", 126.500, 531.000], ["M9", 126.500, 619.000], ["M9", 126.500, 625.000], ["M9", 126.500, 631.000], ["M9", 126.500, 719.000], ["M9", 126.500, 725.000], ["M9", 126.500, 731.000], ["M9", 176.500, 69.000], ["M9", 176.500, 75.000], ["M9", 176.500, 81.000], ["M9", 176.500, 169.000], ["M9", 176.500, 175.000], ["M9", 176.500, 181.000], ["M9", 176.500, 269.000], ["M9", 176.500, 275.000], ["M9", 176.500, 281.000], ["M9", 176.500, 369.000], ["M9", 176.500, 375.000], ["M9", 176.500, 381.000], ["M9", 176.500, 469.000], ["M9", 176.500, 475.000], ["M9", 176.500, 481.000], ["M9", 176.500, 569.000], ["M9", 176.500, 575.000], ["M9", 176.500, 581.000], ["M9", 176.500, 669.000], ["M9", 176.500, 675.000], ["M9", 176.500, 681.000], ["M9", 226.500, 19.000], ["M9", 226.500, 25.000], ["M9", 226.500, 31.000], ["M9", 226.500, 119.000], ["M9", 226.500, 125.000], ["M9", 226.500, 131.000], ["M9", 226.500, 219.000], ["M9", 226.500, 225.000], ["M9", 226.500, 231.000], ["M9", 226.500, 319.000], ["M9", 226.500, 325.000], ["M9", 226.500, 331.000], ["M9", 226.500, 419.000], ["M9", 226.500, 425.000], ["M9", 226.500, 431.000], ["M9", 226.500, 519.000], ["M9", 226.500, 525.000], ["M9", 226.500, 531.000], ["M9", 226.500, 619.000], ["M9", 226.500, 625.000], ["M9", 226.500, 631.000], ["M9", 226.500, 719.000], ["M9", 226.500, 725.000], ["M9", 226.500, 731.000]]
+sources.VSS = [["M9", 23.500, 69.000], ["M9", 23.500, 75.000], ["M9", 23.500, 81.000], ["M9", 23.500, 169.000], ["M9", 23.500, 175.000], ["M9", 23.500, 181.000], ["M9", 23.500, 269.000], ["M9", 23.500, 275.000], ["M9", 23.500, 281.000], ["M9", 23.500, 369.000], ["M9", 23.500, 375.000], ["M9", 23.500, 381.000], ["M9", 23.500, 469.000], ["M9", 23.500, 475.000], ["M9", 23.500, 481.000], ["M9", 23.500, 569.000], ["M9", 23.500, 575.000], ["M9", 23.500, 581.000], ["M9", 23.500, 669.000], ["M9", 23.500, 675.000], ["M9", 23.500, 681.000], ["M9", 73.500, 19.000], ["M9", 73.500, 25.000], ["M9", 73.500, 31.000], ["M9", 73.500, 119.000], ["M9", 73.500, 125.000], ["M9", 73.500, 131.000], ["M9", 73.500, 219.000], ["M9", 73.500, 225.000], ["M9", 73.500, 231.000], ["M9", 73.500, 319.000], ["M9", 73.500, 325.000], ["M9", 73.500, 331.000], ["M9", 73.500, 419.000], ["M9", 73.500, 425.000], ["M9", 73.500, 431.000], ["M9", 73.500, 519.000], ["M9", 73.500, 525.000], ["M9", 73.500, 531.000], ["M9", 73.500, 619.000], ["M9", 73.500, 625.000], ["M9", 73.500, 631.000], ["M9", 73.500, 719.000], ["M9", 73.500, 725.000], ["M9", 73.500, 731.000], ["M9", 123.500, 69.000], ["M9", 123.500, 75.000], ["M9", 123.500, 81.000], ["M9", 123.500, 169.000], ["M9", 123.500, 175.000], ["M9", 123.500, 181.000], ["M9", 123.500, 269.000], ["M9", 123.500, 275.000], ["M9", 123.500, 281.000], ["M9", 123.500, 369.000], ["M9", 123.500, 375.000], ["M9", 123.500, 381.000], ["M9", 123.500, 469.000], ["M9", 123.500, 475.000], ["M9", 123.500, 481.000], ["M9", 123.500, 569.000], ["M9", 123.500, 575.000], ["M9", 123.500, 581.000], ["M9", 123.500, 669.000], ["M9", 123.500, 675.000], ["M9", 123.500, 681.000], ["M9", 173.500, 19.000], ["M9", 173.500, 25.000], ["M9", 173.500, 31.000], ["M9", 173.500, 119.000], ["M9", 173.500, 125.000], ["M9", 173.500, 131.000], ["M9", 173.500, 219.000], ["M9", 173.500, 225.000], ["M9", 173.500, 231.000], ["M9", 173.500, 319.000], ["M9", 173.500, 325.000], ["M9", 173.500, 331.000], ["M9", 173.500, 419.000], ["M9", 173.500, 425.000], ["M9", 173.500, 431.000], ["M9", 173.500, 519.000], ["M9", 173.500, 525.000], ["M9", 173.500, 531.000], ["M9", 173.500, 619.000], ["M9", 173.500, 625.000], ["M9", 173.500, 631.000], ["M9", 173.500, 719.000], ["M9", 173.500, 725.000], ["M9", 173.500, 731.000], ["M9", 223.500, 69.000], ["M9", 223.500, 75.000], ["M9", 223.500, 81.000], ["M9", 223.500, 169.000], ["M9", 223.500, 175.000], ["M9", 223.500, 181.000], ["M9", 223.500, 269.000], ["M9", 223.500, 275.000], ["M9", 223.500, 281.000], ["M9", 223.500, 369.000], ["M9", 223.500, 375.000], ["M9", 223.500, 381.000], ["M9", 223.500, 469.000], ["M9", 223.500, 475.000], ["M9", 223.500, 481.000], ["M9", 223.500, 569.000], ["M9", 223.500, 575.000], ["M9", 223.500, 581.000], ["M9", 223.500, 669.000], ["M9", 223.500, 675.000], ["M9", 223.500, 681.000]]
 
 # CROSSINGS
 [[crossing]]

@@ -9,7 +9,6 @@ source [file join [file dirname [info script]] .. clock_pre.tcl]
 # sources this file inside a proc, so what the procs share is global.
 set ::block [ord::get_db_block]
 set ::trunk_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set ::trunk_x 50.0
 set ::segment_limit 100.0
 set block $::block
 
@@ -31,6 +30,11 @@ set partitions [lsort -integer -index 0 $partitions]
 if {[llength $partitions] != 8} {
   utl::error FLW 950 "Expected eight partitions, found [llength $partitions]."
 }
+
+# The trunk runs up the middle of the spine, between the core's west edge and
+# the partition column.
+set column_box [[lindex $partitions 0 1] getBBox]
+set ::trunk_x [expr {([um [[$block getCoreArea] xMin]] + [um [$column_box xMin]]) / 2}]
 
 set tap_heights {}
 foreach entry $partitions {

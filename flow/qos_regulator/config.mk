@@ -25,6 +25,10 @@ export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(PORT_VIEWS)/qos_port_slow.li
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(PORT_VIEWS)/qos_port_fast.lib
 
 # FLOORPLAN
+# Widths of the spine west of the partition column and of the strip east of
+# it (specification, Top)
+export SPINE_WIDTH         = 58.32
+export EAST_STRIP_WIDTH    = 16.2
 export PRE_FLOORPLAN_TCL   = $(LEVEL_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/partitions.tcl

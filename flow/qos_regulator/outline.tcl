@@ -1,8 +1,8 @@
 # TOP OUTLINE
 # The spine runs up the west side, the eight partitions stand in one column
 # east of it, and a strip on the east edge holds the link ports' buffers.
-set spine 100.0
-set east_strip 20.0
+set spine $::env(SPINE_WIDTH)
+set east_strip $::env(EAST_STRIP_WIDTH)
 set margin 1.08
 
 set db [ord::get_db]
@@ -12,7 +12,7 @@ set height [ord::dbu_to_microns [$partition getHeight]]
 
 # Each partition stands on a 2.16 um grid, common to the rows and the M4
 # tracks, so that its M4 pins lie on the top's tracks. The channel is the
-# widest up to 12 um that keeps the column on that grid (10.26 um, 38 rows).
+# widest up to 12 um that keeps the column on that grid (11.34 um).
 set grid 2.16
 set channel [expr {ceil(($height + 12.0) / $grid - 1) * $grid - $height}]
 set column_y [expr {ceil($margin / $grid) * $grid}]

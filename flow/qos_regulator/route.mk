@@ -13,6 +13,10 @@ export CTS_ARGS            = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUF
 export PRE_CTS_TCL         = $(LEVEL_DIR)/clock_trunk.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# One buffer in front of each partition's clock pin, after the tree
+# (clock_post.tcl, specification, Clock distribution)
+export CTS_BLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export FLOW_SDC_FILE       = $(SDC_FILE)
 
 # GLOBAL ROUTE
