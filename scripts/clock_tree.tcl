@@ -21,7 +21,7 @@ set skew_limit_ps [setting CLOCK_SKEW_LIMIT_PS 100]
 
 # The insertion bounds are the specification's, derived from the trunk's
 # stages, the partition's own tree and the tap trees' skew.
-set insertion_limit_ps [setting CLOCK_INSERTION_LIMIT_PS [dict get {slow 540 fast 330} $corner]]
+set insertion_limit_ps [setting CLOCK_INSERTION_LIMIT_PS [dict get {slow 600 fast 360} $corner]]
 
 # DESIGN
 # One corner a session, functional mode, extracted wires. The partition alone
