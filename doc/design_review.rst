@@ -324,3 +324,109 @@ read path had +1,329 ps of setup and +65.7 ps of hold at FF. The table gives the
      - low
      - Corrected.
      - this review
+
+Release 1.2 outline
+-------------------
+
+The derivation of the narrower top (the spine and the strip from the wires
+that cross them, the clock trunk at the spine's middle, the bump array on the
+narrower die) and a first plan to clock the network ports' pin stages ahead
+of the mean were reviewed against the requirements and the specification by a
+reviewer who had no part in them, before the outline's first detailed route.
+The reviewer worked the cases through the scripts, the counts of the routed
+top of release 1.1 (run T6) and its sign-off reports. Pin counts and spacing
+on both edges, the track supply, the clock insertion and skew bounds, the
+east strip's rows and the die against the locked limit held. The table gives
+the faults that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The early-capture step took the first load of a clock gate's output
+       for a register. Once the tree is built that load is the gated tree's
+       root buffer, so the step missed two buffer levels (about 54 ps at SS
+       on T6's ``g_input[6]`` skid gate) and left the registers at the mean.
+     - high
+     - The step walked down to a register. The early capture was then
+       withdrawn (L2).
+     - runs T12 to T15
+   * - L2
+     - The hold bounds of the early capture assumed a 5% spread of the
+       clock. T6 shows 7.7% at SS and 7.2% at FF between early and late at
+       one trunk point, so a register needs 39 to 53 ps (SS) and 26 ps (FF)
+       before the mean to meet hold without a buffer, against sign-off's
+       50 ps port skew. With the flow's 10 ps hold margin no offset inside
+       that bound removes the buffers, and moving 2,048 registers shifts the
+       mean by 3 to 5 ps.
+     - high
+     - The specification gives the measured spread (Clock distribution,
+       Hold at the network ports). Four runs with the pin stages' gates
+       clocked 8 to 43 ps ahead of the mean halved the ``net_req`` hold
+       buffers at best, moved hold buffers to the pin stages' launches and
+       the partitions' link outputs, and cost up to 21 ps of setup on
+       ``link_req_ready``. The top keeps every register on the ordinary tree.
+     - runs T10, T12 to T15; the release run's hold classes
+   * - L3
+     - The busiest cut's 55% of the tracks was not set against the global
+       router, which keeps back a quarter of every layer, so 55% of the
+       tracks is about three quarters of its capacity. T6's tightest gcells
+       reached 103% at a third of the tracks.
+     - high
+     - The derivation states the reserve and the width was judged at global
+       and detailed route: 136 edges over capacity at 58.32 um, none short of
+       the real tracks, and no violation after detailed routing; 113 at
+       64.8 um, which shows the crossbar's stages set the overflow, not the
+       width.
+     - runs T10 and T11; the release run's routing check
+   * - L4
+     - The cut count left out clock wires, 105 at the busiest cut, which
+       makes 1,988 wires and 56% of the 58.32 um spine's tracks.
+     - medium
+     - scripts/cut_wires.py counts clock wires, and the derivation gives
+       both figures.
+     - the counts of T6 and of the release layout
+   * - L5
+     - Clocking the pin stages early moves their launches into the spine
+       stages and their scan exits 20 to 23 ps closer to a hold miss at FF,
+       which the plan did not budget.
+     - medium
+     - Withdrawn with the early capture (L2). Runs T12 to T15 showed it:
+       register-to-register hold buffers rose from 267 to between 695 and
+       1,969.
+     - runs T12 to T15
+   * - L6
+     - The narrower die loses the sixth bump column (90 bumps down to 75),
+       and the plan gave no IR estimate. The sign-off configuration still
+       held 45 feed points a net outside the new die.
+     - medium
+     - The feed points were written again by scripts/bump_sources.tcl from
+       the release layout, and the release run measures the drop per rail
+       with the sign-off command and the spread-current check.
+     - the release run's ``ir`` check, ``make check-ir-spread`` and
+       ``make check-virus-ir``
+   * - L7
+     - The channel is 11.34 um (a 97.2 um pitch less the 85.86 um
+       partition), not 10.26 um as the text and the outline script said.
+     - low
+     - Corrected in both.
+     - the floorplan measure (``channel_max_um``)
+   * - L8
+     - The 190,000 um\ :sup:`2` die goal that the plan cited was in no
+       sign-off file.
+     - low
+     - Added to the top's configuration as a goal on ``die_area_um2``.
+     - the release run's ``goals`` check
+   * - L9
+     - The plan overstated the network ports' setup room (T6's worst is
+       about 75 ps at SS, not 0.47 ns), and the moved gates capture their own
+       enables, which it said stayed on the ordinary tree.
+     - low
+     - Withdrawn with the early capture (L2).
+     - runs T12 to T15

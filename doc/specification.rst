@@ -117,8 +117,15 @@ is listed here with it.
   Release 1.1 moves the field to 0x0101 by a metal-only change (see Spare
   cells and metal-only changes), and leaves rtl/ as it is.
 
+* Release 1.2 moves the version field of ``TOP_ID`` to 0x0102 in rtl/ and
+  the model. The release is a new base of the top in every layer (the
+  narrower outline of Top, under Floorplan), so software must tell it from
+  release 1.1, whose layout read 0x0101 by a metal-only change. Only the
+  tie cells that drive bits 0 and 1 change their nets.
+
 The outlines fixed at the freeze are given under Floorplan: the partition's
-core is 167.508 x 83.700 um and the top's die 292.03 x 769.50 um.
+core is 167.508 x 83.700 um and the top's die 292.03 x 769.50 um. Release
+1.2 narrows the top's die to 246.672 x 769.500 um.
 
 Partition units
 ---------------
@@ -539,8 +546,8 @@ The top's ``link_clk`` reaches the eight partitions and the spine through a
 trunk of its own, and the tree builder works only below the trunk's taps.
 
 * The clock pin drives a BUFx12f beside it, and a wire across the spine to the
-  trunk's root at the mid height of the partition column, 50 um from the west
-  edge. From there a one-dimensional H-tree of BUFx12f cells runs north and
+  trunk's root at the mid height of the partition column, in the middle of
+  the spine (30.2 um from the west edge since release 1.2, 50 um before). From there a one-dimensional H-tree of BUFx12f cells runs north and
   south: the root drives two branches of 194 um (each with a repeater half
   way), each of those two of 97 um, and each of those two of 49 um, which end
   in one tap at the height of each partition's clock pin. Every tap is six
@@ -549,7 +556,7 @@ trunk of its own, and the tree builder works only below the trunk's taps.
   19 on M5) at 0.16 um, five times the default width and the narrowest wide
   wire that those layers allow. The trunk's cells and nets are kept out of
   timing repair.
-* Each tap drives its partition's clock pin, 51 um east, and every register
+* Each tap drives its partition's clock pin, about 30 um east, and every register
   and clock gate of the spine nearest that height. The spine's registers sit
   mostly at mid height, so the middle taps carry most of them.
 * Below each tap the tree builder balances the spine's registers against the
@@ -557,6 +564,9 @@ trunk of its own, and the tree builder works only below the trunk's taps.
   gives (its ``max_clock_tree_path``), with a skew aim of 15 ps. The trees
   behind the 368 clock gates are built first, so that the tap trees balance
   gated and free registers alike.
+* Since release 1.2 a BUFx2 stands in front of each partition's clock pin,
+  added once the tap trees stand, so that the partitions tick about 25 ps
+  (SS) after the spine's registers. See Partition clock offset below.
 
 We match the partitions' internal tree with the spine's own tree, not with
 skew between the levels. A top register and a partition register that
@@ -596,13 +606,140 @@ extracted layout of run T4, and the partition's tree is its own measure.
    * - Skew of two tap trees against each other, 15 ps each
      - 30
      - 30
+   * - Buffer in front of each partition's clock pin (since release 1.2)
+     - 27
+     - 15
+   * - Gated branches of the spine beyond the tap trees' skew (58 um spine,
+       run T18)
+     - 30
+     - 15
    * - Bound on insertion at any ``link_clk`` flop
-     - 540
-     - 330
+     - 600
+     - 360
 
 The skew bound stays at 100 ps over every ``link_clk`` flop of both levels,
 the margin that the partition's west ports keep. Expected skew is the tap
 trees' 15 ps each plus the partition's own 24 ps at SS (17 ps at FF).
+
+Releases 1.0 and 1.1 had a bound of 540 ps (SS) and 330 ps (FF). In the
+58 um spine the crossbar's pin stages spread over more height, and the trees
+behind their clock gates take up to four levels where they took two, which
+the tap trees balance only coarsely: the latest of the top's own flops
+(``u_steer_xbar.g_input[0].u_pin_stage``) arrive 30 ps (SS) and 13 ps (FF)
+after the old bound. A wider clustering diameter for those trees (40 um,
+run T19) moved the latest flop 14 ps earlier but put more than 4,400 of the
+top's flops over 540 ps and cut the flow's hold margin at FF to 3 ps, so the
+trees stay as they are. Sign-off's own measure of the same registers is the
+port skew, which reads 31.8 ps against its 50 ps (T18).
+
+Partition clock offset
+^^^^^^^^^^^^^^^^^^^^^^
+
+The link ports' inputs into the partitions (``link_req_ready``,
+``link_cpl_valid`` and ``link_cpl_data``) count from the mean clock arrival
+of the top's registers, taken late, and are captured in the partition, whose
+clock pin is taken early. In the 58 um spine the trunk's taps stand 29 um
+from the partitions' clock pins, not 51 um, and the tap of ``u_port7``
+drives the partition alone. Sign-off of the first routed top at that width
+(run T16) missed setup by up to 11.9 ps from ``link_req_ready[7]`` into
+``u_port7``, where release 1.1 had met it by 7.1 ps. The partition's own
+ports across that boundary had room to spare (run T16, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Direction
+     - Worst setup slack
+     - Worst hold slack
+   * - ``link_req_ready``
+     - in
+     - -13.8 ps
+     - 112 ps
+   * - ``link_cpl_valid``, ``link_cpl_data``
+     - in
+     - -7.9 ps
+     - 122 ps
+   * - ``req_in_*``
+     - in
+     - 89 ps
+     - 188 ps
+   * - control port
+     - in
+     - 64 ps
+     - 77 ps
+   * - ``req_in_ready``
+     - out
+     - 106 ps
+     - 277 ps
+   * - ``link_req_*``
+     - out
+     - 294 ps
+     - 133 ps
+   * - ``link_cpl_ready``
+     - out
+     - 325 ps
+     - 181 ps
+
+So every partition is clocked one buffer later than its tap tree would have
+it (``CTS_BLOCK_DELAY_CELL``, flow/clock_post.tcl): the east inputs gain the
+buffer's delay in setup and the outputs lose it, and the loop through
+``cpl_out_ready`` starts and ends in the same partition, so it keeps its
+slack. The buffer adds to the partitions' insertion and to the chip's skew,
+which the bounds above count.
+
+Hold at the network ports
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An input port's minimum delay of 0 ns counts from the mean clock arrival of
+the top's registers, taken at a reference register near that mean. Sign-off
+times the reference's clock early and the capture register's clock late,
+each over the whole tree, and gives no common-path credit between the two.
+Measured on the routed top of release 1.1 (run T6), the early and late
+arrivals at one point of the trunk differ by about 7.7% at SS and 7.2% at FF,
+so a capture register at the mean sees the clock about 72 ps (SS) and 41 ps
+(FF) after the reference. The data must take that long, plus the 8 ps of
+hold uncertainty, to reach it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold at a network port's capture register
+     - SS
+     - FF
+   * - Mean clock arrival of the top's registers (T6)
+     - 471 ps
+     - 288 ps
+   * - Late capture against early reference, at the mean
+     - 72 ps
+     - 41 ps
+   * - Wire from the pin to a register beside it
+     - 20 to 35 ps
+     - 12 to 20 ps
+   * - Register clocked early enough to need no buffer
+     - 39 to 53 ps
+     - about 26 ps
+   * - Sign-off's port skew: a port register within 5% of the period of the
+       mean
+     - at most 50 ps
+     - at most 50 ps
+
+The crossbar's pin stages sit at mid-spine, where the arbiters are, so the
+ports whose pins lie near mid-spine (``u_port2`` to ``u_port6``) reach them
+over short wires and need hold buffers on every bit, while the wires of
+ports 0, 1 and 7 are long enough. The 58 um spine shortens those wires
+further than the 100 um spine did.
+
+Clocking the pin stages' gates ahead of the mean was tried (runs T12 to T15,
+recorded with release 1.2). Within the 50 ps port skew, and with the flow's
+10 ps hold margin, the bits still needed buffers, the same hold need moved
+to the pin stage's launch into the spine stage, and the shifted mean moved
+sign-off's reference register, which cost the east ports' setup (up to
+-21 ps on ``link_req_ready``) and padded the partitions' ``link_req``
+outputs. The top therefore keeps every register on the ordinary tree, and
+the network ports keep their hold buffers. The cause is the insertion delay
+that the spine's registers carry to match the partitions' internal tree (see
+above), times the OCV, against a port skew bound that covers less than that.
 
 The top's scan chains keep each clock gate's flops together, so that a shift
 path from one stage to the next mostly stays on one branch of the tree.
@@ -805,41 +942,184 @@ Top
 ~~~
 
 The eight partitions are stacked in one column, ``u_port0`` at the south,
-with channels of 12 um or less, and the spine on the west. The spine's width
-is set by its vertical buses: about 1,500 wires on M5 and M7 (36 tracks per um
-together), using at most half of the tracks left beside the straps, so about
-100 um. A 20 um strip on the east edge holds the link ports' buffers. The
-partitions sit on a 2.16 um grid, so that their M4 pins stay on the top's
-tracks, which leaves channels of about 10 um. Network ports sit on the west
-edge at the height of their partition, and link ports on the east edge in line
-with their partition's pins.
+with channels of 12 um or less, and the spine on the west. A strip on the
+east edge holds the link ports' buffers. The partitions sit on a 2.16 um
+grid, so that their M4 pins stay on the top's tracks, which leaves channels
+of 11.34 um. Network ports sit on the west edge at the height of their
+partition, and link ports on the east edge in line with their partition's
+pins.
 
 The top's outline follows from the partition column, the spine and the strip,
-not from a utilization target. With the frozen netlists it is:
+not from a utilization target. The column is fixed by the partition. The
+spine's width is set by the wires that run north and south in it, and the
+strip's by the rows that its buffers need.
+
+Wires across the spine
+^^^^^^^^^^^^^^^^^^^^^^
+
+Releases 1.0 and 1.1 had a 100 um spine, sized from about 1,500 wires on M5
+and M7 alone at half of their tracks. We counted the signal wires of the
+routed top of release 1.1 (run T6) that cross horizontal cuts at each
+partition's mid height and in each channel (scripts/cut_wires.py). The
+busiest cuts lie at mid-spine, where the crossbar's output arbiters and the
+merge's queues sit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut (T6)
+     - M3
+     - M5
+     - M7
+     - Wires
+   * - ``u_port1`` mid height
+     - 227
+     - 213
+     - 128
+     - 568
+   * - ``u_port2`` mid height
+     - 367
+     - 371
+     - 223
+     - 961
+   * - ``u_port3`` mid height
+     - 750
+     - 717
+     - 416
+     - 1,883
+   * - channel between ``u_port3`` and ``u_port4``
+     - 745
+     - 692
+     - 368
+     - 1,805
+   * - ``u_port4`` mid height
+     - 503
+     - 621
+     - 404
+     - 1,528
+   * - ``u_port5`` mid height
+     - 411
+     - 423
+     - 231
+     - 1,065
+   * - ``u_port6`` mid height
+     - 320
+     - 334
+     - 148
+     - 802
+
+The router used M3 as much as M5, and no wire ran over the column. The
+north-south tracks of the spine, beside the straps, are:
+
+* M3 at a 36 nm pitch, 27.8 tracks per um, with no straps.
+* M5 at a 48 nm pitch, 20.8 per um, less a pair of 0.12 um straps every
+  5.4 um, which leaves 19.3 per um.
+* M7 at a 64 nm pitch, 15.6 per um, less a pair of 0.544 um straps every
+  10.8 um, which leaves 13.7 per um.
+
+That is 60.8 tracks per um in all. The 100 um spine of T6 thus had 6,080
+tracks, and its busiest cut used 31% of them, or 33% with the 105 clock wires
+that cross it as well. The global router keeps back a quarter of every layer
+for the detailed router, so that share was 44% of what the global router may
+use. Its congestion on T6 (16% of M3, 15% of M5 and 8% of M7 in use over the
+die, 6 gcell edges over capacity after its last pass) peaked at 103% in a few
+gcells at mid-spine, among the pins of the arbiters and muxes, while the cuts
+through those gcells averaged about a third. The peaks come from the cells'
+pins, whose density the placer sets, not from the buses that pass.
+
+We therefore allow the busiest cut 55% of the tracks, about three quarters of
+what the global router may use, and keep the rest for the cells' own wiring
+on M3 and the turns into the channels. 1,988 wires with the clock at 55% of
+60.8 tracks per um need 59.4 um, and 1,883 without it 56.3 um. The spine is
+58.32 um (135 sites of 0.432 um), at which the busiest cut uses 53% of the
+tracks without the clock and 56% with it. That is above the aim by the clock
+wires, so the width was judged at global and detailed route before it was
+taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Spine
+     - Edges over capacity after global route
+     - Tightest gcells
+     - Detailed route
+   * - T6 (release 1.1)
+     - 100.0 um
+     - 6
+     - 103%
+     - no violation
+   * - T10
+     - 58.32 um
+     - 136, none short of the real tracks
+     - 110% over 0.9% of the die
+     - no violation
+   * - T11
+     - 64.8 um
+     - 113, none short of the real tracks
+     - 108% over 0.4% of the die
+     - not run
+
+The overflow at 58.32 um lies beside the west edge at mid-spine, among the
+crossbar's pin and spine stages, and a spine 6.5 um wider removed little of
+it, which shows that the cells there set it, not the width. Every edge over
+capacity still fits the real tracks, and detailed routing ended with no
+violation.
+
+Over the column the partitions route through M6, so M7 is the top's between
+its straps: 169.67 um at 13.7 tracks per um is 2,320 tracks, which a wire
+reaches by turning in a channel on M4 and M6 (390 tracks across an 11.34 um
+channel). This is the reserve if the spine's busiest cuts fill. The count
+above is the spine's own demand, so the reserve is not counted in its width.
+
+Cells of the spine
+^^^^^^^^^^^^^^^^^^
+
+The spine's cells in T6 come to 9,950 um\ :sup:`2` with taps, hold and port
+buffers: 9,323 um\ :sup:`2` of logic and repeaters, 272 of hold buffers,
+65 of port buffers and 290 of taps. About 8,300 um\ :sup:`2` of it lies in
+the 240 um of height around mid-spine, where the 100 um spine was 35 to 48%
+full. In a 58.32 um spine at the placer's density target of 60%, the same
+cells take about 240 um of height, and the spine as a whole is 22% full
+(9,950 of 44,750 um\ :sup:`2`).
+
+East strip
+^^^^^^^^^^
+
+The strip holds the 1,368 link-port buffers (101 um\ :sup:`2`) and its taps,
+about 1% of its area, and the wires that cross it run east and west,
+171 for each partition, under 3% of the M2 and M4 tracks beside the
+partition. Its width is therefore set by rows. The tap command gives no taps
+to a row narrower than 14 um, and the rows stop 2 um beside each partition,
+so the strip is 16.2 um wide.
+
+Outline
+^^^^^^^
+
+With the frozen netlists the top is:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - Release 1.2
+     - Releases 1.0 and 1.1
+   * - Spine, column and strip
+     - 58.32 + 169.668 + 16.2 um
+     - 100.0 + 169.668 + 20.0 um
    * - Die
-     - 292.03 x 769.50 um
+     - 246.672 x 769.500 um, 189,814 um\ :sup:`2`
+     - 292.032 x 769.500 um, 224,719 um\ :sup:`2`
    * - Core
-     - 289.87 x 767.34 um, 222,430 um\ :sup:`2`
+     - 244.512 x 767.340 um, 187,624 um\ :sup:`2`
+     - 289.872 x 767.340 um, 222,430 um\ :sup:`2`
    * - Eight partitions, as placed blocks
      - 116,542 um\ :sup:`2`
-   * - Top's own cells and taps at the floorplan
-     - 9,456 um\ :sup:`2`
-   * - Utilization at the floorplan
-     - 56.6%
-   * - Core at 53%, for comparison
-     - 237,700 um\ :sup:`2`
+     - 116,542 um\ :sup:`2`
 
-The spine's own cells fill only about a tenth of it, because its width is set
-by wires. A top at 53% would be 15,000 um\ :sup:`2` larger for no gain. The
-figures above are from run T3. Removing the edge stages takes about
-1,000 um\ :sup:`2` of cells out of the spine (synthesized area 7,707 down to
-6,696 um\ :sup:`2`) and leaves the outline as it is.
+The core's width is the three widths rounded up to the 0.432 um site, and the
+die adds 1.08 um on each side. The top's own sign-off configuration holds the
+die to 190,000 um\ :sup:`2` (goal ``die_area_um2``).
 
 The grid has M1 and M2 rails, M5 straps every 5.4 um and M6 straps every
 5.4 um over the spine and the strip, and M7 straps every 10.8 um across the
@@ -974,9 +1254,12 @@ synthesis and layout. The bit is wired to the cell that its value names, and
 the other stands beside it with its output open. A metal-only change moves a
 bit by wiring it to the other cell of its pair.
 
-The RTL in rtl/ is the base design and reads 0x0100. Release 1.1 reads
-0x0101. It is the base layout changed by wiring alone, and its RTL and model
-are the base's with the patch in eco/ applied to a copy.
+Release 1.0 read 0x0100. Release 1.1 read 0x0101, as the layout of 1.0's
+successor base changed by wiring alone, with its RTL and model patched in a
+copy. Release 1.2 is a new base in every layer, so the field moves in rtl/
+and the model to 0x0102 (see RTL freeze), and the release carries no ECO of
+its own. Release 1.1's change list and patch build from that release's
+commit.
 
 The ECO stage
 ~~~~~~~~~~~~~
@@ -990,6 +1273,10 @@ list adds or removes a cell. Each list first checks that it finds the state it
 expects. The stage then routes again every net whose pins changed, with all
 other wires loaded and kept where they can stay, and extracts and writes the
 database, DEF, netlist and GDS as the flow variant ``eco``.
+
+The stage stays in the flow for the next change. When the Makefile names no
+change list (``TOP_ECO_CHANGES``), as in release 1.2, the top's final layout
+is the base, and ``make signoff`` runs only the base's sign-off.
 
 The base and the ECO have sign-off runs of their own, from one configuration
 with the variant ``base`` or ``eco``. The ECO's run reads the patched RTL and
