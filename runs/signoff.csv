@@ -25,19 +25,19 @@ qos_regulator-base,bench_port_issue_per_cycle,1
 qos_regulator-base,bench_random_dest_issue_per_cycle,4.979
 qos_regulator-base,bench_window_end_ns,4020
 qos_regulator-base,bench_window_start_ns,1972
-qos_regulator-base,cell_area_um2,9762.68
-qos_regulator-base,core_area_um2,222430
-qos_regulator-base,die_area_um2,224719
+qos_regulator-base,cell_area_um2,10078.7
+qos_regulator-base,core_area_um2,187624
+qos_regulator-base,die_area_um2,189814
 qos_regulator-base,excepted_endpoints,608
 qos_regulator-base,exceptions,10
-qos_regulator-base,hold_slack_ns,0.007873
+qos_regulator-base,hold_slack_ns,0.006043
 qos_regulator-base,max_delays_ns,13
 qos_regulator-base,period_ns,1
-qos_regulator-base,power_mw,189.562
-qos_regulator-base,setup_slack_ns,0.007113
-qos_regulator-base,synth_cells,38489
+qos_regulator-base,power_mw,190.298
+qos_regulator-base,setup_slack_ns,0.017967
+qos_regulator-base,synth_cells,38522
 qos_regulator-base,timed_endpoints,67714
-qos_regulator-base,wire_length_um,1.0181e+06
+qos_regulator-base,wire_length_um,1.0295e+06
 qos_regulator-eco,bench_cpl_backlog_issue_per_cycle,7.492
 qos_regulator-eco,bench_issue_latency_cycles,6
 qos_regulator-eco,bench_issue_per_cycle,8
