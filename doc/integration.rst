@@ -25,15 +25,15 @@ Outline and orientation
      - Built in
      - Placed
    * - ``qos_regulator``
-     - 292.032 x 769.500
-     - 289.872 x 767.340, 1.08 um inside the die
+     - 246.672 x 769.500
+     - 244.512 x 767.340, 1.08 um inside the die
      - R0
      - by the chip
    * - ``qos_port``
      - 169.668 x 85.860
      - 167.508 x 83.700, 1.08 um inside the die
      - R0
-     - eight times in the top, R0, at x = 101.088 um and
+     - eight times in the top, R0, at x = 59.616 um and
        y = 2.160 + 97.2 p um for ``u_port{p}``
 
 We built and timed the top in R0. Its west edge must face the network and its
@@ -179,7 +179,7 @@ Supplies and bumps
 ------------------
 
 The block has one supply, ``VDD``, and its ground ``VSS``, with no power
-domains and no switches. The top's supply pins are its M9 straps: 23 per net,
+domains and no switches. The top's supply pins are its M9 straps: 18 per net,
 2 um wide, running north over the whole core, 12.5 um apart per net. On
 each bump column a pair of them, one of each net and 3 um apart, is centred
 under the bumps. M8 straps of the same size cross them, and M7 straps every
@@ -189,13 +189,14 @@ per net, 0.288 um wide, 5.4 um apart, running east).
 The grid expects the chip's bumps on a 50 um checkerboard aligned to the
 top's origin:
 
-* bump (c, r) stands at x = 25 + 50c um, y = 25 + 50r um, for c = 0 to 5
-  and r = 0 to 14, which gives 90 bumps over the die
-* it is ``VDD`` where c + r is even and ``VSS`` where it is odd, 45 each
+* bump (c, r) stands at x = 25 + 50c um, y = 25 + 50r um, for c = 0 to 4
+  and r = 0 to 14, which gives 75 bumps over the die
+* it is ``VDD`` where c + r is even and ``VSS`` where it is odd, 38 and 37
 * each pad is 16 um wide and feeds the M9 strap of its net under it at three
   points, at y - 6, y and y + 6 um
 
-The top's sign-off configuration lists these 135 feed points a net as its
+The top's sign-off configuration lists these feed points (114 for ``VDD``,
+111 for ``VSS``) as its
 drop sources (``[power]`` in ``signoff/qos_regulator.toml``, written by
 ``scripts/bump_sources.tcl`` from the final database). A chip whose bumps
 stand elsewhere must rerun the drop with its own points, because the drop
@@ -227,28 +228,28 @@ and the top 1.9%, so that 1.25 times virus power stays within 3%.
      - 0.5%
      - P8, sign-off
    * - ``qos_regulator`` with its partitions, sign-off
-     - 189.6 mW
-     - 271 mA
-     - 2.68%
-     - 2.24%
+     - 190.3 mW
+     - 272 mA
+     - 2.37%
+     - 2.66%
      - 1.9%
-     - T7, sign-off (open)
+     - R3, sign-off (open)
    * - ``qos_regulator``, partition current spread over the M7 straps
-     - 189.6 mW
-     - 271 mA
-     - 1.060%
-     - 1.167%
+     - 190.3 mW
+     - 272 mA
+     - 1.189%
+     - 1.163%
      - 1.9%
-     - T7, own spread-current check
+     - R3, own spread-current check
    * - whole block at 1.25 times virus power
-     - 237.0 mW
-     - 339 mA
-     - 1.557%
-     - 1.696%
+     - 237.9 mW
+     - 340 mA
+     - 1.718%
+     - 1.692%
      - 3%
-     - P8 and T7, own virus check
+     - R3, own virus check
 
-The top's own cells take 15.1 mW of the 189.6 mW. All of these are
+The top's own cells take 15.9 mW of the 190.3 mW. All of these are
 estimates in part: each macro is counted at the specification's 1.5 mW,
 because the register file has no characterized power, and its timing view is
 typical only.
@@ -256,21 +257,26 @@ typical only.
 .. list-table::
    :header-rows: 1
 
-   * - Worst node
+   * - Worst node (R3)
      - VDD
      - VSS
-   * - ``qos_port`` (P8)
+   * - ``qos_port``
      - 1.30 mV at ``clkbuf_macro_3``, 59.4, 37.0 um
      - 1.33 mV at the same buffer, 59.4, 36.7 um
-   * - ``qos_regulator``, sign-off (T7)
-     - 18.8 mV at ``u_port7``'s centre node, 185.9, 725.0 um
-     - 15.7 mV at the same node
-   * - ``qos_regulator``, spread current (T7)
-     - 7.42 mV at ``u_port7``'s northern strap crossings, 165.7, 755.7 um
-     - 8.17 mV at 219.1, 755.7 um
-   * - top's own cells in sign-off (T7)
-     - 4.14 mV (0.592%) at ``clkbuf_leaf_5_clock_tap_3``, 30.6, 377.2 um
-     - 4.20 mV (0.600%) at a filler, 67.7, 371.5 um
+   * - ``qos_regulator``, sign-off
+     - 16.6 mV at ``u_port7``'s centre node, 144.5, 725.0 um
+     - 18.7 mV at the same node
+   * - ``qos_regulator``, spread current
+     - 8.32 mV at ``u_port7``'s northern strap crossings, 176.5, 755.7 um
+     - 8.14 mV at 219.1, 755.7 um
+   * - top's own cells in sign-off
+     - 5.16 mV (0.737%) at ``clkbuf_2_0_0_clock_tap_4``, 9.1, 474.9 um
+     - 4.97 mV (0.710%) at ``clkbuf_2_1__f_clock_tap_4``, 11.4, 422.3 um
+
+Release 1.2's narrower die has five bump columns instead of six, and the
+spine's cells stand closer together, so the spread-current drop rose from
+1.060% to 1.189% on VDD and stayed at 1.16% on VSS (maps
+``qos_regulator_spread_*_t7.png`` and ``*_t18.png`` in doc/figures/ir).
 
 The hot-spot work of runs P6 to T5 took these from the figures below, and
 runs/p6_t5_closure.rst gives the steps. doc/figures/ir holds a drop map of
@@ -329,7 +335,7 @@ must be clocked later by the top's insertion delay, because every port budget
 counts from the mean clock arrival at the top's own registers. The figures
 below are the earliest and the latest arrival at the top's clock sinks (min
 and max clock tree path, rising edge, 0 ps slew at the pin), read from the
-Liberty views of the release run R2, which are timed with the views' 5% OCV. A 40 ps slew
+Liberty views of the release run R3, which are timed with the views' 5% OCV. A 40 ps slew
 at the pin adds about 11 ps at SS, 10 ps at TT and 8 ps at FF.
 
 .. list-table::
@@ -341,38 +347,40 @@ at the pin adds about 11 ps at SS, 10 ps at TT and 8 ps at FF.
      - Latest (ps)
    * - ``link_clk``
      - SS
-     - 398.9
-     - 497.5
+     - 413.4
+     - 528.0
    * - ``link_clk``
      - TT
-     - 302.6
-     - 361.2
+     - 311.6
+     - 392.6
    * - ``link_clk``
      - FF
-     - 244.7
-     - 285.3
+     - 249.6
+     - 319.3
    * - ``hclk``
      - SS
-     - 143.1
-     - 150.2
+     - 116.8
+     - 124.4
    * - ``hclk``
      - TT
-     - 105.4
-     - 110.6
+     - 87.2
+     - 92.9
    * - ``hclk``
      - FF
-     - 83.4
-     - 87.7
+     - 70.7
+     - 75.6
 
 Inside each partition the tree from its ``link_clk`` pin takes 163.1 to
 236.8 ps at SS, 129.9 to 169.4 ps at TT and 108.2 to 132.2 ps at FF (the
-partition's views of R2). The top's ``link_clk`` runs through a trunk of its
-own to one tap at each partition's clock pin, and the tree builder balances
-the spine's registers under each tap against the partition's pin plus its
-internal tree. The *Specification*, section "Clock distribution", derives the
-bounds (540 ps at SS, 330 ps at FF), and the project's own measure of R2 reads
-495.4 to 538.3 ps at the top's flops and 478.6 to 530.6 ps at the partitions'
-flops at SS.
+partition's views of R3, the same as R2's). The top's ``link_clk`` runs
+through a trunk of its own to one tap at each partition's clock pin, and the
+tree builder balances the spine's registers under each tap against the
+partition's pin plus its internal tree. Once the trees stand, a BUFx2 in
+front of each partition's clock pin clocks the partitions about 27 ps (SS)
+after the spine. The *Specification*, section "Clock distribution", derives
+the bounds (600 ps at SS, 360 ps at FF), and the project's own measure of R3
+reads 488.4 to 568.4 ps at the top's flops and 495.6 to 570.5 ps at the
+partitions' flops at SS.
 
 Port budgets, drivers and loads
 -------------------------------
@@ -568,15 +576,15 @@ be tested, splice it into a chain.
      - Area (um\ :sup:`2`)
      - Farthest register of the logic from a cluster
    * - ``qos_port``
-     - @PORT_CLUSTERS@
-     - @PORT_SPARES@
-     - @PORT_SPARE_AREA@
-     - @PORT_REACH@ um
+     - 46
+     - 552
+     - 57.7
+     - 16.6 um
    * - ``qos_regulator``
-     - @TOP_CLUSTERS@
-     - @TOP_SPARES@
-     - @TOP_SPARE_AREA@
-     - @TOP_REACH@ um
+     - 45
+     - 540
+     - 56.4
+     - 31.7 um
 
 A release after the base is made in eco/: a patch to the RTL and model,
 which ``make eco-rtl`` applies to a copy, and a change list for the layout,
@@ -590,7 +598,9 @@ wire loaded, and extracts and streams out the result as the flow variant
 signoff/qos_regulator.toml -D variant=eco``) on the patched RTL and its own
 synthesis, and its ``[frozen]`` check holds the layout to the base (same cells
 in the same places, pins, pin order, outline and clock tree), so a pass there
-means that only metal and via masks changed.
+means that only metal and via masks changed. The Makefile names a release's
+patches and change lists (``TOP_ECO_PATCHES``, ``TOP_ECO_CHANGES``). Release
+1.2 has none, so its top is the base.
 
 The version register
 ~~~~~~~~~~~~~~~~~~~~
@@ -599,10 +609,9 @@ The version register
 bits 31:16 and the release in bits 15:0. Each version bit is driven by one of
 a pair of tie cells, ``u_ahb_slave.g_version[i].u_bit.u_high`` and ``u_low``,
 placed side by side, and a metal change moves a bit by wiring it to the other
-cell of its pair. The base design reads 0x0100. Release 1.1 is the base
-layout changed by ``eco/qos_regulator_1_1.tcl``, which moves bit 0 from
-``u_low`` to ``u_high``, so that ``TOP_ID`` reads 0x5153_0101. Its RTL and
-model are the base's with ``eco/qos_regulator_1_1.patch``.
+cell of its pair. Release 1.2 reads 0x5153_0102 from its RTL, a new base
+in every layer. Release 1.1 read 0x0101 by such a metal change of its base,
+and release 1.0 read 0x0100.
 
 Hand-off views
 --------------
@@ -663,10 +672,10 @@ Some points to note when reading them:
 What is not signed off
 ----------------------
 
-The partition's whole sign-off run in the release run R2 ended in SIGNOFF
-PASS. At the top, both the base and release 1.1's ECO pass every check but
-the sign-off's IR drop, which stands in ``signoff/pending``, so both runs end
-in SIGNOFF OPEN and the block is not signed off:
+The partition's whole sign-off run in the release run R3 ended in SIGNOFF
+PASS. At the top every check passes but the sign-off's IR drop, which stands
+in ``signoff/pending``, so the run ends in SIGNOFF OPEN and the block is not
+signed off:
 
 .. list-table::
    :header-rows: 1
@@ -676,17 +685,18 @@ in SIGNOFF OPEN and the block is not signed off:
      - Limit
      - Cause and what stands in
    * - ``qos_regulator:ir``
-     - 2.68% (VDD), 2.24% (VSS) in R2's sign-off, both variants
+     - 2.37% (VDD), 2.66% (VSS) in R3's sign-off
      - 1.9%
      - The sign-off command draws each partition's whole power from one node
        at its centre, where the worst node lies (``u_port7``). The project's
-       own check with the current spread over the top's straps reads 1.060%
-       and 1.167%, and stands in.
+       own check with the current spread over the top's straps reads 1.189%
+       and 1.163%, and stands in.
 
-The top's setup margin is +7.1 ps and its clock insertion at SS reaches
-538.3 ps against the own bound of 540 ps. The top keeps 3,217 hold buffers,
-2,538 of them on input ports, whose minimum delay counts from the mean
-register arrival without common-path credit.
+The top's setup margin is +18.0 ps at SS and its hold margin +6.0 ps at FF
+(sign-off), and flat timing reads +14.5 ps and +9.9 ps. The top keeps 4,676
+hold buffers, 3,291 of them on input ports (3,245 on ``net_req``), because
+sign-off counts a port's minimum delay from the mean register arrival with
+no common-path credit (*Specification*, Hold at the network ports).
 
 The hand-off views themselves are not checked by the sign-off command. The
 top's Liberty views have not been compared with flat timing.

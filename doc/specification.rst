@@ -28,8 +28,8 @@ Levels
    * - top
      - ``qos_regulator``
      - 1
-     - 38,497 cells after synthesis, 56,772 after routing with 684 spare cells
-       (run T6)
+     - 38,522 cells after synthesis, 59,713 after routing with 540 spare cells
+       (run T18, release 1.2)
      - none
    * - partition
      - ``qos_port``
@@ -84,6 +84,11 @@ design as it stands. Nothing was added or left out to meet the plan:
   and 276 synthesized cells (the 32 version ties among them), while its
   repair placed 435 fewer rebuffers and 238 fewer slew buffers, and 211 more
   hold buffers (3,217).
+* Release 1.2 narrows the top. The routed top of run T18 holds 59,713 cells
+  of its own, 2,941 more than T6: 1,459 more hold buffers (4,676, of which
+  3,245 pad the network ports, see Clock distribution), 144 fewer spares,
+  and repeaters and repair for the rest. The block holds 8 x 38,423 +
+  59,713, or 367,097 cells and macros.
 
 RTL freeze
 ----------
@@ -633,7 +638,7 @@ trees stay as they are. Sign-off's own measure of the same registers is the
 port skew, which reads 31.8 ps against its 50 ps (T18).
 
 Partition clock offset
-^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~
 
 The link ports' inputs into the partitions (``link_req_ready``,
 ``link_cpl_valid`` and ``link_cpl_data``) count from the mean clock arrival
@@ -689,7 +694,7 @@ slack. The buffer adds to the partitions' insertion and to the chip's skew,
 which the bounds above count.
 
 Hold at the network ports
-^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An input port's minimum delay of 0 ns counts from the mean clock arrival of
 the top's registers, taken at a reference register near that mean. Sign-off
@@ -1066,6 +1071,13 @@ it, which shows that the cells there set it, not the width. Every edge over
 capacity still fits the real tracks, and detailed routing ended with no
 violation.
 
+The release layout (run T18, with the credit checks fenced beside the
+partitions) ended global routing with 7 edges over capacity. Its busiest cut
+lies at ``u_port4``'s mid height, with 2,200 signal and 64 clock wires, 64% of
+the spine's north-south tracks, more than the count from T6 foretold because
+the mid-spine logic spreads over more height in the narrower spine and more
+of its local wires cross the cut. It routed with no violation.
+
 Over the column the partitions route through M6, so M7 is the top's between
 its straps: 169.67 um at 13.7 tracks per um is 2,320 tracks, which a wire
 reaches by turning in a channel on M4 and M6 (390 tracks across an 11.34 um
@@ -1132,11 +1144,17 @@ lower edge, so that u_port0's southern strip does not reach the bumps over M7
 alone. Over the partitions the top uses M7 for straps and signals.
 
 The bump array starts half a pitch (25 um) from the die's south and west
-edges, which leaves 44.5 um to the north edge and 17 um to the east edge. On
+edges, which leaves 44.5 um to the north edge and, on release 1.2's die of
+246.672 um, 21.7 um to the east edge (17 um before). The narrower die has
+five bump columns where it had six, 75 bumps in all, of which four stand over
+the partition column (three before). On
 the T3 layout with this grid, an array centred on the die (34.75 um and 21 um
 margins) raised the worst drop of the spread-current check from 1.06% to 1.49%
 on VDD, because u_port0's southern strip then lies farther from the first bump
-row. The array therefore keeps its origin.
+row. The array therefore keeps its origin. On release 1.2's layout (run
+T18) the spread-current check reads 1.189% on VDD and 1.163% on VSS, against
+1.060% and 1.167% in release 1.1, and the whole block at 1.25 times virus
+power 1.718% and 1.692% against 3%.
 
 Power and IR drop
 -----------------
@@ -1228,19 +1246,21 @@ level's cells:
   partition cover 57 squares in run T6, so 57 clusters or 684 cells against
   56,345 (1.2%). A detour of 2 x 30 um costs about twice the partition's,
   which the spine's control paths, mostly one register to the next within
-  the spine, can take more easily than its port paths.
+  the spine, can take more easily than its port paths. In the 58 um spine
+  of release 1.2 the same logic covers 45 squares, so 45 clusters or 540
+  cells (run T18).
 
 .. figure:: figures/qos_port_spares.svg
 
    Spare clusters (red) over the registers of the control logic (grey) and
    the macro row of the partition, run P8. doc/figures/qos_regulator_spares.svg
-   shows the top of run T7 in the same way.
+   shows the top of run T18 in the same way.
 
 The own check ``make check-spares`` holds every register of that logic within
 20 um of a cluster's centre in the partition and 40 um at the top, which
-leaves room above the measured 16.6 and 31.8 um (runs P8 and T6) for a
+leaves room above the measured 16.6 and 31.7 um (runs P8 and T18) for a
 cluster that legalization moves. The spares add 57.7 um\ :sup:`2` (0.41% of
-the core) to the partition and 71.5 um\ :sup:`2` (0.03%) to the top, and their
+the core) to the partition and 56.4 um\ :sup:`2` (0.03%) to the top, and their
 leakage is below 0.1 uW at each level, since all are RVT cells that never
 switch.
 

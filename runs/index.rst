@@ -203,3 +203,94 @@ cells without macros.
      - 0 and 0 (sign-off routing)
      - 33,429 and 38,489 synthesized cells
      - :doc:`p8_t7_release_1_1`
+   * - T8
+     - ``qos_regulator``, 58.32 um spine, 16.2 um strip
+     - global route
+     - -30.5 / not read (flow, global route)
+     - not read
+     - 136 edges, none short of tracks
+     - not run
+     - not read
+     - :doc:`t8_t19_release_1_2`
+   * - T9
+     - ``qos_regulator``, density 0.50 and a first early capture
+     - global route
+     - -99.3 / not read (flow, global route)
+     - not read
+     - 5,483 edges
+     - not run
+     - not read
+     - :doc:`t8_t19_release_1_2`
+   * - T10
+     - ``qos_regulator``, T8 to GDS
+     - routed, GDS
+     - +6.4 / 0 (flow)
+     - +29.9 / +10.6 (flow)
+     - 136 edges
+     - 0 (router)
+     - 5,162 hold buffers
+     - :doc:`t8_t19_release_1_2`
+   * - T11
+     - ``qos_regulator``, 64.8 um spine
+     - global route
+     - -33.4 / not read (flow, global route)
+     - not read
+     - 113 edges
+     - not run
+     - not read
+     - :doc:`t8_t19_release_1_2`
+   * - T12 to T15
+     - ``qos_regulator``, network pin stages clocked early, three ways
+     - routed, GDS
+     - -11.1 to -21.0 (flow)
+     - +24.7 to +32.2 / +7.9 to +11.2 (flow)
+     - 64 to 116 edges
+     - 0 (router)
+     - 3,842 to 5,976 hold buffers
+     - :doc:`t8_t19_release_1_2`
+   * - T16
+     - ``qos_regulator``, T10 again
+     - routed, GDS, sign-off slack
+     - -11.9 / 4 endpoints (sign-off)
+     - not read
+     - 136 edges
+     - 0 (router)
+     - the same DEF as T10
+     - :doc:`t8_t19_release_1_2`
+   * - T17
+     - ``qos_regulator``, a clock buffer in front of each partition
+     - routed, GDS, sign-off slack
+     - -16.0 / 1 endpoint (sign-off)
+     - not read
+     - not read
+     - 0 (router)
+     - 4,884 hold buffers
+     - :doc:`t8_t19_release_1_2`
+   * - T18
+     - ``qos_regulator``, credit checks fenced beside the partitions
+     - routed, GDS, sign-off slack, clocks and electrical
+     - +18.0 / 0 (sign-off)
+     - +10.5 / +6.0 (sign-off)
+     - 7 edges
+     - 0 (router)
+     - 4,676 hold buffers
+     - :doc:`t8_t19_release_1_2`
+   * - T19
+     - ``qos_regulator``, T18 with a 40 um clustering diameter
+     - routed, GDS
+     - +10.4 / 0 (flow)
+     - +29.4 / +3.0 (flow)
+     - 4 edges
+     - 0 (router)
+     - not read
+     - :doc:`t8_t19_release_1_2`
+   * - R3
+     - both levels, from a clean clone of 0a10db5
+     - routed, GDS, whole sign-off at both levels (PASS, OPEN on IR), own
+       checks, hand-off
+     - +25.4 / 0 and +18.0 / 0
+     - +9.8 and +6.0 (worst corner)
+     - 7 edges (top)
+     - 0 and 0 (sign-off routing)
+     - 33,429 and 38,522 synthesized cells
+     - :doc:`t8_t19_release_1_2`
