@@ -372,10 +372,14 @@ qos_regulator``, 2,871 pins at the top).
 CI
 --
 
-CI ran in four lanes side by side. A fresh clone of commit 839be8e, whose CI
-steps equal the release's, with HOME unset and CI=true, passed 9 steps of 9
-in 838 s, against 1,638 s for release 1.1, while a sign-off run shared the
-machine. The longest lane is the top's bench with its mutants (751 s).
+CI ran in four lanes side by side. A fresh clone of commit 839be8e, with
+HOME unset and CI=true, passed 9 steps of 9 in 838 s, against 1,638 s for
+release 1.1, while a sign-off run shared the machine, and a fresh clone of
+commit 227aa73 passed 9 of 9 in 873 s beside ``make check-cases``. The
+longest lane is the top's bench with its mutants (751 and 808 s).
+
+``make check-cases`` then ran on R3's build at commit 0a10db5: every own
+check failed on its bad input as expected (20 cases, 19 minutes).
 
 Not run or not cleared
 ----------------------

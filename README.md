@@ -82,7 +82,7 @@ setup and 8 ps hold uncertainty.
 | Spare cells (own targets, derived in the specification) | about 1 to 2% of each level's cells, a cluster near every register of the control logic | partition 46 clusters, 552 cells, farthest register 16.6 um (limit 20); top 45 clusters, 540 cells, 31.7 um (limit 40) (own check) | R3 |
 | Hold buffers on input ports (aim of release 1.2) | at most 300 | 3,291, 3,245 of them on `net_req` (open, see below) | T18 |
 | Hold buffers (own count by class) | none set | partition 670, top 4,676 | P8, T18 |
-| CI time | about 20 minutes | 838 s on a fresh clone | commit 839be8e |
+| CI time | about 20 minutes | 873 s on a fresh clone (1,638 s in release 1.1) | commit 227aa73 |
 
 ## What is closed and what is open
 
