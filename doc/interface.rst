@@ -562,8 +562,8 @@ Top registers (``haddr[15:12] = 8``)
      - ``TOP_ID``
      - hclk
      - RO
-     - 0x5153_0102
-     - block identifier (bits 31:16, 0x5153) and release (bits 15:0): 0x0102
+     - 0x5153_0103
+     - block identifier (bits 31:16, 0x5153) and release (bits 15:0): 0x0103
        in release 1.2, 0x0101 in release 1.1, 0x0100 in release 1.0
    * - 0x004
      - ``TOP_STATUS``

@@ -128,6 +128,11 @@ is listed here with it.
   release 1.1, whose layout read 0x0101 by a metal-only change. Only the
   tie cells that drive bits 0 and 1 change their nets.
 
+* Release 1.3 moves the version field to 0x0103 in rtl/ and the model. Its
+  top is again a new base in every layer (hold repair, clock distribution and
+  the partition under them were laid out anew), so software must tell it from
+  release 1.2. The tie cells that drive bits 0 and 1 change their nets.
+
 The outlines fixed at the freeze are given under Floorplan: the partition's
 core is 167.508 x 83.700 um and the top's die 292.03 x 769.50 um. Release
 1.2 narrows the top's die to 246.672 x 769.500 um.
@@ -1278,8 +1283,8 @@ Release 1.0 read 0x0100. Release 1.1 read 0x0101, as the layout of 1.0's
 successor base changed by wiring alone, with its RTL and model patched in a
 copy. Release 1.2 is a new base in every layer, so the field moves in rtl/
 and the model to 0x0102 (see RTL freeze), and the release carries no ECO of
-its own. Release 1.1's change list and patch build from that release's
-commit.
+its own. Release 1.3 is again a new base and reads 0x0103. Release 1.1's
+change list and patch build from that release's commit.
 
 The ECO stage
 ~~~~~~~~~~~~~

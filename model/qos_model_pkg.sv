@@ -24,7 +24,7 @@ package qos_model_pkg;
   localparam logic [11:0] TIMESTAMP   = 12'h008;
   localparam logic [11:0] SCRATCH     = 12'h00C;
 
-  localparam logic [31:0] TOP_ID_VALUE = 32'h5153_0102;
+  localparam logic [31:0] TOP_ID_VALUE = 32'h5153_0103;
 
   // PARTITION REGISTERS
   localparam logic [11:0] EPOCH         = 12'h000;
