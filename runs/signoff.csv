@@ -38,23 +38,3 @@ qos_regulator-base,setup_slack_ns,0.017967
 qos_regulator-base,synth_cells,38522
 qos_regulator-base,timed_endpoints,67714
 qos_regulator-base,wire_length_um,1.0295e+06
-qos_regulator-eco,bench_cpl_backlog_issue_per_cycle,7.492
-qos_regulator-eco,bench_issue_latency_cycles,6
-qos_regulator-eco,bench_issue_per_cycle,8
-qos_regulator-eco,bench_port_issue_per_cycle,1
-qos_regulator-eco,bench_random_dest_issue_per_cycle,4.979
-qos_regulator-eco,bench_window_end_ns,4020
-qos_regulator-eco,bench_window_start_ns,1972
-qos_regulator-eco,cell_area_um2,9762.68
-qos_regulator-eco,core_area_um2,222430
-qos_regulator-eco,die_area_um2,224719
-qos_regulator-eco,excepted_endpoints,608
-qos_regulator-eco,exceptions,10
-qos_regulator-eco,hold_slack_ns,0.007873
-qos_regulator-eco,max_delays_ns,13
-qos_regulator-eco,period_ns,1
-qos_regulator-eco,power_mw,189.562
-qos_regulator-eco,setup_slack_ns,0.007113
-qos_regulator-eco,synth_cells,38401
-qos_regulator-eco,timed_endpoints,67714
-qos_regulator-eco,wire_length_um,1.01811e+06

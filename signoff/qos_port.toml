@@ -14,6 +14,11 @@ sdc = ["constraints/qos_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/qos_port.shift.sdc"]
 
+# Power on the workload at no more than release 1.2's (run R3)
+[[goal]]
+figure = "power_mw"
+max = 21.81
+
 # Partition budgets, from the top's wires (specification, Port budgets)
 [[timing.port]]
 name = "*"

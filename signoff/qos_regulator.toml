@@ -20,6 +20,12 @@ sdc = ["constraints/qos_regulator.shift.sdc"]
 figure = "die_area_um2"
 max = 190000
 
+# Power on the workload at no more than release 1.2's (run R3), with each
+# partition at its own run's figure
+[[goal]]
+figure = "power_mw"
+max = 190.30
+
 # The partition, hardened once and placed eight times
 # Budgets the locked limits leave to the team: scan ports in both modes, and
 # the functional ports in shift, where they keep their functional budgets
