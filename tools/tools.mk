@@ -14,5 +14,5 @@ synth_run = SYNTH_THREADS=$(SYNTH_THREADS) \
 # line and Tcl.
 PNR_EXE       := /usr/local/bin/laypnr
 PNR_THREADS   := 8
-PNR_FLOW_VARS := OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
+PNR_FLOW_VARS := OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) REPAIR_HOOK=$(CURDIR)/tools/repair.tcl
 pnr_run = $(PNR_EXE) -threads $(PNR_THREADS) -exit $(1)
