@@ -16,7 +16,7 @@ KIT_LEFS     = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # Every stage runs through $(STAGE), which redoes it when the content of its
 # inputs changes. The do- targets do the work unconditionally.
-FLOW_COMMON  = tools/tools.mk flow/kit.mk flow/stage.sh
+FLOW_COMMON  = tools/tools.mk tools/repair.tcl flow/kit.mk flow/stage.sh flow/repair_hook.tcl
 
 .PHONY: all synth-port floorplan-port place-port report-port check-port report-top \
         cts-port grt-port route-port final-port views-port \
@@ -53,7 +53,7 @@ do-synth-top:
 # settings. $(1) level
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/flow/$(1) \
-  $(PNR_FLOW_VARS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  $(PNR_FLOW_VARS) DONT_USE_CELLS="$(FLOW_DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)"
 results = build/flow/$(1)/results/asap7/$(1)/$(or $(2),base)
 reports = build/flow/$(1)/reports/asap7/$(1)/$(or $(2),base)
 

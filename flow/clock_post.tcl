@@ -138,6 +138,7 @@ if {[info exists ::env(CTS_BLOCK_DELAY_CELL)]} {
 # now, so the constraints are read again before timing is repaired.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+source [file dirname [info script]]/repair_hook.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper

@@ -25,3 +25,11 @@ MACRO_LIB     := $(KIT_LIB_DIR)/$(MACRO_NAME).lib
 FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* \
                   DFFASRHQN* DHL* DLL* ICG*
 SYNTH_DONT_USE := $(FLOW_DONT_USE) SDF*
+
+# HOLD CELLS
+# The kit's hold buffers, kept out with the weak xp cells above, are freed
+# for hold repair alone (flow/repair_hook.tcl). Each gives two to four times
+# the delay of a BUFx2 in less or equal area. Left free for every step,
+# setup repair and repair_design took 3,733 of them as small buffers at the
+# top (release 1.3, run T21).
+HOLD_CELLS     := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*

@@ -16,6 +16,9 @@ export POST_CTS_TCL        = $(FLOW_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE       = $(SDC_FILE)
 
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/repair_hook.tcl
+
 # TIMING REPAIR
 # Hold is repaired 10 ps past the limit, since flat timing of the top reads
 # hold inside the partition a few ps worse than the partition alone.

@@ -23,7 +23,10 @@ export FLOW_SDC_FILE       = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/clock_layers.tcl
 
 # TIMING REPAIR
-export HOLD_SLACK_MARGIN   = 10
+# Hold is repaired 16 ps past the limit. The global route's wires read the
+# network ports' hold up to 12 ps better than extraction does (release 1.3,
+# run T20), and the spine's own paths have no flat-timing loss to cover.
+export HOLD_SLACK_MARGIN   = 16
 export SETUP_SLACK_MARGIN  = 0
 
 # FINAL REPORT
