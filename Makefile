@@ -94,21 +94,38 @@ route-port: grt-port
 
 final-port: route-port
 	$(STAGE) build/flow/qos_port/final.stamp build/flow/qos_port/route.stamp flow/gds_pins.py \
-	  flow/report_final.tcl $(PORT_ROUTE) -- $(MAKE) --no-print-directory do-final-port
+	  flow/report_final.tcl flow/extract.tcl $(PORT_ROUTE) -- $(MAKE) --no-print-directory do-final-port
 do-final-port:
 	$(call orfs,qos_port) do-finish do-gds
-	$(call final_recipe,qos_port,$(MACRO_LIB) $(MACRO_LIB),base)
+	$(call final_recipe,qos_port,$(MACRO_LIB),base,$(MACRO_LEF))
 
 # The final database, DEF and GDS, with port shapes copied onto drawn metal,
-# and timing on extracted wires at both corners. $(1) level, $(2) its own
-# views of hardened blocks: Liberty at SS, at FF, $(3) flow variant
+# the final SPEF extracted as sign-off extracts it, and timing in each mode
+# at SS, TT and FF, one session each. $(1) level, $(2) its own views of
+# hardened blocks, with CORNER for slow, typical or fast, $(3) flow variant,
+# $(4) their LEF
+FINAL_RUNS = func:SS:slow func:TT:typical func:FF:fast shift:SS:slow shift:TT:typical shift:FF:fast
+
 define final_recipe
 	python3 flow/gds_pins.py $(call results,$(1),$(3))/6_1_merged.gds $(call results,$(1),$(3))/6_final.gds
-	PLATFORM_DIR=$(KIT_DIR) REPORT_DB=$(call results,$(1),$(3))/6_final.odb REPORT_SDC=constraints/$(1).func.sdc \
-	REPORT_OUT=$(call reports,$(1),$(3))/final_timing.rpt \
-	SLOW_LIBS="$(call kit_libs,SS) $(word 1,$(2))" FAST_LIBS="$(call kit_libs,FF) $(word 2,$(2))" \
-	  $(call pnr_run,flow/report_final.tcl) > $(call reports,$(1),$(3))/final_timing.log
-	grep -A4 "^slow\|^fast" $(call reports,$(1),$(3))/final_timing.rpt
+	PLATFORM_DIR=$(KIT_DIR) EXTRACT_LEFS="$(KIT_LEFS) $(4)" EXTRACT_DEF=$(call results,$(1),$(3))/6_final.def \
+	EXTRACT_SPEF=$(call results,$(1),$(3))/6_final.spef \
+	  $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit flow/extract.tcl > $(call reports,$(1),$(3))/final_extract.log 2>&1 \
+	  || { tail -20 $(call reports,$(1),$(3))/final_extract.log; exit 1; }
+	rm -f $(call reports,$(1),$(3))/final_timing*
+	for run in $(FINAL_RUNS); do \
+	  mode=$${run%%:*}; corner=$${run#*:}; view=$${corner#*:}; corner=$${corner%:*}; blocks="$(2)"; \
+	  REPORT_NETLIST=$(call results,$(1),$(3))/6_final.v REPORT_DESIGN=$(1) \
+	  REPORT_SPEF=$(call results,$(1),$(3))/6_final.spef REPORT_SDC=constraints/$(1).$$mode.sdc \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_LIBS="$(call kit_libs,$${corner}) $${blocks//CORNER/$$view}" \
+	  REPORT_OUT=$(call reports,$(1),$(3))/final_timing_$${mode}_$$corner.rpt \
+	    $(STA) -no_splash -exit flow/report_final.tcl > $(call reports,$(1),$(3))/final_timing_$${mode}_$$corner.log 2>&1 & \
+	done; wait
+	for run in $(FINAL_RUNS); do \
+	  mode=$${run%%:*}; corner=$${run#*:}; corner=$${corner%:*}; \
+	  cat $(call reports,$(1),$(3))/final_timing_$${mode}_$$corner.rpt || exit 1; \
+	done > $(call reports,$(1),$(3))/final_timing.rpt
+	cat $(call reports,$(1),$(3))/final_timing.rpt
 endef
 
 # LEF abstract and pin list, then Liberty at SS, TT and FF, each written in a
@@ -168,11 +185,11 @@ route-top: grt-top
 
 final-top: route-top
 	$(STAGE) build/flow/qos_regulator/final.stamp build/flow/qos_regulator/route.stamp \
-	  flow/qos_regulator/final_rc.tcl flow/gds_pins.py flow/report_final.tcl $(TOP_ROUTE) -- \
+	  flow/qos_regulator/final_rc.tcl flow/gds_pins.py flow/report_final.tcl flow/extract.tcl $(TOP_ROUTE) -- \
 	  $(MAKE) --no-print-directory do-final-top
 do-final-top:
 	$(call orfs,qos_regulator) do-finish do-gds
-	$(call final_recipe,qos_regulator,$(PORT_VIEWS),base)
+	$(call final_recipe,qos_regulator,$(PORT_VIEW_DIR)/qos_port_CORNER.lib,base,$(PORT_VIEW_DIR)/qos_port.lef)
 
 # METAL-ONLY ECO
 # A release after the base is a list of patches to a copy of the RTL, model
@@ -210,7 +227,7 @@ top-final: $(if $(TOP_ECO_CHANGES),eco-top,final-top)
 eco-top: final-top
 	@test -n "$(TOP_ECO_CHANGES)" || { echo "eco-top: this release has no change list"; exit 1; }
 	$(STAGE) build/flow/qos_regulator/eco.stamp build/flow/qos_regulator/final.stamp $(TOP_ECO_CHANGES) \
-	  flow/eco.tcl flow/qos_regulator/final_rc.tcl flow/gds_pins.py flow/report_final.tcl $(TOP_ROUTE) -- \
+	  flow/eco.tcl flow/qos_regulator/final_rc.tcl flow/gds_pins.py flow/report_final.tcl flow/extract.tcl $(TOP_ROUTE) -- \
 	  $(MAKE) --no-print-directory do-eco-top
 do-eco-top:
 	rm -rf $(TOP_ECO) $(call reports,qos_regulator,eco)
@@ -222,7 +239,7 @@ do-eco-top:
 	grep "^ECO:" $(TOP_ECO_LOG)
 	cp $(call results,qos_regulator)/5_route.sdc $(call results,qos_regulator)/6_1_fill.sdc $(TOP_ECO)/
 	$(call orfs,qos_regulator) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	$(call final_recipe,qos_regulator,$(PORT_VIEWS),eco)
+	$(call final_recipe,qos_regulator,$(PORT_VIEW_DIR)/qos_port_CORNER.lib,eco,$(PORT_VIEW_DIR)/qos_port.lef)
 
 # HAND-OFF
 # Each level's routed database with the flow's constraints, DEF, GDS and

@@ -12,8 +12,7 @@ proc read_file {path} {
 }
 
 # REFERENCE
-# Sign-off figures are in ns, the flow's in ps. The flow reports only the
-# functional mode.
+# Sign-off figures are in ns, the flow's in ps.
 set reference [dict create]
 if {[file exists $signoff_report]} {
   set source "sign-off report"
@@ -31,10 +30,12 @@ if {[file exists $signoff_report]} {
 } elseif {[file exists $flow_report]} {
   set source "flow report"
   set text [read_file $flow_report]
-  foreach corner {slow fast} {
-    if {[regexp "(?n)^$corner\\n  setup_wns_ps (\\S+)\\n  setup_tns_ps \\S+\\n  hold_wns_ps (\\S+)" $text -> setup hold]} {
-      dict set reference $corner:func setup $setup
-      dict set reference $corner:func hold $hold
+  foreach run $runs {
+    lassign [split $run :] corner mode
+    set kit_corner [dict get {slow SS fast FF} $corner]
+    if {[regexp "(?n)^$mode $kit_corner\\n  setup_wns_ps (\\S+)\\n  setup_tns_ps \\S+\\n  hold_wns_ps (\\S+)" $text -> setup hold]} {
+      dict set reference $run setup $setup
+      dict set reference $run hold $hold
     }
   }
 } else {
