@@ -31,10 +31,24 @@ if {$level eq "port"} {
   link_design qos_regulator
 }
 
+# HOLD CELLS
+# The buffers that hold repair inserted, and every cell of the kit's hold
+# buffers HB1xp67 to HB4xp67, which repair also makes of port and input
+# buffers by resizing them.
 set buffers {}
-foreach cell [get_cells hold*] {
-  if {[regexp {^hold\d+$} [get_full_name $cell]]} {
+set is_hold [dict create]
+set inserted 0
+set area 0.0
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {[regexp {^hold\d+$} $name] || [regexp {^HB\dxp67_} $master]} {
     lappend buffers $cell
+    dict set is_hold $name 1
+    if {[regexp {^hold\d+$} $name]} {
+      incr inserted
+    }
+    set area [expr {$area + [get_property [lindex [get_lib_cells */$master] 0] area]}]
   }
 }
 
@@ -99,7 +113,7 @@ proc chain_head {cell} {
         set driver [$pin instance]
       }
     }
-    if {$driver eq "" || ![regexp {^hold\d+$} [get_full_name $driver]]} {
+    if {$driver eq "" || ![dict exists $::is_hold [get_full_name $driver]]} {
       return $cell
     }
     set cell $driver
@@ -118,6 +132,7 @@ set group_of [dict create]
 set pairs [dict create]
 set starts_of [dict create]
 set unclassified 0
+set cell_classes {}
 foreach cell $buffers {
   set name [get_full_name $cell]
   set head [get_full_name [chain_head $cell]]
@@ -150,6 +165,7 @@ foreach cell $buffers {
     set class other
   }
   dict incr counts $class
+  lappend cell_classes [list $name $class]
   dict incr pairs "[join $starts +] -> [join $ends +]"
 }
 
@@ -157,6 +173,9 @@ foreach cell $buffers {
 set results [open $::env(HOLD_OUT) w]
 puts $results "level $level"
 puts $results "hold_buffers [llength $buffers]"
+puts $results "hold_inserted $inserted"
+puts $results "hold_resized [expr {[llength $buffers] - $inserted}]"
+puts $results [format "hold_area_um2 %.2f" $area]
 foreach class $classes {
   puts $results [format "%-22s %6d" $class [dict get $counts $class]]
 }
@@ -165,6 +184,9 @@ foreach group $groups {
 }
 foreach pair [lsort [dict keys $pairs]] {
   puts $results [format "path %-40s %6d" $pair [dict get $pairs $pair]]
+}
+foreach entry $cell_classes {
+  puts $results "cell [join $entry]"
 }
 if {$unclassified} {
   puts $results "unclassified $unclassified"
@@ -175,7 +197,7 @@ if {$unclassified} {
 puts $results complete
 close $results
 
-puts "hold buffers on $level: [llength $buffers]"
+puts "hold buffers on $level: [llength $buffers] ($inserted inserted, [format %.1f $area] um2)"
 foreach class $classes {
   puts [format "  %-22s %6d" $class [dict get $counts $class]]
 }
