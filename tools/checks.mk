@@ -165,6 +165,33 @@ hold-classes:
 	done; \
 	exit $$status
 
+# HOLD CELLS BY NEED
+# Each hold cell's worst hold slack less its own delay, over both modes at
+# SS, TT and FF on the final SPEF, against the level's hold margin.
+NEED_RUNS = func:SS func:TT func:FF shift:SS shift:TT shift:FF
+NEED_MARGIN_port = 10
+NEED_MARGIN_top  = 16
+need_run = NEED_DESIGN=$(1) NEED_NETLIST=$(2) NEED_SPEF=$(3) NEED_LIBS="$(call kit_libs,$${corner}) $(4)" \
+  NEED_SDC=constraints/$(1).$$mode.sdc NEED_CLASSES=$(HOLD_DIR)/$(5).txt NEED_OUT=$(HOLD_DIR)/$(5)_$${mode}_$$corner.need \
+  $(STA) -no_splash -exit scripts/hold_need.tcl > $(HOLD_DIR)/$(5)_$${mode}_$$corner.log 2>&1
+
+hold-need: hold-classes
+	status=0; \
+	for run in $(NEED_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; view=$$(case $$corner in SS) echo slow;; TT) echo typical;; *) echo fast;; esac); \
+	  $(call need_run,qos_port,$(HOLD_PORT_NETLIST),$(PORT_FINAL)/6_final.spef,$(MACRO_LIB),port) & \
+	  $(call need_run,qos_regulator,$(HOLD_TOP_NETLIST),$(TOP_FINAL)/6_final.spef,$(PORT_VIEW_DIR)/qos_port_$$view.lib,top) & \
+	done; \
+	wait; \
+	for level in port top; do \
+	  margin=$(NEED_MARGIN_port); [ $$level = top ] && margin=$(NEED_MARGIN_top); \
+	  echo "$$level:"; \
+	  tclsh scripts/hold_need_summary.tcl $(HOLD_DIR)/$$level.txt $$margin \
+	    $$(for run in $(NEED_RUNS); do echo $(HOLD_DIR)/$${level}_$${run%:*}_$${run#*:}.need; done) \
+	    | tee $(HOLD_DIR)/$$level.need.txt || status=1; \
+	done; \
+	exit $$status
+
 # FLAT TIMING
 # Both netlists linked, each partition copy with the partition's parasitics,
 # one session for each corner and mode, four at a time.
