@@ -26,7 +26,7 @@ FLAT_RUNS         = slow:func slow:shift fast:func fast:shift
 MEASURE_DIR       = $(CHECK_DIR)/measures
 
 .PHONY: signoff check-scan check-scan-port check-scan-top check-xprop check-measures check-spares \
-        check-flat check-ir-spread check-virus-ir check-mbist check-cases hold-classes
+        check-flat check-views check-ir-spread check-virus-ir check-mbist check-cases hold-classes
 
 # SCAN SHIFT
 # $(1) folder, $(2) partition netlist, $(3) top netlist, empty for the
@@ -187,6 +187,41 @@ check-flat:
 	tclsh scripts/flat_compare.tcl $(FLAT_DIR) "$(FLAT_RUNS)" $(TOP_SIGNOFF)/report.json \
 	  $(call final_reports,qos_regulator)/final_timing.rpt
 
+# TIMING VIEWS AGAINST FLAT TIMING
+# Each level's hand-off Liberty views at SS and FF against flat timing of the
+# same ports, one session a level and corner, all side by side on one thread
+# each. A run fails when a view promises more than VIEWS_TOLERANCE_PS of slack
+# that flat timing does not have.
+VIEWS_DIR          = $(CHECK_DIR)/views
+VIEWS_HANDOFF      = $(HANDOFF_DIR)
+VIEWS_RUNS         = qos_port:slow qos_port:fast qos_regulator:slow qos_regulator:fast
+VIEWS_TOLERANCE_PS = 5
+
+check-views:
+	mkdir -p $(VIEWS_DIR)
+	status=0; jobs=""; \
+	for run in $(VIEWS_RUNS); do \
+	  level=$${run%:*}; corner=$${run#*:}; \
+	  if [ $$corner = slow ]; then libs="$(flat_libs_slow)"; else libs="$(flat_libs_fast)"; fi; \
+	  rm -f $(VIEWS_DIR)/$${level}_$$corner.txt; \
+	  VIEWS_LEVEL=$$level VIEWS_CORNER=$$corner VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) VIEWS_LIBS="$$libs" \
+	  VIEWS_LIB=$(VIEWS_HANDOFF)/$$level/$${level}_$$corner.lib VIEWS_SDC=constraints/$$level.views.sdc \
+	  VIEWS_PORT_NETLIST=$(PORT_FINAL)/6_final.v VIEWS_PORT_SPEF=$(PORT_FINAL)/6_final.spef \
+	  VIEWS_TOP_NETLIST=$(TOP_FINAL)/6_final.v VIEWS_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_OUT=$(VIEWS_DIR)/$${level}_$$corner.txt \
+	    $(STA) -no_splash -exit scripts/view_timing.tcl > $(VIEWS_DIR)/$${level}_$$corner.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for run in $(VIEWS_RUNS); do \
+	  log=$(VIEWS_DIR)/$${run%:*}_$${run#*:}.log; \
+	  grep -h "^PASS views\|^FAIL views" $$log \
+	    || { echo "FAIL views $${run%:*} $${run#*:}: no verdict, see $$log"; status=1; }; \
+	  grep -q "^FAIL views" $$log && status=1; \
+	  tail -1 $(VIEWS_DIR)/$${run%:*}_$${run#*:}.txt 2> /dev/null | grep -qx complete || status=1; \
+	done; \
+	exit $$status
+
 # TOP IR DROP WITH SPREAD PARTITION CURRENT
 # The sign-off draws each partition's power from one node at its centre. This
 # check spreads it over the top's M7 straps where they cross the partition,
@@ -301,3 +336,9 @@ check-cases:
 	for text in "qos_port_typical.spef is missing" "not the fast corner's" "clock-to-output at fast"; do \
 	  grep -qF "$$text" $(CASE_DIR)/handoff.log || { echo "no '$$text' in $(CASE_DIR)/handoff.log"; exit 1; }; \
 	done
+	tclsh tests/cases/views_setup_arc.tcl $(HANDOFF_DIR)/qos_port/qos_port_slow.lib \
+	  $(CASE_DIR)/views_handoff/qos_port/qos_port_slow.lib
+	$(call expect_failure,FAIL views qos_port slow,$(CASE_DIR)/views.log,$(MAKE) --no-print-directory check-views \
+	  VIEWS_DIR=$(CASE_DIR)/views VIEWS_HANDOFF=$(CASE_DIR)/views_handoff VIEWS_RUNS=qos_port:slow)
+	grep -q "worst cpl_out_ready setup" $(CASE_DIR)/views.log \
+	  || { echo "no 'worst cpl_out_ready setup' in $(CASE_DIR)/views.log"; exit 1; }
