@@ -669,6 +669,157 @@ Some points to note when reading them:
   only, derated by 10% at every corner, and an empty layout, so the GDS holds
   no macro cells.
 
+Timing views against flat timing
+--------------------------------
+
+``make check-views`` compares each level's hand-off Liberty view at SS and
+FF with flat timing of the same ports. One session a level and corner times
+the ports twice under the view's constraints (``LEVEL.views.sdc``) with
+propagated clocks: first the view alone, as one instance of its cell with
+each pin on a top port of the same name, then the final netlist with its
+SPEF (at the top each partition copy by the partition's netlist and SPEF).
+Every input is set at 0 ps against its clock, driven by a
+``BUFx2_ASAP7_75t_R``, and every output drives 10 fF. The clock uncertainty
+is set to zero in both, because the arcs hold none. We read each input's
+setup and hold requirement and each output's late and early clock-to-output.
+
+Both timings count from the edge at the clock port. The view's arcs carry the
+level's insertion delay only while the clock is propagated: with an ideal
+clock the timer takes the view's clock tree path off its arcs, and the two
+would no longer meet.
+
+A view is optimistic where it promises slack that flat timing does not have:
+a smaller setup or hold requirement, a shorter late or a longer early
+clock-to-output. The check fails when a view is optimistic by more than
+5 ps, which is below the top's smallest sign-off margin (hold, +6.0 ps at
+FF in R3), so that an error within it cannot hide a miss at the top. It also
+fails when an input is missing, a port or figure is timed on one side only,
+or a driver with loads has no parasitics.
+
+The table gives, for release 1.2's layouts (commit 0a10db5, run R3), the
+largest difference of each port group and the largest optimism, with the
+figure it is on. A positive number is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - SS, largest
+     - SS, most optimistic
+     - FF, largest
+     - FF, most optimistic
+   * - ``qos_port``
+     - ``req_in``
+     - -13.8 (setup)
+     - +9.2 (hold)
+     - -8.5 (setup)
+     - +7.3 (hold)
+   * - ``qos_port``
+     - ``cpl_out``
+     - -1.2 (setup)
+     - +0.1 (early)
+     - -0.5 (setup)
+     - +0.1 (late)
+   * - ``qos_port``
+     - ``ctl``
+     - -1.0 (hold)
+     - +0.1 (hold)
+     - -1.3 (hold)
+     - +0.1 (hold)
+   * - ``qos_port``
+     - ``ts``
+     - -21.7 (setup)
+     - +6.8 (hold)
+     - -9.7 (setup)
+     - +6.8 (hold)
+   * - ``qos_port``
+     - ``scan``
+     - -0.5 (late)
+     - +0.2 (hold)
+     - -0.2 (late)
+     - +0.1 (hold)
+   * - ``qos_port``
+     - ``link_req``
+     - -0.6 (late)
+     - +0.1 (early)
+     - -0.2 (late)
+     - +0.1 (early)
+   * - ``qos_port``
+     - ``link_cpl``
+     - -10.9 (hold)
+     - +0.1 (hold)
+     - -2.4 (hold)
+     - +0.1 (hold)
+   * - ``qos_port``
+     - ``reset``
+     - +0.2 (hold)
+     - +0.2 (hold)
+     - +0.3 (hold)
+     - +0.3 (hold)
+   * - ``qos_regulator``
+     - ``net_req``
+     - -18.5 (setup)
+     - +15.6 (hold)
+     - -11.4 (setup)
+     - +10.2 (hold)
+   * - ``qos_regulator``
+     - ``net_cpl``
+     - -1.7 (late)
+     - +0.3 (late)
+     - -0.8 (late)
+     - +0.2 (early)
+   * - ``qos_regulator``
+     - ``ahb``
+     - +6.5 (hold)
+     - +6.5 (hold)
+     - +6.5 (hold)
+     - +6.5 (hold)
+   * - ``qos_regulator``
+     - ``scan``
+     - -3.0 (setup)
+     - +2.8 (hold)
+     - -3.4 (setup)
+     - +3.2 (hold)
+   * - ``qos_regulator``
+     - ``link_req``
+     - -2.4 (late)
+     - +0.5 (early)
+     - -1.0 (late)
+     - +0.1 (early)
+   * - ``qos_regulator``
+     - ``link_cpl``
+     - -11.0 (hold)
+     - +0.2 (hold)
+     - -2.6 (hold)
+     - +0.2 (hold)
+   * - ``qos_regulator``
+     - ``reset``
+     - +0.2 (hold)
+     - +0.2 (hold)
+     - +0.1 (hold)
+     - +0.1 (hold)
+
+Both views are optimistic for hold at inputs with a long wire inside the
+level before its first cell, so the check fails at both levels in R3:
+
+* ``qos_port``: 45 ``req_in_desc`` and ``ts_value`` inputs, by up to 9.2 ps
+  at SS and 7.3 ps at FF (``req_in_desc[56]``), each with a pin
+  capacitance of 12.7 fF or more in the view, nearly all of it wire
+* ``qos_regulator``: 78 ``net_req_desc`` inputs and ``ahb_hwrite``, by up to
+  15.6 ps at SS and 10.2 ps at FF (``net_req_desc[501]`` and
+  ``net_req_desc[457]``), each with 10.4 fF or more
+
+A view gives that wire to the driver as a lumped pin capacitance, and its
+arcs start from an ideal ramp at the pin, where flat timing sees the driver
+into the wire's resistance. In a run of the same check with a 20 ps ramp at
+each input instead of a driver, the partition's view was optimistic by at
+most 0.1 ps and the top's by 0.9 ps, so the arcs themselves are right and
+the error lies at the boundary. Until it is mended, the chip should take the
+block's hold margin at these inputs from flat timing (+9.9 ps at FF in R3),
+not from the views. The check takes about 7.5 minutes, four sessions on one
+thread each.
+
 What is not signed off
 ----------------------
 
@@ -699,4 +850,4 @@ sign-off counts a port's minimum delay from the mean register arrival with
 no common-path credit (*Specification*, Hold at the network ports).
 
 The hand-off views themselves are not checked by the sign-off command. The
-top's Liberty views have not been compared with flat timing.
+section on timing views against flat timing gives our own comparison.
