@@ -115,11 +115,11 @@ define final_recipe
 	rm -f $(call reports,$(1),$(3))/final_timing*
 	for run in $(FINAL_RUNS); do \
 	  mode=$${run%%:*}; corner=$${run#*:}; view=$${corner#*:}; corner=$${corner%:*}; blocks="$(2)"; \
-	  REPORT_NETLIST=$(call results,$(1),$(3))/6_final.v REPORT_DESIGN=$(1) \
+	  REPORT_LEFS="$(KIT_LEFS) $(4)" REPORT_DEF=$(call results,$(1),$(3))/6_final.def \
 	  REPORT_SPEF=$(call results,$(1),$(3))/6_final.spef REPORT_SDC=constraints/$(1).$$mode.sdc \
 	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_LIBS="$(call kit_libs,$${corner}) $${blocks//CORNER/$$view}" \
 	  REPORT_OUT=$(call reports,$(1),$(3))/final_timing_$${mode}_$$corner.rpt \
-	    $(STA) -no_splash -exit flow/report_final.tcl > $(call reports,$(1),$(3))/final_timing_$${mode}_$$corner.log 2>&1 & \
+	    $(OPENROAD) -no_splash -threads 2 -exit flow/report_final.tcl > $(call reports,$(1),$(3))/final_timing_$${mode}_$$corner.log 2>&1 & \
 	done; wait
 	for run in $(FINAL_RUNS); do \
 	  mode=$${run%%:*}; corner=$${run#*:}; corner=$${corner%:*}; \
@@ -138,7 +138,8 @@ define views_recipe
 	  corner=$${view%:*}; blocks="$(4)"; \
 	  PLATFORM_DIR=$(KIT_DIR) VIEW_CORNER=$$corner \
 	  VIEW_LIBS="$(call kit_libs,$${view#*:}) $${blocks//CORNER/$${corner/lef/typical}}" \
-	  VIEW_DB=$(call final_results,$(1))/6_final.odb VIEW_SDC=$(3) VIEW_DIR=$(2) VIEW_SPEF=$(5) \
+	  VIEW_DB=$(call final_results,$(1))/6_final.odb VIEW_PARASITICS=$(call final_results,$(1))/6_final.spef \
+	  VIEW_SDC=$(3) VIEW_DIR=$(2) VIEW_SPEF=$(5) \
 	    $(call pnr_run,flow/abstract.tcl) > $(2)/$$corner.log 2>&1 \
 	    || { tail -20 $(2)/$$corner.log; exit 1; }; \
 	done

@@ -75,11 +75,11 @@ if {$::env(VIEW_CORNER) eq "lef"} {
 
 # The constraints hold no driving cell, which write_timing_model would count
 # into every arc. Clocks are propagated through the routed tree, so the
-# clock-to-output arcs carry the block's insertion delay.
+# clock-to-output arcs carry the block's insertion delay. The wires are the
+# final SPEF's, extracted as sign-off extracts them.
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_spef $::env(VIEW_PARASITICS)
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).lib
 
 # The kit has one set of extraction rules, so the parasitics of every corner

@@ -1,13 +1,17 @@
 # TIMING AFTER ROUTING
-# One mode and one corner a session, on the final netlist and SPEF, with
+# One mode and one corner a session, on the final DEF and SPEF, with
 # propagated clocks and port budgets against the routed tree's mean arrival,
-# as sign-off times them. OpenSTA runs it: the router's timer picked another
-# reference register for the port budgets at TT and FF, up to 27 ps later.
+# as sign-off times them. OpenROAD runs it, since the reference register of
+# the port budgets is the one nearest the mean: the router's timer chose
+# others, up to 27 ps later at TT, and OpenSTA on the netlist one 1.2 ps
+# earlier at the top.
 foreach lib $::env(REPORT_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(REPORT_NETLIST)
-link_design $::env(REPORT_DESIGN)
+foreach lef $::env(REPORT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(REPORT_DEF)
 read_spef $::env(REPORT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
