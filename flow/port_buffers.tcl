@@ -66,3 +66,32 @@ foreach bterm $ports {
   $net setDoNotTouch 1
 }
 puts "Port buffers added: $added, port nets kept: [llength $ports]"
+
+# INPUT BUFFERS AT THEIR PINS
+# The buffer of each input on the sides in INPUT_BUFFER_SIDES stands at its
+# pin, so that the wire inside the level is driven by the buffer. A timing
+# view gives the outside driver that wire only as pin capacitance, and where
+# buffers stood 55 to 83 um inside, the views of both levels read hold up to
+# 9 ps (partition) and 16 ps (top) better than flat timing (release 1.2).
+# Detailed placement makes them legal.
+set die [$block getDieArea]
+set moved 0
+foreach bterm $ports {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set box [$bterm getBBox]
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set side north
+  } else {
+    set side south
+  }
+  if {$side ni $::env(INPUT_BUFFER_SIDES)} continue
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+puts "Input buffers placed at their pins: $moved"

@@ -37,6 +37,9 @@ export MAX_ROUTING_LAYER   = M6
 export PLACE_DENSITY       = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/blockages.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_place.tcl
+# Inputs on the west edge have their buffers at their pins
+# (flow/port_buffers.tcl); the east link inputs are short already.
+export INPUT_BUFFER_SIDES  = west
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_def.tcl
 
 include $(LEVEL_DIR)/route.mk

@@ -44,6 +44,12 @@ export MAX_ROUTING_LAYER   = M7
 # PLACEMENT
 export PLACE_DENSITY       = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_place.tcl
+# The network and AHB inputs' buffers stand at their pins on the west edge
+# (flow/port_buffers.tcl). The link inputs on the east edge reach the
+# partitions' pins 16 um away and keep their buffers where placement puts
+# them: at the pins, at either level, they took hold buffers that cost
+# link_req_ready up to 9 ps of setup (runs T25 and T26).
+export INPUT_BUFFER_SIDES  = west
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_def.tcl
 
 include $(LEVEL_DIR)/route.mk
