@@ -16,7 +16,8 @@ KIT_LEFS     = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # Every stage runs through $(STAGE), which redoes it when the content of its
 # inputs changes. The do- targets do the work unconditionally.
-FLOW_COMMON  = tools/tools.mk tools/repair.tcl flow/kit.mk flow/stage.sh flow/repair_hook.tcl
+FLOW_COMMON  = tools/tools.mk tools/repair.tcl flow/kit.mk flow/stage.sh flow/repair_hook.tcl \
+               flow/hold_eco.tcl flow/net_pins.tcl flow/extract.tcl
 
 .PHONY: all synth-port floorplan-port place-port report-port check-port report-top \
         cts-port grt-port route-port final-port views-port \

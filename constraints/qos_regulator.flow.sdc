@@ -15,6 +15,13 @@ source constraints/ocv.sdc
 source constraints/qos_regulator.ports.sdc
 source constraints/qos_regulator.crossings.sdc
 
+# NETWORK REQUEST HOLD
+# Placement and global route read the network requests' long wires to the
+# crossbar's pin stages up to 16 ps slower than extraction does (release 1.3,
+# runs T22 and T23), and their hold then comes out short after routing. Repair
+# asks these inputs for 10 ps more hold than the sign-off modes do.
+set_input_delay {*}$link -min -10 [get_ports {net_req_valid* net_req_desc*}]
+
 # SCAN
 # Placement and repair read this file: scan_en is left free and the chains are
 # timed at the functional clocks, so that shift paths get hold repair and the

@@ -8,19 +8,7 @@ set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAY
 set_global_routing_layer_adjustment $::env(ECO_SIGNAL_LAYERS) 0.25
 set block [ord::get_db_block]
 
-# Pins of each net, by name, before and after the change lists.
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
+source [file join [file dirname [info script]] net_pins.tcl]
 
 set cells_before [llength [$block getInsts]]
 set before [net_pins $block]
@@ -36,18 +24,7 @@ if {[llength [$block getInsts]] != $cells_before} {
   utl::error FLW 950 "ECO: the change lists added or removed cells."
 }
 set after [net_pins $block]
-set changed {}
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    lappend changed $name
-  }
-}
-set removed {}
-foreach name [dict keys $before] {
-  if {![dict exists $after $name]} {
-    lappend removed $name
-  }
-}
+lassign [changed_nets $before $after] changed removed
 if {[llength $changed] == 0 && [llength $removed] == 0} {
   utl::error FLW 951 "ECO: the change lists changed no net."
 }

@@ -24,3 +24,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/repair_hook.tcl
 # hold inside the partition a few ps worse than the partition alone.
 export HOLD_SLACK_MARGIN   = 10
 export SETUP_SLACK_MARGIN  = 0
+
+# ROUTED HOLD TRIM AND REPAIR
+# After detailed routing, on extracted wires, hold buffers with more than
+# ROUTED_TRIM_MARGIN to spare are taken out, and hold is repaired to
+# ROUTED_HOLD_MARGIN (flow/hold_eco.tcl).
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hold_eco.tcl
+export ROUTED_TRIM_MARGIN  = 12
+export ROUTED_HOLD_MARGIN  = 8

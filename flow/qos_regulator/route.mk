@@ -23,12 +23,20 @@ export FLOW_SDC_FILE       = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/clock_layers.tcl
 
 # TIMING REPAIR
-# Hold is repaired 16 ps past the limit. The global route's wires read the
-# network ports' hold up to 12 ps better than extraction does (release 1.3,
-# run T20), and the spine's own paths have no flat-timing loss to cover.
-export HOLD_SLACK_MARGIN   = 16
+# Hold is repaired 10 ps past the limit, and the network requests another
+# 10 ps by the flow's constraints. A margin of 20 ps on every path padded the
+# link inputs into the partitions until they missed setup by 18 ps (run T24).
+export HOLD_SLACK_MARGIN   = 10
 export SETUP_SLACK_MARGIN  = 0
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
+
+# ROUTED HOLD TRIM AND REPAIR
+# After detailed routing, on extracted wires, hold buffers with more than
+# ROUTED_TRIM_MARGIN to spare are taken out, and hold is repaired to
+# ROUTED_HOLD_MARGIN (flow/hold_eco.tcl).
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hold_eco.tcl
+export ROUTED_TRIM_MARGIN  = 8
+export ROUTED_HOLD_MARGIN  = 3
