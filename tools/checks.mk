@@ -167,10 +167,11 @@ hold-classes:
 
 # HOLD CELLS BY NEED
 # Each hold cell's worst hold slack less its own delay, over both modes at
-# SS, TT and FF on the final SPEF, against the level's hold margin.
+# SS, TT and FF on the final SPEF, against the margin that the flow's routed
+# trim keeps (ROUTED_TRIM_MARGIN).
 NEED_RUNS = func:SS func:TT func:FF shift:SS shift:TT shift:FF
-NEED_MARGIN_port = 10
-NEED_MARGIN_top  = 16
+NEED_MARGIN_port = 12
+NEED_MARGIN_top  = 8
 need_run = NEED_DESIGN=$(1) NEED_NETLIST=$(2) NEED_SPEF=$(3) NEED_LIBS="$(call kit_libs,$${corner}) $(4)" \
   NEED_SDC=constraints/$(1).$$mode.sdc NEED_CLASSES=$(HOLD_DIR)/$(5).txt NEED_OUT=$(HOLD_DIR)/$(5)_$${mode}_$$corner.need \
   $(STA) -no_splash -exit scripts/hold_need.tcl > $(HOLD_DIR)/$(5)_$${mode}_$$corner.log 2>&1
