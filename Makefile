@@ -114,11 +114,15 @@ define final_recipe
 	  $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit flow/extract.tcl > $(call reports,$(1),$(3))/final_extract.log 2>&1 \
 	  || { tail -20 $(call reports,$(1),$(3))/final_extract.log; exit 1; }
 	rm -f $(call reports,$(1),$(3))/final_timing*
+	mkdir -p $(TIMING_LIB_DIR)
+	for lib in $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_*_nldm_220123.lib; do \
+	  sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(TIMING_LIB_DIR)/$$(basename $$lib) || exit 1; \
+	done
 	for run in $(FINAL_RUNS); do \
 	  mode=$${run%%:*}; corner=$${run#*:}; view=$${corner#*:}; corner=$${corner%:*}; blocks="$(2)"; \
 	  REPORT_LEFS="$(KIT_LEFS) $(4)" REPORT_DEF=$(call results,$(1),$(3))/6_final.def \
 	  REPORT_SPEF=$(call results,$(1),$(3))/6_final.spef REPORT_SDC=constraints/$(1).$$mode.sdc \
-	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_LIBS="$(call kit_libs,$${corner}) $${blocks//CORNER/$$view}" \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_LIBS="$(call timing_libs,$${corner}) $${blocks//CORNER/$$view}" \
 	  REPORT_OUT=$(call reports,$(1),$(3))/final_timing_$${mode}_$$corner.rpt \
 	    $(OPENROAD) -no_splash -threads 2 -exit flow/report_final.tcl > $(call reports,$(1),$(3))/final_timing_$${mode}_$$corner.log 2>&1 & \
 	done; wait

@@ -33,3 +33,11 @@ SYNTH_DONT_USE := $(FLOW_DONT_USE) SDF*
 # setup repair and repair_design took 3,733 of them as small buffers at the
 # top (release 1.3, run T21).
 HOLD_CELLS     := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+
+# TIMING AFTER ROUTING
+# The final report reads a copy of the sequential Liberty whose clock gate
+# arcs from CLK to GCLK have no when condition. With SE held at 1 in the
+# shift mode the timer passes no rising edge through the kit's ICG, so the
+# registers behind it would go untimed, where sign-off times them.
+TIMING_LIB_DIR := build/liberty
+timing_libs = $(patsubst $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_%,$(TIMING_LIB_DIR)/asap7sc7p5t_SEQ_%,$(call kit_libs,$(1)))
