@@ -54,43 +54,60 @@ proc place_new_cells {placed} {
 }
 
 # TRIM
-# A hold buffer goes if hold through it, less its own delay, keeps
-# ROUTED_TRIM_MARGIN at both corners and setup through it has 10 ps. Only the
-# first buffer of a chain is judged, since the others share its paths.
-read_routed_parasitics trim
-set surplus {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![regexp {^hold\d+$} $name]} continue
-  set driver ""
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [[$iterm getInst] getName]
-    }
-  }
-  if {[regexp {^hold\d+$} $driver]} continue
-  set output [get_pins $name/Y]
-  set delay ""
-  foreach edge [get_timing_edges -from [get_pins $name/A] -to $output] {
-    foreach property {delay_min_rise delay_min_fall} {
-      set value [get_property $edge $property]
-      if {$delay eq "" || $value < $delay} {
-        set delay $value
+# A hold buffer may go if hold through it, less its own delay, keeps
+# ROUTED_TRIM_MARGIN at both corners and setup through it has 10 ps. The
+# buffers of one chain share their paths, so each round takes out at most
+# one of a chain, the one with the most delay, and the next round judges the
+# chain again on the new wires.
+proc chain_head {inst} {
+  while 1 {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-  }
-  if {[get_property $output slack_min] - $delay >= $::env(ROUTED_TRIM_MARGIN)
-      && [get_property $output slack_max] >= 10} {
-    lappend surplus $name
+    if {$driver eq "" || ![regexp {^hold\d+$} [$driver getName]]} {
+      return [$inst getName]
+    }
+    set inst $driver
   }
 }
-set before [net_pins $block]
-global_route -start_incremental
-if {[llength $surplus]} {
+
+for {set round 1} {$round <= $::env(ROUTED_TRIM_ROUNDS)} {incr round} {
+  read_routed_parasitics trim_$round
+  set chosen [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold\d+$} $name]} continue
+    set output [get_pins $name/Y]
+    set delay ""
+    foreach edge [get_timing_edges -from [get_pins $name/A] -to $output] {
+      foreach property {delay_min_rise delay_min_fall} {
+        set value [get_property $edge $property]
+        if {$delay eq "" || $value < $delay} {
+          set delay $value
+        }
+      }
+    }
+    if {[get_property $output slack_min] - $delay < $::env(ROUTED_TRIM_MARGIN)
+        || [get_property $output slack_max] < 10} continue
+    set head [chain_head $inst]
+    if {![dict exists $chosen $head] || [lindex [dict get $chosen $head] 1] < $delay} {
+      dict set chosen $head [list $name $delay]
+    }
+  }
+  set surplus {}
+  foreach entry [dict values $chosen] {
+    lappend surplus [lindex $entry 0]
+  }
+  puts "Routed hold trim, round $round: [llength $surplus] hold buffers taken out"
+  if {![llength $surplus]} break
+  set before [net_pins $block]
+  global_route -start_incremental
   remove_buffers {*}$surplus
+  reroute $before trim
 }
-puts "Routed hold trim: [llength $surplus] hold buffers taken out"
-reroute $before trim
 
 # REPAIR
 read_routed_parasitics repair

@@ -27,8 +27,9 @@ export SETUP_SLACK_MARGIN  = 0
 
 # ROUTED HOLD TRIM AND REPAIR
 # After detailed routing, on extracted wires, hold buffers with more than
-# ROUTED_TRIM_MARGIN to spare are taken out, and hold is repaired to
-# ROUTED_HOLD_MARGIN (flow/hold_eco.tcl).
+# ROUTED_TRIM_MARGIN to spare are taken out in up to ROUTED_TRIM_ROUNDS
+# rounds, and hold is repaired to ROUTED_HOLD_MARGIN (flow/hold_eco.tcl).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hold_eco.tcl
+export ROUTED_TRIM_ROUNDS  = 3
 export ROUTED_TRIM_MARGIN  = 12
 export ROUTED_HOLD_MARGIN  = 8
