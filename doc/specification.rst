@@ -619,28 +619,29 @@ extracted layout of run T4, and the partition's tree is its own measure.
    * - Buffer in front of each partition's clock pin (since release 1.2)
      - 27
      - 15
-   * - Gated branches of the spine beyond the tap trees' skew (58 um spine,
-       run T18)
-     - 30
-     - 15
-   * - Bound on insertion at any ``link_clk`` flop
-     - 600
-     - 360
+   * - Bound on insertion at any ``link_clk`` flop (since release 1.3)
+     - 560
+     - 340
+   * - Aim for the top's own flops (releases 1.0, 1.1 and 1.3)
+     - 540
+     - 330
 
 The skew bound stays at 100 ps over every ``link_clk`` flop of both levels,
 the margin that the partition's west ports keep. Expected skew is the tap
 trees' 15 ps each plus the partition's own 24 ps at SS (17 ps at FF).
 
-Releases 1.0 and 1.1 had a bound of 540 ps (SS) and 330 ps (FF). In the
-58 um spine the crossbar's pin stages spread over more height, and the trees
-behind their clock gates take up to four levels where they took two, which
-the tap trees balance only coarsely: the latest of the top's own flops
-(``u_steer_xbar.g_input[0].u_pin_stage``) arrive 30 ps (SS) and 13 ps (FF)
-after the old bound. A wider clustering diameter for those trees (40 um,
-run T19) moved the latest flop 14 ps earlier but put more than 4,400 of the
-top's flops over 540 ps and cut the flow's hold margin at FF to 3 ps, so the
-trees stay as they are. Sign-off's own measure of the same registers is the
-port skew, which reads 31.8 ps against its 50 ps (T18).
+Releases 1.0 and 1.1 had a bound of 540 ps (SS) and 330 ps (FF), and
+release 1.2 one of 600 ps and 360 ps, after its top's own flops read up to
+568 ps at SS (run T18). That figure came from the router's own extraction.
+On sign-off's extraction the same layout reads 478 to 545 ps, and since
+release 1.3 the flow's final SPEF, and so every own measure, is sign-off's
+(see Flow timing against sign-off in the integration notes). The bound now
+follows from the stages above: 259 ps of trunk to the tap at SS, the
+partition's buffer (27 ps), its own tree (up to 257 ps) and 15 ps for the
+tap tree's skew give 558 ps, and 170, 15, 147 and 8 ps give 340 ps at FF.
+The partitions' flops are the latest of the chip, since the buffer in front
+of each partition adds to its own tree. The top's own flops keep the old aim
+of 540 ps and 330 ps.
 
 Partition clock offset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -753,6 +754,53 @@ above), times the OCV, against a port skew bound that covers less than that.
 
 The top's scan chains keep each clock gate's flops together, so that a shift
 path from one stage to the next mostly stays on one branch of the tree.
+
+Hold margins and hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since release 1.3 hold is padded only to what sign-off needs plus a stated
+margin, and with the kit's hold buffers (HB1xp67 to HB4xp67), which give two
+to four times the delay of a BUFx2 in no more area. Setup repair runs with
+them barred, so that only hold repair places them, and the router's hold
+repair pads no end that already meets its margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin (ps)
+     - Partition
+     - Top
+     - Reason
+   * - Hold repair after the tree and after global routing
+     - 10
+     - 10, and 20 on ``net_req``
+     - covers the estimate: global route reads the network requests' long
+       wires to the pin stages up to 25 ps slower than extraction
+   * - Hold buffer taken out after detailed routing if it leaves at least
+     - 12
+     - 8
+     - keeps the repair margin's intent on extracted wires
+   * - Hold repaired after detailed routing to at least
+     - 8
+     - 3
+     - the partition's own hold reads 4 to 6 ps worse in flat timing of the
+       top; the top's hold is sign-off's own figure
+   * - Sign-off
+     - 0
+     - 0
+     -
+
+The extra 10 ps on the network requests stands in the flow's constraints
+only (``set_input_delay -min -10`` against sign-off's 0). The steps after
+detailed routing (flow/hold_eco.tcl) work on the routed layout extracted as
+sign-off extracts it: they take out, round by round, the hold buffer of each
+chain that keeps the trim margin without it, then repair hold to the routed
+margin, and route again only the nets whose pins changed.
+
+The network ports' need above stays: the hold cells on input ports are the
+top's largest group. The west inputs' buffers stand at their pins (see
+Timing views in the integration notes), so each network bit's wire to its
+pin stage is driven inside the level.
 
 Port budgets
 ------------
