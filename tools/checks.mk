@@ -97,7 +97,7 @@ check-mbist:
 # DEF; clock insertion and skew at the slow and fast corners from each level's
 # SPEF. The limits can be changed on the command line (SLVT_LIMIT_PCT,
 # UTILIZATION_TARGET_PCT, UTILIZATION_TOLERANCE_PCT, CHANNEL_LIMIT_UM,
-# CLOCK_SKEW_LIMIT_PS, CLOCK_INSERTION_LIMIT_PS).
+# CLOCK_SKEW_LIMIT_PS, CLOCK_INSERTION_LIMIT_PS, CLOCK_TOP_INSERTION_LIMIT_PS).
 measure_run = MEASURE_LEVEL=$(1) MEASURE_DEF=$(2) MEASURE_LEFS="$(3)" MEASURE_OUT=$(MEASURE_DIR)/$(1).txt \
   $(OPENROAD) -no_splash -exit -threads 1 scripts/measures.tcl > $(MEASURE_DIR)/$(1).log 2>&1
 
@@ -313,7 +313,7 @@ signoff: top-final $(if $(TOP_ECO_CHANGES),synth-top-eco) macro-lib
 	    "$(MAKE) --no-print-directory check-scan" "$(MAKE) --no-print-directory check-xprop" \
 	    "$(MAKE) --no-print-directory check-mbist" \
 	    "$(MAKE) --no-print-directory check-measures" "$(MAKE) --no-print-directory check-spares" \
-	    "$(MAKE) --no-print-directory check-flat" \
+	    "$(MAKE) --no-print-directory check-flat" "$(MAKE) --no-print-directory hold-need" \
 	    "$(MAKE) --no-print-directory check-ir-spread" "$(MAKE) --no-print-directory check-virus-ir"; do \
 	  echo "== $$step"; \
 	  $$step || { echo "FAILED: $$step"; status=1; }; \
@@ -342,8 +342,9 @@ check-cases:
 	  check-mbist MBIST_REPLACE=rtl/mbist.sv=$(CASE_DIR)/mbist.sv MBIST_DIR=$(CASE_DIR)/mbist)
 	$(call expect_failure,FAIL slvt_share_pct,$(CASE_DIR)/measures.log,$(MAKE) --no-print-directory \
 	  check-measures MEASURE_DIR=$(CASE_DIR)/measures SLVT_LIMIT_PCT=5 UTILIZATION_TARGET_PCT=60 \
-	  CHANNEL_LIMIT_UM=8 CLOCK_SKEW_LIMIT_PS=10 CLOCK_INSERTION_LIMIT_PS=100)
-	for rule in utilization_pct channel_max_um partition_skew_ps chip_link_clk_skew_ps chip_partition_insertion_ps; do \
+	  CHANNEL_LIMIT_UM=8 CLOCK_SKEW_LIMIT_PS=10 CLOCK_INSERTION_LIMIT_PS=100 CLOCK_TOP_INSERTION_LIMIT_PS=100)
+	for rule in utilization_pct channel_max_um partition_skew_ps chip_link_clk_skew_ps chip_partition_insertion_ps \
+	    top_link_clk_insertion_ps; do \
 	  grep -q "^FAIL $$rule" $(CASE_DIR)/measures.log || { echo "no FAIL $$rule in $(CASE_DIR)/measures.log"; exit 1; }; \
 	done
 	$(call expect_failure,FAIL spare_reach_um,$(CASE_DIR)/spares.log,$(MAKE) --no-print-directory check-spares \
@@ -351,6 +352,10 @@ check-cases:
 	tclsh tests/cases/hold_open_buffer.tcl $(PORT_FINAL)/6_final.v $(CASE_DIR)/hold_open_buffer.v
 	$(call expect_failure,FAIL hold,$(CASE_DIR)/hold.log,$(MAKE) --no-print-directory hold-classes \
 	  HOLD_PORT_NETLIST=$(CASE_DIR)/hold_open_buffer.v HOLD_DIR=$(CASE_DIR)/hold)
+	{ cat $(HOLD_DIR)/port.txt; echo "cell hold_missing input_ports"; } > $(CASE_DIR)/hold_need_classes.txt
+	$(call expect_failure,FAIL hold need: no slack for hold_missing,$(CASE_DIR)/hold_need.log,tclsh \
+	  scripts/hold_need_summary.tcl $(CASE_DIR)/hold_need_classes.txt $(NEED_MARGIN_port) \
+	  $(foreach run,$(NEED_RUNS),$(HOLD_DIR)/port_$(subst :,_,$(run)).need))
 	$(call expect_failure,FAIL flat,$(CASE_DIR)/flat.log,$(MAKE) --no-print-directory check-flat \
 	  FLAT_DIR=$(CASE_DIR)/flat FLAT_RUNS=slow:func FLAT_SDC_func=tests/cases/flat_setup_uncertainty.sdc)
 	$(call expect_failure,FAIL ir_spread_VDD_pct,$(CASE_DIR)/ir_spread.log,$(MAKE) --no-print-directory \
