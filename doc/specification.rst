@@ -1223,6 +1223,15 @@ workload is the bench's ``workload`` run: every port and tenant issues back to
 back with random descriptor bits and a new destination permutation every
 cycle, so each cycle one bank of each port is written and another read.
 
+Since release 1.3 each level's power on the workload may not exceed release
+1.2's (21.81 mW for the partition and 190.30 mW for the top, run R3), a goal
+in each level's sign-off configuration. The partition keeps its input
+buffers where placement puts them: with its west inputs' buffers at their
+pins, the buffers drive the wires to the logic, whose switching power then
+counts in the partition, and it read 21.829 mW (run P15). Moving cells with
+150 ps of setup slack to the regular threshold after routing saved only
+0.004 mW of that (run P16).
+
 Scan
 ----
 
