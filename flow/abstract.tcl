@@ -82,8 +82,8 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_PARASITICS)
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).lib
 
-# The kit has one set of extraction rules, so the parasitics of every corner
-# are the same wires.
+# The kit has one set of extraction rules, so every corner's SPEF is the
+# final one. It was read, not extracted here, so it is copied as it stands.
 if {$::env(VIEW_SPEF) ne ""} {
-  write_spef $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).spef
+  file copy -force $::env(VIEW_PARASITICS) $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).spef
 }
