@@ -61,6 +61,12 @@ foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
   if {$pin eq ""} {
     set pin [get_ports -quiet $pattern]
   }
+  # A bit of a bus port is found by its bus name. One that reaches no cell
+  # has no wire, so the extraction writes no net for it.
+  if {$pin eq "" && [set port [get_ports -quiet $name]] ne ""} {
+    if {![llength [get_fanout -from $port -flat -endpoints_only]]} continue
+    set pin $port
+  }
   if {$pin eq ""} {
     lappend unannotated $name
     continue
