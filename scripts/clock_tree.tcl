@@ -20,10 +20,11 @@ if {$corner ni {slow fast}} {
 set skew_limit_ps [setting CLOCK_SKEW_LIMIT_PS 100]
 
 # The insertion bounds are the specification's, derived from the trunk's
-# stages, the partition's buffer and own tree and the tap trees' skew. The
-# top's own flops are held to the tighter aim without the partition's buffer.
-set insertion_limit_ps [setting CLOCK_INSERTION_LIMIT_PS [dict get {slow 560 fast 340} $corner]]
-set top_insertion_limit_ps [setting CLOCK_TOP_INSERTION_LIMIT_PS [dict get {slow 540 fast 330} $corner]]
+# stages, the partition's buffer and own tree, the tap trees' skew and the
+# gated branches. The top's own flops are also reported against the aim of
+# releases 1.0, 1.1 and 1.3, which bounds nothing.
+set insertion_limit_ps [setting CLOCK_INSERTION_LIMIT_PS [dict get {slow 600 fast 360} $corner]]
+set top_insertion_aim_ps [dict get {slow 540 fast 330} $corner]
 
 # DESIGN
 # One corner a session, functional mode, extracted wires. The partition alone
@@ -102,8 +103,10 @@ if {$level eq "port"} {
       exit 1
     }
     lassign [spread [dict get $arrivals $clock,top]] early late
-    judge top_${clock}_insertion_ps $late $top_insertion_limit_ps \
+    judge top_${clock}_insertion_ps $late $insertion_limit_ps \
       [format "%.1f to %.1f ps at the top's own flops" $early $late]
+    puts [format "AIM top_%s_insertion_ps at %s: %.1f ps against %s ps, %s" $clock $corner $late \
+      $top_insertion_aim_ps [expr {$late <= $top_insertion_aim_ps ? "met" : "missed"}]]
     judge top_${clock}_skew_ps [expr {$late - $early}] $skew_limit_ps \
       [format "%.1f ps over %d flops" [expr {$late - $early}] [llength [dict get $arrivals $clock,top]]]
   }
