@@ -97,7 +97,7 @@ check-mbist:
 # DEF; clock insertion and skew at the slow and fast corners from each level's
 # SPEF. The limits can be changed on the command line (SLVT_LIMIT_PCT,
 # UTILIZATION_TARGET_PCT, UTILIZATION_TOLERANCE_PCT, CHANNEL_LIMIT_UM,
-# CLOCK_SKEW_LIMIT_PS, CLOCK_INSERTION_LIMIT_PS, CLOCK_TOP_INSERTION_LIMIT_PS).
+# CLOCK_SKEW_LIMIT_PS, CLOCK_INSERTION_LIMIT_PS).
 measure_run = MEASURE_LEVEL=$(1) MEASURE_DEF=$(2) MEASURE_LEFS="$(3)" MEASURE_OUT=$(MEASURE_DIR)/$(1).txt \
   $(OPENROAD) -no_splash -exit -threads 1 scripts/measures.tcl > $(MEASURE_DIR)/$(1).log 2>&1
 
@@ -122,7 +122,7 @@ check-measures:
 	done; \
 	for job in $$clocks; do wait $$job || status=1; done; \
 	for run in port top clock_port_slow clock_port_fast clock_flat_slow clock_flat_fast; do \
-	  grep -h "^PASS\|^FAIL" $(MEASURE_DIR)/$$run.log; \
+	  grep -h "^PASS\|^FAIL\|^AIM" $(MEASURE_DIR)/$$run.log; \
 	  tail -1 $(MEASURE_DIR)/$$run.txt 2> /dev/null | grep -qx complete \
 	    || { echo "FAIL measures: $$run did not finish, see $(MEASURE_DIR)/$$run.log"; status=1; }; \
 	done; \
@@ -342,7 +342,7 @@ check-cases:
 	  check-mbist MBIST_REPLACE=rtl/mbist.sv=$(CASE_DIR)/mbist.sv MBIST_DIR=$(CASE_DIR)/mbist)
 	$(call expect_failure,FAIL slvt_share_pct,$(CASE_DIR)/measures.log,$(MAKE) --no-print-directory \
 	  check-measures MEASURE_DIR=$(CASE_DIR)/measures SLVT_LIMIT_PCT=5 UTILIZATION_TARGET_PCT=60 \
-	  CHANNEL_LIMIT_UM=8 CLOCK_SKEW_LIMIT_PS=10 CLOCK_INSERTION_LIMIT_PS=100 CLOCK_TOP_INSERTION_LIMIT_PS=100)
+	  CHANNEL_LIMIT_UM=8 CLOCK_SKEW_LIMIT_PS=10 CLOCK_INSERTION_LIMIT_PS=100)
 	for rule in utilization_pct channel_max_um partition_skew_ps chip_link_clk_skew_ps chip_partition_insertion_ps \
 	    top_link_clk_insertion_ps; do \
 	  grep -q "^FAIL $$rule" $(CASE_DIR)/measures.log || { echo "no FAIL $$rule in $(CASE_DIR)/measures.log"; exit 1; }; \
