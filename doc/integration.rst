@@ -221,35 +221,35 @@ and the top 1.9%, so that 1.25 times virus power stays within 3%.
      - Limit
      - Run
    * - ``qos_port``, each copy
-     - 21.81 mW
-     - 31.2 mA
-     - 0.185%
-     - 0.190%
+     - 21.78 mW
+     - 31.1 mA
+     - 0.194%
+     - 0.188%
      - 0.5%
-     - P8, sign-off
+     - R5, sign-off
    * - ``qos_regulator`` with its partitions, sign-off
-     - 190.3 mW
-     - 272 mA
-     - 2.37%
+     - 189.9 mW
+     - 271 mA
+     - 2.36%
      - 2.66%
      - 1.9%
-     - R3, sign-off (open)
+     - R5, sign-off (open)
    * - ``qos_regulator``, partition current spread over the M7 straps
-     - 190.3 mW
-     - 272 mA
-     - 1.189%
-     - 1.163%
+     - 189.9 mW
+     - 271 mA
+     - 1.186%
+     - 1.157%
      - 1.9%
-     - R3, own spread-current check
+     - R5, own spread-current check
    * - whole block at 1.25 times virus power
-     - 237.9 mW
-     - 340 mA
-     - 1.718%
-     - 1.692%
+     - 237.3 mW
+     - 339 mA
+     - 1.725%
+     - 1.682%
      - 3%
-     - R3, own virus check
+     - R5, own virus check
 
-The top's own cells take 15.9 mW of the 190.3 mW. All of these are
+The top's own cells take 15.6 mW of the 189.9 mW (15.9 mW in R3). All of these are
 estimates in part: each macro is counted at the specification's 1.5 mW,
 because the register file has no characterized power, and its timing view is
 typical only.
@@ -257,7 +257,7 @@ typical only.
 .. list-table::
    :header-rows: 1
 
-   * - Worst node (R3)
+   * - Worst node (R3; R5 reads the sign-off and spread figures above)
      - VDD
      - VSS
    * - ``qos_port``
@@ -335,7 +335,7 @@ must be clocked later by the top's insertion delay, because every port budget
 counts from the mean clock arrival at the top's own registers. The figures
 below are the earliest and the latest arrival at the top's clock sinks (min
 and max clock tree path, rising edge, 0 ps slew at the pin), read from the
-Liberty views of the release run R3, which are timed with the views' 5% OCV. A 40 ps slew
+Liberty views of the release run R5, which are timed with the views' 5% OCV. A 40 ps slew
 at the pin adds about 11 ps at SS, 10 ps at TT and 8 ps at FF.
 
 .. list-table::
@@ -347,40 +347,40 @@ at the pin adds about 11 ps at SS, 10 ps at TT and 8 ps at FF.
      - Latest (ps)
    * - ``link_clk``
      - SS
-     - 413.4
-     - 528.0
+     - 408.7
+     - 522.6
    * - ``link_clk``
      - TT
-     - 311.6
-     - 392.6
+     - 320.1
+     - 390.5
    * - ``link_clk``
      - FF
-     - 249.6
-     - 319.3
+     - 264.2
+     - 317.5
    * - ``hclk``
      - SS
-     - 116.8
-     - 124.4
+     - 152.5
+     - 159.5
    * - ``hclk``
      - TT
-     - 87.2
-     - 92.9
+     - 111.4
+     - 117.7
    * - ``hclk``
      - FF
-     - 70.7
-     - 75.6
+     - 87.3
+     - 94.0
 
-Inside each partition the tree from its ``link_clk`` pin takes 163.1 to
-236.8 ps at SS, 129.9 to 169.4 ps at TT and 108.2 to 132.2 ps at FF (the
-partition's views of R3, the same as R2's). The top's ``link_clk`` runs
+Inside each partition the tree from its ``link_clk`` pin takes 167.2 to
+240.7 ps at SS, 134.0 to 173.6 ps at TT and 109.5 to 136.3 ps at FF (the
+partition's views of R5). The top's ``link_clk`` runs
 through a trunk of its own to one tap at each partition's clock pin, and the
 tree builder balances the spine's registers under each tap against the
 partition's pin plus its internal tree. Once the trees stand, a BUFx2 in
 front of each partition's clock pin clocks the partitions about 27 ps (SS)
 after the spine. The *Specification*, section "Clock distribution", derives
-the bounds (600 ps at SS, 360 ps at FF), and the project's own measure of R3
-reads 488.4 to 568.4 ps at the top's flops and 495.6 to 570.5 ps at the
-partitions' flops at SS.
+the bounds (600 ps at SS, 360 ps at FF), and the project's own measure of R5
+reads 483.0 to 564.8 ps at the top's flops and 488.0 to 546.2 ps at the
+partitions' flops at SS, on the same extraction as sign-off's.
 
 Port budgets, drivers and loads
 -------------------------------
@@ -669,6 +669,21 @@ Some points to note when reading them:
   only, derated by 10% at every corner, and an empty layout, so the GDS holds
   no macro cells.
 
+Flow timing against sign-off
+----------------------------
+
+Since release 1.3 the flow times each level's final layout as sign-off
+does. The final SPEF comes from OpenROAD's extraction with the kit's rules
+and the platform's via resistances, and is the same file as sign-off's on
+the same DEF. OpenROAD then times the DEF one mode and corner a session,
+with the committed constraints of that mode and a copy of the sequential
+Liberty in which the clock gates' arcs have no when condition, since with
+SE held at 1 the timer would pass no edge through them. The build's
+``final_timing.rpt`` holds the worst setup and hold slack of every mode and
+corner, and the partition's Liberty views, the flat check and the clock
+measures read the same SPEF. In the release run R5 the two read the same
+worst slack, to 0.1 ps, in every mode and corner of both levels.
+
 Timing views against flat timing
 --------------------------------
 
@@ -800,8 +815,8 @@ figure it is on. A positive number is optimistic.
      - +0.1 (hold)
      - +0.1 (hold)
 
-Both views are optimistic for hold at inputs with a long wire inside the
-level before its first cell, so the check fails at both levels in R3:
+Both views were optimistic for hold at inputs with a long wire inside the
+level before its first cell, so the check failed at both levels in R3:
 
 * ``qos_port``: 45 ``req_in_desc`` and ``ts_value`` inputs, by up to 9.2 ps
   at SS and 7.3 ps at FF (``req_in_desc[56]``), each with a pin
@@ -812,21 +827,28 @@ level before its first cell, so the check fails at both levels in R3:
 
 A view gives that wire to the driver as a lumped pin capacitance, and its
 arcs start from an ideal ramp at the pin, where flat timing sees the driver
-into the wire's resistance. In a run of the same check with a 20 ps ramp at
-each input instead of a driver, the partition's view was optimistic by at
-most 0.1 ps and the top's by 0.9 ps, so the arcs themselves are right and
-the error lies at the boundary. Until it is mended, the chip should take the
-block's hold margin at these inputs from flat timing (+9.9 ps at FF in R3),
-not from the views. The check takes about 7.5 minutes, four sessions on one
-thread each.
+into the wire's resistance. With a 20 ps ramp at each input instead of a
+driver, the partition's view was optimistic by at most 0.1 ps and the top's
+by 0.9 ps, so the arcs themselves are right and the error lies at the
+boundary.
+
+Since release 1.3 the top's west inputs have their buffers at their pins,
+and in the release run R5 the top's views are within +1.1 ps of flat timing
+at SS and +1.0 ps at FF. The partition keeps its buffers where placement
+puts them, because at the pins they drive the wires inside the partition
+and its power rose over its goal (run R4). Its views stay optimistic, by up
+to 11.0 ps at SS (``req_in_desc[54]``) and 8.6 ps at FF (``ts_value[11]``),
+which is open. These inputs are driven by the top's registers with large
+hold slack, and the top's flat check times them on the wires. The check
+takes about 7.5 minutes, four sessions on one thread each.
 
 What is not signed off
 ----------------------
 
-The partition's whole sign-off run in the release run R3 ended in SIGNOFF
-PASS. At the top every check passes but the sign-off's IR drop, which stands
-in ``signoff/pending``, so the run ends in SIGNOFF OPEN and the block is not
-signed off:
+The partition's whole sign-off run in the release run R5 ended in SIGNOFF
+PASS. At the top every check passes but the sign-off's IR
+drop, which stands in ``signoff/pending``, so the run ends in SIGNOFF OPEN
+and the block is not signed off:
 
 .. list-table::
    :header-rows: 1
@@ -836,18 +858,19 @@ signed off:
      - Limit
      - Cause and what stands in
    * - ``qos_regulator:ir``
-     - 2.37% (VDD), 2.66% (VSS) in R3's sign-off
+     - 2.36% (VDD), 2.66% (VSS) in R5's sign-off
      - 1.9%
      - The sign-off command draws each partition's whole power from one node
-       at its centre, where the worst node lies (``u_port7``). The project's
-       own check with the current spread over the top's straps reads 1.189%
-       and 1.163%, and stands in.
+       at its centre, where the worst node lies. The project's own check
+       with the current spread over the top's straps reads 1.186% and 1.157%, and
+       stands in.
 
-The top's setup margin is +18.0 ps at SS and its hold margin +6.0 ps at FF
-(sign-off), and flat timing reads +14.5 ps and +9.9 ps. The top keeps 4,676
-hold buffers, 3,291 of them on input ports (3,245 on ``net_req``), because
-sign-off counts a port's minimum delay from the mean register arrival with
-no common-path credit (*Specification*, Hold at the network ports).
+The top's setup margin is +61.6 ps at SS and its hold margin +6.1 ps at FF
+(sign-off), and flat timing reads +27.3 ps and +6.1 ps. The top keeps 1,986 hold
+cells, 1,785 of them on input ports (1,755 on ``net_req``), because sign-off
+counts a port's minimum delay from the mean register arrival with no
+common-path credit (*Specification*, Hold at the network ports).
 
 The hand-off views themselves are not checked by the sign-off command. The
-section on timing views against flat timing gives our own comparison.
+section on timing views against flat timing gives our own comparison, in
+which the partition's views stay optimistic at two input groups.

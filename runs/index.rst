@@ -294,3 +294,85 @@ cells without macros.
      - 0 and 0 (sign-off routing)
      - 33,429 and 38,522 synthesized cells
      - :doc:`t8_t19_release_1_2`
+   * - P10
+     - ``qos_port``, hold cells in hold repair alone, no slack kept in hand
+     - routed, GDS, sign-off slack
+     - +27.3 / 0 (sign-off)
+     - +22.0 / +8.5 (sign-off)
+     - not read
+     - 0 (router)
+     - 252 hold cells
+     - :doc:`t20_t30_release_1_3`
+   * - T22
+     - ``qos_regulator`` on P10, top margin 16 ps
+     - routed, GDS, sign-off slack
+     - +37.1 / 0 (sign-off)
+     - +1.4 / +1.8 (sign-off)
+     - not read
+     - 0 (router)
+     - 1,559 hold cells
+     - :doc:`t20_t30_release_1_3`
+   * - T24
+     - ``qos_regulator``, inputs buffered at their pins, margin 20 ps
+     - routed, GDS
+     - -17.7 / not read (flow)
+     - +28.8 / +6.2 (flow)
+     - not read
+     - 0 (router)
+     - not read
+     - :doc:`t20_t30_release_1_3`
+   * - T27
+     - ``qos_regulator`` on P13, west inputs buffered at their pins
+     - routed, GDS
+     - +46.2 / 0 (flow)
+     - +0.2 / -4.9 (flow)
+     - not read
+     - 0 (router)
+     - 1,498 hold cells
+     - :doc:`t20_t30_release_1_3`
+   * - T28
+     - ``qos_regulator``, hold repair after detailed routing
+     - routed, GDS
+     - +46.2 / 0 (flow)
+     - +19.9 / +4.3 (flow)
+     - not read
+     - 0 (router)
+     - 1,601 hold cells
+     - :doc:`t20_t30_release_1_3`
+   * - P15
+     - ``qos_port``, routed hold trim and repair
+     - routed, GDS, sign-off slack, clocks, electrical, routing
+     - +20.5 / 0 (sign-off)
+     - +24.9 / +9.7 (sign-off)
+     - not read
+     - 0 (sign-off routing)
+     - 210 hold cells
+     - :doc:`t20_t30_release_1_3`
+   * - T29
+     - ``qos_regulator`` on P15, routed hold trim and repair
+     - routed, GDS, sign-off slack, electrical, routing
+     - +57.4 / 0 (sign-off)
+     - +20.3 / +7.4 (sign-off)
+     - not read
+     - 0 (sign-off routing)
+     - 1,535 hold cells
+     - :doc:`t20_t30_release_1_3`
+   * - T30
+     - ``qos_regulator``, trim over up to three rounds
+     - routed, GDS
+     - +57.4 / 0 (flow)
+     - +20.4 / +7.4 (flow)
+     - not read
+     - 0 (router)
+     - 1,434 hold cells
+     - :doc:`t20_t30_release_1_3`
+   * - R5
+     - both levels, from a clean clone of 3d61421
+     - routed, GDS, whole sign-off at both levels (PASS, OPEN on IR), own
+       checks, hand-off
+     - +27.3 / 0 and +61.6 / 0
+     - +8.5 and +6.1 (worst corner)
+     - not read
+     - 0 and 0 (sign-off routing)
+     - 215 and 1,986 hold cells
+     - :doc:`t20_t30_release_1_3`
