@@ -104,7 +104,7 @@ is sign-off timing with extracted parasitics, 5% OCV and 30 ps setup and
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | as release 1.2 (bench and RTL unchanged but the version field); sign-off coverage and mutants checks passed at both levels | R5 |
 | Planned size | partition about 26,000 instances, top about 16,000 | partition 37,927 cells and macros after routing, top 56,472, block 359,888 (specification, Sizes) | R5 |
 | Spare cells (own targets, derived in the specification) | about 1 to 2% of each level's cells, a cluster near every register of the control logic | partition reach 16.5 um (limit 20), top 31.7 um (limit 40) (own check) | R5 |
-| CI time | about 20 minutes | 866 s on a fresh clone of 6b23691 | commit 6b23691 |
+| CI time | about 20 minutes | 977 s on a fresh clone of 1b2c97e, 9 of 9 passed | commit 1b2c97e |
 
 ## What is closed and what is open
 
