@@ -21,7 +21,8 @@ FLOW_COMMON  = tools/tools.mk tools/repair.tcl flow/kit.mk flow/stage.sh flow/re
 
 .PHONY: all synth-port floorplan-port place-port report-port check-port report-top \
         cts-port grt-port route-port final-port views-port \
-        cts-top grt-top route-top final-top top-final eco-rtl synth-top-eco eco-top \
+        cts-top grt-top route-top final-top top-final port-final eco-rtl synth-top-eco synth-port-eco \
+        eco-port views-port-eco eco-top \
         synth-top floorplan-top place-top ci-flow test-checks figures macro-lib handoff clean
 
 all: report-port check-port top-final
@@ -58,9 +59,10 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = build/flow/$(1)/results/asap7/$(1)/$(or $(2),base)
 reports = build/flow/$(1)/reports/asap7/$(1)/$(or $(2),base)
 
-# Each level's final layout: the partition's base, and the top's base, or its
-# ECO where the release has one (TOP_ECO_CHANGES).
-final_variant = $(if $(and $(filter qos_regulator,$(1)),$(TOP_ECO_CHANGES)),eco,base)
+# Each level's final layout: its base, or its ECO where the release has one
+# (PORT_ECO_CHANGES, TOP_ECO_CHANGES).
+level_eco     = $(if $(filter qos_port,$(1)),$(PORT_ECO_CHANGES),$(TOP_ECO_CHANGES))
+final_variant = $(if $(call level_eco,$(1)),eco,base)
 final_results = $(call results,$(1),$(call final_variant,$(1)))
 final_reports = $(call reports,$(1),$(call final_variant,$(1)))
 
@@ -136,29 +138,32 @@ endef
 # LEF abstract and pin list, then Liberty at SS, TT and FF, each written in a
 # session of its own. $(1) level, $(2) folder, $(3) SDC, $(4) timing views of
 # the blocks it places, with CORNER for slow, typical or fast, $(5) 1 to write
-# each corner's SPEF too
+# each corner's SPEF too, $(6) the layout's results folder
 define views_recipe
 	mkdir -p $(2)
 	for view in lef:TT slow:SS typical:TT fast:FF; do \
 	  corner=$${view%:*}; blocks="$(4)"; \
 	  PLATFORM_DIR=$(KIT_DIR) VIEW_CORNER=$$corner \
 	  VIEW_LIBS="$(call kit_libs,$${view#*:}) $${blocks//CORNER/$${corner/lef/typical}}" \
-	  VIEW_DB=$(call final_results,$(1))/6_final.odb VIEW_PARASITICS=$(call final_results,$(1))/6_final.spef \
+	  VIEW_DB=$(6)/6_final.odb VIEW_PARASITICS=$(6)/6_final.spef \
 	  VIEW_SDC=$(3) VIEW_DIR=$(2) VIEW_SPEF=$(5) \
 	    $(call pnr_run,flow/abstract.tcl) > $(2)/$$corner.log 2>&1 \
 	    || { tail -20 $(2)/$$corner.log; exit 1; }; \
 	done
 endef
 
-# The partition's views for the top.
-PORT_VIEW_DIR = build/flow/qos_port/views
+# The partition's views for the top: the base's, which the top's base is
+# built with, and the final layout's, which the top's ECO is timed with.
+PORT_VIEW_DIR       = build/flow/qos_port/views
+PORT_ECO_VIEW_DIR   = build/flow/qos_port/views-eco
+PORT_FINAL_VIEW_DIR = $(if $(PORT_ECO_CHANGES),$(PORT_ECO_VIEW_DIR),$(PORT_VIEW_DIR))
 
 views-port: final-port
 	$(STAGE) build/flow/qos_port/views.stamp build/flow/qos_port/final.stamp \
 	  flow/abstract.tcl constraints Makefile -- \
 	  $(MAKE) --no-print-directory do-views-port
 do-views-port:
-	$(call views_recipe,qos_port,$(PORT_VIEW_DIR),constraints/qos_port.views.sdc,$(MACRO_LIB),)
+	$(call views_recipe,qos_port,$(PORT_VIEW_DIR),constraints/qos_port.views.sdc,$(MACRO_LIB),,$(call results,qos_port))
 
 floorplan-top: synth-top views-port
 	$(STAGE) build/flow/qos_regulator/floorplan.stamp build/synth/qos_regulator.stamp \
@@ -199,26 +204,29 @@ do-final-top:
 
 # METAL-ONLY ECO
 # A release after the base is a list of patches to a copy of the RTL, model
-# and bench, and a list of layout changes that apply to the top's routed base
-# in the order given here. The changed nets are routed again, and the layout
-# is extracted and streamed out as the flow variant eco.
-ECO_DIR         = build/eco
-# Release 1.2 is a new base and carries no change list or patch. Release 1.1's
-# stand in eco/ at its own commit.
-TOP_ECO_PATCHES =
-TOP_ECO_CHANGES =
-TOP_ECO         = $(call results,qos_regulator,eco)
-TOP_ECO_LOG     = build/flow/qos_regulator/logs/asap7/qos_regulator/eco/6_0_eco.log
+# and bench, and lists of layout changes that apply to each level's routed
+# base in the order given here. The changed nets are routed again, and the
+# layout is extracted and streamed out as the flow variant eco.
+ECO_DIR          = build/eco
+# Release 1.4: STATUS.DROP_SEEN in the partition, and TOP_ID 0x5153_0104.
+# The patches apply in this order.
+ECO_PATCHES      = eco/release_1_4_version.patch eco/drop_seen_rtl.patch eco/drop_seen_model.patch \
+                   eco/drop_seen_bench.patch
+PORT_ECO_CHANGES = eco/drop_seen.tcl
+TOP_ECO_CHANGES  = eco/release_1_4_version.tcl
+PORT_ECO         = $(call results,qos_port,eco)
 
 eco-rtl:
-	$(STAGE) $(ECO_DIR)/source.stamp designs/qos_regulator.json rtl model tb $(TOP_ECO_PATCHES) Makefile -- \
-	  $(MAKE) --no-print-directory do-eco-rtl
+	$(STAGE) $(ECO_DIR)/source.stamp designs/qos_regulator.json designs/qos_port.json rtl model tb \
+	  $(ECO_PATCHES) Makefile -- $(MAKE) --no-print-directory do-eco-rtl
 do-eco-rtl:
 	rm -rf $(ECO_DIR)/source
 	mkdir -p $(ECO_DIR)/source
 	cp -r rtl model tb $(ECO_DIR)/source/
-	for patch in $(TOP_ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR)/source < $$patch || exit 1; done
-	sed -e 's#"\(rtl\|model\|tb\)/#"$(ECO_DIR)/source/\1/#' designs/qos_regulator.json > $(ECO_DIR)/qos_regulator.json
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR)/source < $$patch || exit 1; done
+	for design in qos_regulator qos_port; do \
+	  sed -e 's#"\(rtl\|model\|tb\)/#"$(ECO_DIR)/source/\1/#' designs/$$design.json > $(ECO_DIR)/$$design.json || exit 1; \
+	done
 
 synth-top-eco: eco-rtl
 	$(STAGE) build/synth/qos_regulator_eco.stamp $(ECO_DIR)/source.stamp constraints \
@@ -226,26 +234,58 @@ synth-top-eco: eco-rtl
 do-synth-top-eco:
 	$(call synth_recipe,qos_regulator,qos_port,build/synth/qos_regulator_eco,$(ECO_DIR)/qos_regulator.json)
 
-# The top's final layout, with the release's ECO if it has one.
-TOP_FINAL_STAMP = build/flow/qos_regulator/$(if $(TOP_ECO_CHANGES),eco,final).stamp
+synth-port-eco: eco-rtl
+	$(STAGE) build/synth/qos_port_eco.stamp $(ECO_DIR)/source.stamp constraints \
+	  tools/synth.tcl flow/file_list.tcl Makefile $(FLOW_COMMON) -- $(MAKE) --no-print-directory do-synth-port-eco
+do-synth-port-eco:
+	$(call synth_recipe,qos_port,,build/synth/qos_port_eco,$(ECO_DIR)/qos_port.json)
+
+# Each level's final layout, with the release's ECO if it has one. The
+# partition's ECO comes with its own views, which the top's ECO is timed with.
+PORT_FINAL_STAMP = build/flow/qos_port/$(if $(PORT_ECO_CHANGES),views-eco,final).stamp
+TOP_FINAL_STAMP  = build/flow/qos_regulator/$(if $(TOP_ECO_CHANGES),eco,final).stamp
+port-final: $(if $(PORT_ECO_CHANGES),views-port-eco,final-port)
 top-final: $(if $(TOP_ECO_CHANGES),eco-top,final-top)
 
-eco-top: final-top
+# $(1) level, $(2) its change lists, $(3) signal layers, $(4) clock layers
+define eco_recipe
+	rm -rf $(call results,$(1),eco) $(call reports,$(1),eco)
+	mkdir -p $(call results,$(1),eco) $(call reports,$(1),eco) build/flow/$(1)/logs/asap7/$(1)/eco
+	PLATFORM_DIR=$(KIT_DIR) ECO_BASE_DB=$(call results,$(1))/6_final.odb ECO_CHANGES="$(2)" \
+	ECO_SIGNAL_LAYERS=$(3) ECO_CLOCK_LAYERS=$(4) ECO_BOTTOM_LAYER=$(firstword $(subst -, ,$(3))) \
+	ECO_TOP_LAYER=$(lastword $(subst -, ,$(3))) \
+	ECO_REPORTS=$(call reports,$(1),eco) ECO_OUT=$(call results,$(1),eco)/6_1_fill.odb \
+	  $(call pnr_run,flow/eco.tcl) > build/flow/$(1)/logs/asap7/$(1)/eco/6_0_eco.log 2>&1 \
+	  || { tail -20 build/flow/$(1)/logs/asap7/$(1)/eco/6_0_eco.log; exit 1; }
+	grep "^ECO" build/flow/$(1)/logs/asap7/$(1)/eco/6_0_eco.log
+	cp $(call results,$(1))/5_route.sdc $(call results,$(1))/6_1_fill.sdc $(call results,$(1),eco)/
+	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+endef
+
+eco-port: final-port
+	@test -n "$(PORT_ECO_CHANGES)" || { echo "eco-port: this release has no change list"; exit 1; }
+	$(STAGE) build/flow/qos_port/eco.stamp build/flow/qos_port/final.stamp $(PORT_ECO_CHANGES) \
+	  flow/eco.tcl flow/gds_pins.py flow/report_final.tcl flow/extract.tcl $(PORT_ROUTE) -- \
+	  $(MAKE) --no-print-directory do-eco-port
+do-eco-port:
+	$(call eco_recipe,qos_port,$(PORT_ECO_CHANGES),M2-M6,M4-M6)
+	$(call final_recipe,qos_port,$(MACRO_LIB),eco,$(MACRO_LEF))
+
+views-port-eco: eco-port
+	$(STAGE) build/flow/qos_port/views-eco.stamp build/flow/qos_port/eco.stamp \
+	  flow/abstract.tcl constraints Makefile -- \
+	  $(MAKE) --no-print-directory do-views-port-eco
+do-views-port-eco:
+	$(call views_recipe,qos_port,$(PORT_ECO_VIEW_DIR),constraints/qos_port.views.sdc,$(MACRO_LIB),,$(PORT_ECO))
+
+eco-top: final-top port-final
 	@test -n "$(TOP_ECO_CHANGES)" || { echo "eco-top: this release has no change list"; exit 1; }
-	$(STAGE) build/flow/qos_regulator/eco.stamp build/flow/qos_regulator/final.stamp $(TOP_ECO_CHANGES) \
-	  flow/eco.tcl flow/qos_regulator/final_rc.tcl flow/gds_pins.py flow/report_final.tcl flow/extract.tcl $(TOP_ROUTE) -- \
-	  $(MAKE) --no-print-directory do-eco-top
+	$(STAGE) build/flow/qos_regulator/eco.stamp build/flow/qos_regulator/final.stamp $(PORT_FINAL_STAMP) \
+	  $(TOP_ECO_CHANGES) flow/eco.tcl flow/qos_regulator/final_rc.tcl flow/gds_pins.py flow/report_final.tcl \
+	  flow/extract.tcl $(TOP_ROUTE) -- $(MAKE) --no-print-directory do-eco-top
 do-eco-top:
-	rm -rf $(TOP_ECO) $(call reports,qos_regulator,eco)
-	mkdir -p $(TOP_ECO) $(call reports,qos_regulator,eco) $(dir $(TOP_ECO_LOG))
-	PLATFORM_DIR=$(KIT_DIR) ECO_BASE_DB=$(call results,qos_regulator)/6_final.odb ECO_CHANGES="$(TOP_ECO_CHANGES)" \
-	ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M7 \
-	ECO_REPORTS=$(call reports,qos_regulator,eco) ECO_OUT=$(TOP_ECO)/6_1_fill.odb \
-	  $(call pnr_run,flow/eco.tcl) > $(TOP_ECO_LOG) 2>&1 || { tail -20 $(TOP_ECO_LOG); exit 1; }
-	grep "^ECO:" $(TOP_ECO_LOG)
-	cp $(call results,qos_regulator)/5_route.sdc $(call results,qos_regulator)/6_1_fill.sdc $(TOP_ECO)/
-	$(call orfs,qos_regulator) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	$(call final_recipe,qos_regulator,$(PORT_VIEW_DIR)/qos_port_CORNER.lib,eco,$(PORT_VIEW_DIR)/qos_port.lef)
+	$(call eco_recipe,qos_regulator,$(TOP_ECO_CHANGES),M2-M7,M4-M7)
+	$(call final_recipe,qos_regulator,$(PORT_FINAL_VIEW_DIR)/qos_port_CORNER.lib,eco,$(PORT_VIEW_DIR)/qos_port.lef)
 
 # HAND-OFF
 # Each level's routed database with the flow's constraints, DEF, GDS and
@@ -264,7 +304,7 @@ define handoff_recipe
 	cp $(call final_results,$(1))/6_final.def $(HANDOFF_DIR)/$(1)/$(1).def
 	cp $(call final_results,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
 	cp $(call final_results,$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	$(call views_recipe,$(1),$(HANDOFF_DIR)/$(1),constraints/$(1).views.sdc,$(2),1)
+	$(call views_recipe,$(1),$(HANDOFF_DIR)/$(1),constraints/$(1).views.sdc,$(2),1,$(call final_results,$(1)))
 	for mode in func shift; do \
 	  blocks="$(2)"; \
 	  PLATFORM_DIR=$(KIT_DIR) MODE_DB=$(call final_results,$(1))/6_final.odb MODE_SDC=constraints/$(1).$$mode.sdc \
@@ -275,14 +315,14 @@ define handoff_recipe
 	done
 endef
 
-handoff: final-port top-final
-	$(STAGE) $(HANDOFF_DIR)/handoff.stamp build/flow/qos_port/final.stamp $(TOP_FINAL_STAMP) \
+handoff: port-final top-final
+	$(STAGE) $(HANDOFF_DIR)/handoff.stamp $(PORT_FINAL_STAMP) $(TOP_FINAL_STAMP) \
 	  build/flow/qos_port/views.stamp flow/abstract.tcl flow/mode_sdc.tcl constraints Makefile -- \
 	  $(MAKE) --no-print-directory do-handoff
 	$(MAKE) --no-print-directory check-handoff || { rm -f $(HANDOFF_DIR)/handoff.stamp; exit 1; }
 do-handoff:
 	$(call handoff_recipe,qos_port,$(MACRO_LIB))
-	$(call handoff_recipe,qos_regulator,$(PORT_VIEW_DIR)/qos_port_CORNER.lib)
+	$(call handoff_recipe,qos_regulator,$(PORT_FINAL_VIEW_DIR)/qos_port_CORNER.lib)
 
 # Timing at the slow and fast corners in the functional mode, and a picture.
 # $(1) level, $(2) its own views of hardened blocks: Liberty at SS, at FF, LEF
@@ -326,7 +366,7 @@ figure = VIEW_LEFS="$(KIT_LEFS) $(2)" VIEW_DEF=$(call final_results,$(1))/6_fina
   VIEW_IMAGE=doc/figures/$(1)_final.png QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) -no_splash -exit flow/picture.tcl > $(call final_reports,$(1))/final_picture.log 2>&1
 
-figures: top-final
+figures: port-final top-final
 	$(call figure,qos_port,$(MACRO_LEF))
 	$(call figure,qos_regulator,$(PORT_VIEW_DIR)/qos_port.lef)
 

@@ -1,10 +1,9 @@
-include = "signoff/qos_port.limits.toml"
-design = "designs/qos_port.json"
+include = ["signoff/qos_port.limits.toml", "signoff/qos_port.$variant.toml"]
+name = "qos_port-$variant"
 
-[files]
-synth = "build/synth/qos_port/qos_port.v"
-def = "build/flow/qos_port/results/asap7/qos_port/base/6_final.def"
-gds = "build/flow/qos_port/results/asap7/qos_port/base/6_final.gds"
+# The base layout, or with -D variant=eco the release's metal-only ECO of it
+[vars]
+variant = "base"
 
 [[mode]]
 name = "func"
@@ -13,11 +12,6 @@ sdc = ["constraints/qos_port.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/qos_port.shift.sdc"]
-
-# Power on the workload at no more than release 1.2's (run R3)
-[[goal]]
-figure = "power_mw"
-max = 21.81
 
 # Partition budgets, from the top's wires (specification, Port budgets)
 [[timing.port]]

@@ -70,12 +70,6 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[macro]]
-name = "qos_port"
-lef = "build/flow/qos_port/views/qos_port.lef"
-gds = "build/flow/qos_port/results/asap7/qos_port/base/6_final.gds"
-lib = { slow = "build/flow/qos_port/views/qos_port_slow.lib", typical = "build/flow/qos_port/views/qos_port_typical.lib", fast = "build/flow/qos_port/views/qos_port_fast.lib" }
-
-[[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.sv"]
 # The platform's view without its placeholder clock-pin energy, made by
