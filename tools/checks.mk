@@ -6,8 +6,9 @@ SIM           := poppy
 SIM_THREADS   := 4
 STA           := sta
 CELL_MODEL_DIR = $(KIT_DIR)/verilog/stdcell
-PORT_FINAL     = $(call results,qos_port)
+PORT_FINAL     = $(call final_results,qos_port)
 TOP_FINAL      = $(call final_results,qos_regulator)
+PORT_SIGNOFF   = build/signoff/qos_port-$(call final_variant,qos_port)
 TOP_SIGNOFF    = build/signoff/qos_regulator-$(call final_variant,qos_regulator)
 PORT_VIEW_LEF  = $(PORT_VIEW_DIR)/qos_port.lef
 
@@ -58,12 +59,15 @@ check-scan-top:
 check-scan: check-scan-port check-scan-top
 
 # UNKNOWNS AFTER RESET
-# The RTL top in four states, with the kit's models of the clock gate and the
-# tie cells. XPROP_REPLACE takes FILE=COPY pairs that swap an RTL file for an
-# edited copy.
-check-xprop:
+# The RTL top of the release (with its ECO patches) in four states, with the
+# kit's models of the clock gate and the tie cells. XPROP_REPLACE takes
+# FILE=COPY pairs that swap an RTL file for an edited copy.
+XPROP_DESIGN = $(if $(ECO_PATCHES),$(ECO_DIR)/qos_regulator.json,designs/qos_regulator.json)
+RELEASE_RTL  = $(if $(ECO_PATCHES),$(ECO_DIR)/source/rtl,rtl)
+
+check-xprop: $(if $(ECO_PATCHES),eco-rtl)
 	mkdir -p $(XPROP_DIR)
-	tclsh flow/file_list.tcl designs/qos_regulator.json > $(XPROP_DIR)/rtl.f
+	tclsh flow/file_list.tcl $(XPROP_DESIGN) > $(XPROP_DIR)/rtl.f
 	{ sed $(foreach pair,$(XPROP_REPLACE),-e 's|^$(word 1,$(subst =, ,$(pair)))$$|$(word 2,$(subst =, ,$(pair)))|') \
 	    -e '' $(XPROP_DIR)/rtl.f; \
 	  echo rtl/macro/fakeregfile_128x64.sv; \
@@ -76,11 +80,14 @@ check-xprop:
 	grep "^xprop: no control output unknown" $(XPROP_DIR)/xprop.log
 
 # MEMORY TEST WITH PLANTED FAULTS
-# The partition's RTL with the macro model swapped for one that takes a fault
-# from the testbench. MBIST_REPLACE swaps RTL files as XPROP_REPLACE does.
-check-mbist:
+# The partition's RTL of the release (with its ECO patches) with the macro
+# model swapped for one that takes a fault from the testbench. MBIST_REPLACE
+# swaps RTL files as XPROP_REPLACE does.
+MBIST_DESIGN = $(if $(ECO_PATCHES),$(ECO_DIR)/qos_port.json,designs/qos_port.json)
+
+check-mbist: $(if $(ECO_PATCHES),eco-rtl)
 	mkdir -p $(MBIST_DIR)
-	tclsh flow/file_list.tcl designs/qos_port.json > $(MBIST_DIR)/rtl.f
+	tclsh flow/file_list.tcl $(MBIST_DESIGN) > $(MBIST_DIR)/rtl.f
 	{ echo tests/checks/macro_fault_pkg.sv; \
 	  sed $(foreach pair,$(MBIST_REPLACE),-e 's|^$(word 1,$(subst =, ,$(pair)))$$|$(word 2,$(subst =, ,$(pair)))|') \
 	    -e '' $(MBIST_DIR)/rtl.f; \
@@ -157,7 +164,7 @@ hold-classes:
 	rm -f $(HOLD_DIR)/*.txt
 	status=0; \
 	$(call hold_run,port,$(HOLD_PORT_NETLIST),$(MACRO_LIB)) || status=1; \
-	$(call hold_run,top,$(HOLD_TOP_NETLIST),$(PORT_VIEW_DIR)/qos_port_fast.lib) || status=1; \
+	$(call hold_run,top,$(HOLD_TOP_NETLIST),$(PORT_FINAL_VIEW_DIR)/qos_port_fast.lib) || status=1; \
 	for level in port top; do \
 	  grep -h "^FAIL\|^hold buffers\|^  " $(HOLD_DIR)/$$level.log; \
 	  tail -1 $(HOLD_DIR)/$$level.txt 2> /dev/null | grep -qx complete \
@@ -181,7 +188,7 @@ hold-need: hold-classes
 	for run in $(NEED_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; view=$$(case $$corner in SS) echo slow;; TT) echo typical;; *) echo fast;; esac); \
 	  $(call need_run,qos_port,$(HOLD_PORT_NETLIST),$(PORT_FINAL)/6_final.spef,$(MACRO_LIB),port) & \
-	  $(call need_run,qos_regulator,$(HOLD_TOP_NETLIST),$(TOP_FINAL)/6_final.spef,$(PORT_VIEW_DIR)/qos_port_$$view.lib,top) & \
+	  $(call need_run,qos_regulator,$(HOLD_TOP_NETLIST),$(TOP_FINAL)/6_final.spef,$(PORT_FINAL_VIEW_DIR)/qos_port_$$view.lib,top) & \
 	done; \
 	wait; \
 	for level in port top; do \
@@ -259,7 +266,7 @@ SPREAD_DIR       = $(CHECK_DIR)/ir_spread
 SPREAD_LIMIT_PCT = 1.9
 SPREAD_DEF       = $(TOP_FINAL)/6_final.def
 spread_run = PLATFORM_DIR=$(KIT_DIR) SPREAD_NET=$(1) SPREAD_LIMIT_PCT=$(SPREAD_LIMIT_PCT) \
-  SPREAD_PARTITION_MW=$$(python3 scripts/virus_ir.py --power build/signoff/qos_port/report.json) \
+  SPREAD_PARTITION_MW=$$(python3 scripts/virus_ir.py --power $(PORT_SIGNOFF)/report.json) \
   SPREAD_LEFS="$(KIT_LEFS) $(KIT_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef $(PORT_VIEW_LEF) $(MACRO_LEF)" \
   SPREAD_DEF=$(SPREAD_DEF) SPREAD_POWER=$(TOP_SIGNOFF)/power/instances.tsv \
   SPREAD_SOURCES=signoff/qos_regulator.toml SPREAD_DIR=$(SPREAD_DIR) SPREAD_OUT=$(SPREAD_DIR)/$(1).txt \
@@ -283,7 +290,7 @@ check-ir-spread:
 # partition's from its sign-off run, the top's from the check above. The
 # limit can be changed on the command line (VIRUS_LIMIT_PCT).
 VIRUS_LIMIT_PCT = 3.0
-VIRUS_PORT      = build/signoff/qos_port/report.json
+VIRUS_PORT      = $(PORT_SIGNOFF)/report.json
 
 check-virus-ir:
 	python3 scripts/virus_ir.py $(VIRUS_PORT) $(SPREAD_DIR) $(VIRUS_LIMIT_PCT)
@@ -299,17 +306,19 @@ check-handoff:
 	python3 scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_LEVELS)
 
 # SIGN-OFF
-# The partition and the top's base through the sign-off command, and the
-# top's release ECO where there is one, then every check above on the final
-# layouts. All of them run, and the target fails if any one failed.
-# SIGNOFF_FLAGS passes options to the command, such as --record.
+# Each level's base through the sign-off command, and its release ECO where
+# there is one, then every check above on the final layouts. All of them run,
+# and the target fails if any one failed. SIGNOFF_FLAGS passes options to the
+# command, such as --record.
 SIGNOFF_FLAGS =
-SIGNOFF_ECO   = $(if $(TOP_ECO_CHANGES),"signoff run signoff/qos_regulator.toml -D variant=eco $(SIGNOFF_FLAGS)")
+SIGNOFF_RUNS  = "signoff run signoff/qos_port.toml $(SIGNOFF_FLAGS)" \
+  $(if $(PORT_ECO_CHANGES),"signoff run signoff/qos_port.toml -D variant=eco $(SIGNOFF_FLAGS)") \
+  "signoff run signoff/qos_regulator.toml $(SIGNOFF_FLAGS)" \
+  $(if $(TOP_ECO_CHANGES),"signoff run signoff/qos_regulator.toml -D variant=eco $(SIGNOFF_FLAGS)")
 
-signoff: top-final $(if $(TOP_ECO_CHANGES),synth-top-eco) macro-lib
+signoff: top-final port-final $(if $(PORT_ECO_CHANGES),synth-port-eco) $(if $(TOP_ECO_CHANGES),synth-top-eco) macro-lib
 	@status=0; \
-	for step in "signoff run signoff/qos_port.toml $(SIGNOFF_FLAGS)" \
-	    "signoff run signoff/qos_regulator.toml $(SIGNOFF_FLAGS)" $(SIGNOFF_ECO) \
+	for step in $(SIGNOFF_RUNS) \
 	    "$(MAKE) --no-print-directory check-scan" "$(MAKE) --no-print-directory check-xprop" \
 	    "$(MAKE) --no-print-directory check-mbist" \
 	    "$(MAKE) --no-print-directory check-measures" "$(MAKE) --no-print-directory check-spares" \
@@ -336,10 +345,10 @@ check-cases:
 	  SCAN_PORT_NETLIST=$(CASE_DIR)/scan_skip_stage.v SCAN_DIR=$(CASE_DIR)/scan)
 	tclsh tests/cases/xprop_link_valid_unreset.tcl rtl/egress.sv $(CASE_DIR)/egress.sv
 	$(call expect_failure,control outputs unknown after reset,$(CASE_DIR)/xprop.log,$(MAKE) --no-print-directory \
-	  check-xprop XPROP_REPLACE=rtl/egress.sv=$(CASE_DIR)/egress.sv XPROP_DIR=$(CASE_DIR)/xprop)
+	  check-xprop XPROP_REPLACE=$(RELEASE_RTL)/egress.sv=$(CASE_DIR)/egress.sv XPROP_DIR=$(CASE_DIR)/xprop)
 	tclsh tests/cases/mbist_read_issue_low.tcl rtl/mbist.sv $(CASE_DIR)/mbist.sv
 	$(call expect_failure,not detected (MBIST_STATUS 00000001),$(CASE_DIR)/mbist.log,$(MAKE) --no-print-directory \
-	  check-mbist MBIST_REPLACE=rtl/mbist.sv=$(CASE_DIR)/mbist.sv MBIST_DIR=$(CASE_DIR)/mbist)
+	  check-mbist MBIST_REPLACE=$(RELEASE_RTL)/mbist.sv=$(CASE_DIR)/mbist.sv MBIST_DIR=$(CASE_DIR)/mbist)
 	$(call expect_failure,FAIL slvt_share_pct,$(CASE_DIR)/measures.log,$(MAKE) --no-print-directory \
 	  check-measures MEASURE_DIR=$(CASE_DIR)/measures SLVT_LIMIT_PCT=5 UTILIZATION_TARGET_PCT=60 \
 	  CHANNEL_LIMIT_UM=8 CLOCK_SKEW_LIMIT_PS=10 CLOCK_INSERTION_LIMIT_PS=100)
@@ -360,7 +369,7 @@ check-cases:
 	  FLAT_DIR=$(CASE_DIR)/flat FLAT_RUNS=slow:func FLAT_SDC_func=tests/cases/flat_setup_uncertainty.sdc)
 	$(call expect_failure,FAIL ir_spread_VDD_pct,$(CASE_DIR)/ir_spread.log,$(MAKE) --no-print-directory \
 	  check-ir-spread SPREAD_DIR=$(CASE_DIR)/ir_spread SPREAD_LIMIT_PCT=0.1)
-	python3 tests/cases/virus_ir_drop.py build/signoff/qos_port/report.json $(CASE_DIR)/virus_ir_port.json
+	python3 tests/cases/virus_ir_drop.py $(PORT_SIGNOFF)/report.json $(CASE_DIR)/virus_ir_port.json
 	$(call expect_failure,FAIL virus_ir_VDD_pct,$(CASE_DIR)/virus_ir.log,$(MAKE) --no-print-directory \
 	  check-virus-ir VIRUS_PORT=$(CASE_DIR)/virus_ir_port.json)
 	python3 tests/cases/handoff_fast_view.py $(HANDOFF_DIR)/qos_port $(CASE_DIR)/handoff/qos_port
