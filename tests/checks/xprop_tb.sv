@@ -101,6 +101,7 @@ module xprop_tb;
   // TRAFFIC SEEN
   int issued = 0;
   int watched = 0;
+  logic [31:0] status_read;
   always @(negedge link_clk) begin
     if (watching) begin
       issued += $countones(link_req_valid & link_req_ready);
@@ -144,24 +145,28 @@ module xprop_tb;
       net_req_valid = net_req_valid & ~taken;
     end
 
+    // The read of partition 0's STATUS must return known bits.
     @(negedge hclk);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
-    ahb_haddr = 16'h0000;
+    ahb_haddr = 16'h0004;
     @(negedge hclk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     while (ahb_hreadyout !== 1'b1) @(negedge hclk);
+    status_read = ahb_hrdata;
 
     repeat (WATCHED_CYCLES - DRAIN_CYCLES - 16) @(posedge link_clk);
-    if (unknown_link != 0 || unknown_fabric != 0) begin
+    if ($isunknown(status_read)) begin
+      $error("STATUS of partition 0 reads %h after reset", status_read);
+    end else if (unknown_link != 0 || unknown_fabric != 0) begin
       $error("control outputs unknown after reset: %0d link_clk cycles, %0d hclk cycles",
              unknown_link, unknown_fabric);
     end else if (issued != 8) begin
       $error("%0d descriptors issued, 8 expected", issued);
     end else begin
-      $display("xprop: no control output unknown in %0d link_clk cycles after reset, %0d descriptors issued",
-               watched, issued);
+      $display("xprop: no control output unknown in %0d link_clk cycles after reset, %0d descriptors issued, STATUS %h",
+               watched, issued, status_read);
     end
     $finish;
   end
