@@ -213,6 +213,7 @@ ECO_DIR          = build/eco
 ECO_PATCHES      = eco/release_1_4_version.patch eco/drop_seen_rtl.patch eco/drop_seen_model.patch \
                    eco/drop_seen_bench.patch
 PORT_ECO_CHANGES = eco/drop_seen.tcl
+PORT_ECO_NAMES   = eco/drop_seen.names
 TOP_ECO_CHANGES  = eco/release_1_4_version.tcl
 PORT_ECO         = $(call results,qos_port,eco)
 
