@@ -531,7 +531,11 @@ sequence of single transfers.
 
 A link-side access crosses into ``link_clk`` by a four-phase request and
 acknowledge with held address and data, so it takes several ``hclk`` wait
-states. While the link domain is in reset (``TOP_STATUS.LINK_RESET`` set) a
+states. Reads and writes take the same path: while the two clocks keep the
+same phase to each other, every access whose address phase the slave takes
+at a given ``hclk`` edge reaches the partition's ``ctl_req_valid`` the same
+number of ``link_clk`` cycles later, whether it reads or writes. That number changes
+by one where the phase moves across the synchronizer's sampling edge. While the link domain is in reset (``TOP_STATUS.LINK_RESET`` set) a
 link-side access ends with an ERROR response without wait for the link side
 and has no effect. Within a partition, an offset that names no register reads
 as zero and ignores writes, with an OKAY response.
@@ -562,9 +566,10 @@ Top registers (``haddr[15:12] = 8``)
      - ``TOP_ID``
      - hclk
      - RO
-     - 0x5153_0103
-     - block identifier (bits 31:16, 0x5153) and release (bits 15:0): 0x0103
-       in release 1.2, 0x0101 in release 1.1, 0x0100 in release 1.0
+     - 0x5153_0104
+     - block identifier (bits 31:16, 0x5153) and release (bits 15:0): 0x0104
+       in release 1.4, 0x0103 in release 1.3, 0x0102 in release 1.2, 0x0101
+       in release 1.1, 0x0100 in release 1.0
    * - 0x004
      - ``TOP_STATUS``
      - hclk
@@ -606,9 +611,10 @@ Partition registers (``haddr[15:12] = p``)
        raised to 256
    * - 0x004
      - ``STATUS``
-     - RO
+     - RO, bit 2 W1C
      - 0x1
-     - bit 0 ``DRAIN``, bit 1 ``MBIST_BUSY``, bits 15:8 tags outstanding
+     - bit 0 ``DRAIN``, bit 1 ``MBIST_BUSY``, bit 2 ``DROP_SEEN`` (see Drop
+       status), bits 15:8 tags outstanding
    * - 0x008
      - ``ISSUE_COUNT``
      - RO
@@ -757,6 +763,35 @@ A settings write and a pick, completion or window update of the same tenant
 in the same cycle both take effect: the write lands on the settings, and the
 state update uses the old settings in that cycle. A ``WINDOW`` write wins over
 an epoch update of that tenant in the same cycle or already in flight.
+
+Drop status
+~~~~~~~~~~~
+
+``STATUS.DROP_SEEN`` (bit 2) tells software that a completion was dropped
+since it last cleared the bit, without keeping the last ``DROP_COUNT``. It
+is new in release 1.4; earlier releases read bit 2 as zero.
+
+* The bit is set at the clock edge at which ``DROP_COUNT`` counts a dropped
+  completion, and holds until it is cleared.
+* A write to ``STATUS`` with bit 2 of the write data at 1 clears it. A write
+  with bit 2 at 0 leaves it as it is, and the other bits of a write to
+  ``STATUS`` have no effect.
+* A write lands at the rising edge that ends the cycle after its request on
+  the partition's ``ctl_req_valid``, as every partition register write does.
+  A drop counted at an earlier edge is cleared by the write. A drop counted
+  at the edge at which the write lands leaves the bit set, so that no drop
+  goes unseen, and so does a drop at any later edge.
+* A read whose request is on ``ctl_req_valid`` in cycle T returns the bit as
+  it stands in cycle T+1, after the edge that ends cycle T, as it returns
+  every partition register.
+* A link reset clears the bit, as it clears ``DROP_COUNT``. A fabric reset
+  alone does not reach it.
+
+With the completion skid empty and the completion path not held, a completion
+that is accepted on ``link_cpl`` in cycle C (valid and ready high at the edge
+that ends C) and dropped is counted at the edge that ends cycle C+2. A
+backed-up skid, a full completion queue toward ``cpl_out`` or a running
+memory test delays the count, never the order of drops.
 
 Partition control port
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -138,6 +138,17 @@ is listed here with it.
   the partition under them were laid out anew), so software must tell it from
   release 1.2. The tie cells that drive bits 0 and 1 change their nets.
 
+* Release 1.4 adds ``STATUS.DROP_SEEN`` (partition offset 0x004, bit 2),
+  which is set when a completion is dropped and cleared by a write of 1.
+  Software could tell that completions had been dropped only by keeping the
+  last ``DROP_COUNT`` of every partition and comparing, which a driver that
+  is reloaded or shared between agents can't do. The change is made in the
+  metal and via masks alone, from the partition's spare cells, on release
+  1.3's layouts (see Spare cells and metal-only changes), and ``TOP_ID``
+  moves to 0x0104 by its tie cells. rtl/, model/ and tb/tb.sv stay as
+  released in 1.3; the change stands as patches in eco/, which ``make
+  eco-rtl`` applies to a copy.
+
 The outlines fixed at the freeze are given under Floorplan: the partition's
 core is 167.508 x 83.700 um and the top's die 292.03 x 769.50 um. Release
 1.2 narrows the top's die to 246.672 x 769.500 um.
@@ -399,7 +410,8 @@ by three flops in its own domain, then distributed through registered stages.
 ``qos_port`` receives the distributed link reset on its own ``link_rst_n``.
 
 A link reset alone clears the partitions, crossbar, merge, timestamp and the
-link side of the register bridge. A fabric reset alone clears the AHB slave
+link side of the register bridge, ``STATUS.DROP_SEEN`` of release 1.4
+among them. A fabric reset alone clears the AHB slave
 and the fabric side of the bridge. The minimum lengths (64 ``link_clk``
 cycles, 32 ``hclk`` cycles) cover the synchronizers, the distribution stages
 and the return of the bridge handshake to idle. After a link reset each
@@ -1248,8 +1260,9 @@ counts in the partition, and it read 21.829 mW (run P15). Moving cells with
 Scan
 ----
 
-Full scan: every flop but the synchronizers' first stages is a scan flop. The
-partition has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), the top
+Full scan: every flop but the synchronizers' first stages is a scan flop in
+a chain. Release 1.4's spare flop that holds ``STATUS.DROP_SEEN`` stays out
+of the chains (see Release 1.4). The partition has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), the top
 sixteen of its own, fifteen on ``link_clk`` and one on ``hclk``. Chains are
 stitched by location after global placement and hold about 1,500 flops or
 fewer each. ASAP7's scan flop has only an inverted output, so a chain inverts
@@ -1353,29 +1366,103 @@ Release 1.0 read 0x0100. Release 1.1 read 0x0101, as the layout of 1.0's
 successor base changed by wiring alone, with its RTL and model patched in a
 copy. Release 1.2 is a new base in every layer, so the field moves in rtl/
 and the model to 0x0102 (see RTL freeze), and the release carries no ECO of
-its own. Release 1.3 is again a new base and reads 0x0103. Release 1.1's
-change list and patch build from that release's commit.
+its own. Release 1.3 is again a new base and reads 0x0103. Release 1.4 reads
+0x0104 by a metal-only change of 1.3's top: bits 0 and 1 move to their low
+ties and bit 2 to its high one. Release 1.1's change list and patch build
+from that release's commit.
 
 The ECO stage
 ~~~~~~~~~~~~~
 
 A release after the base consists of patches to the RTL, model and bench,
-and change lists for the layout, both in eco/. ``make eco-rtl`` copies rtl/,
-model/ and tb/ and applies the patches to the copy, and ``make
-synth-top-eco`` synthesizes it. ``make eco-top`` opens the top's routed base,
-applies the change lists in the order that the Makefile gives, and fails if a
-list adds or removes a cell. Each list first checks that it finds the state it
-expects. The stage then routes again every net whose pins changed, with all
-other wires loaded and kept where they can stay, and extracts and writes the
-database, DEF, netlist and GDS as the flow variant ``eco``.
+and change lists for each level's layout, all in eco/. ``make eco-rtl``
+copies rtl/, model/ and tb/ and applies the patches to the copy, and ``make
+synth-port-eco`` and ``make synth-top-eco`` synthesize it for the sign-off's
+reference. ``make eco-port`` and ``make eco-top`` open the level's routed
+base, apply its change lists in the order that the Makefile gives, and fail
+if a list adds or removes a cell. Each list first checks that it finds the
+state it expects, and finds nets and cells by query: a register by its RTL
+name, a spare by its cluster and role, the reset by its tree from the port,
+a clock leaf by the registers it clocks.
 
-The stage stays in the flow for the next change. When the Makefile names no
-change list (``TOP_ECO_CHANGES``), as in release 1.2, the top's final layout
-is the base, and ``make signoff`` runs only the base's sign-off.
+The stage then routes again every net whose pins changed. All other wires
+are marked fixed while the router works, so that it routes around them and
+moves none: left free, it moved 60 neighbouring nets by short jogs on
+release 1.4's partition. The router's wire values are not loaded, since with
+them and no timing the router did not close the route of a reloaded
+database (over 1,000 violations for 40 nets). The stage writes the database,
+and the flow's final steps write the DEF, netlist and GDS, the SPEF as
+sign-off extracts it, and the timing in each mode and corner, as the flow
+variant ``eco``. The partition's ECO also gets its own timing views
+(``make views-port-eco``), which the top's ECO is timed with, and the
+hand-off views of both levels are written from the ECOs.
 
-The base and the ECO have sign-off runs of their own, from one configuration
-with the variant ``base`` or ``eco``. The ECO's run reads the patched RTL and
-the netlist synthesized from it, and its ``[frozen]`` section holds the
-layout to the base: the same cells in the same places, the same pins, pin
-order, outline and clock tree. Its own targets are no cell added or removed
-and one net routed again.
+When the Makefile names no change list for a level (``PORT_ECO_CHANGES``,
+``TOP_ECO_CHANGES``), its final layout is the base, and ``make signoff`` runs
+only the base's sign-off there.
+
+The base and the ECO of each level have sign-off runs of their own, from one
+configuration with the variant ``base`` or ``eco``. An ECO's run reads the
+patched RTL and the netlist synthesized from it, and its ``[frozen]`` section
+holds the layout to the base: the same cells in the same places, the same
+pins, pin order, outline and clock tree (the partition lists its spare flop,
+which joins a leaf, under ``except``). Its own targets are no cell added or
+removed and no more nets routed again than the change lists change.
+
+Release 1.4
+~~~~~~~~~~~
+
+``STATUS.DROP_SEEN`` is one flop and 22 gates from five spare clusters of
+the partition, with every other cell and wire of release 1.3 in place. The
+interface note gives the bit's behaviour; the gate-level form is:
+
+* next state = link reset released and (drop, or the bit and no clear)
+* clear = request valid and write and STATUS and write data bit 2
+* read data bit 2 = the base's read data bit 2, or (link reset released and
+  request valid and read and STATUS and the bit)
+
+STATUS is decoded from the request registers' address bits 11, 10, 4, 3 and
+2 and from the registered tenant compare ``tenant_hit[0]``, which holds
+address bits 9 to 5 at zero. The patched RTL decodes it the same way, so
+that the proof of the routed netlist against it pairs the new flop with its
+register directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster (nearest to)
+     - Cells used
+     - Function
+   * - request registers, west edge
+     - 2 NAND2, 2 NOR2, 1 INV
+     - valid with address bits 11 and 10 at zero, as read and as write
+   * - status read register
+     - 2 NAND2, 2 NOR2, 2 INV, AOI22
+     - tenant field zero, offset 0x004, and the read strobe
+   * - status read register, second
+     - 2 NAND2, 2 NOR2, 2 INV, SDFHx1
+     - clear, hold, set and reset of the bit, and the bit's flop
+   * - status read register, third
+     - NOR2, AOI22, INV
+     - the bit joined to the read data
+   * - drop register, completion unit
+     - BUF
+     - drives the drop flag over 70 um to the state cluster
+
+The cluster, the reset net and the clock leaf are chosen by query, and the
+routed run names each (run record of release 1.4). The flop's clock is the
+nearest leaf of the tree that clocks the control registers, and its reset is
+in its data path, since the spare flop has no reset pin. The drop flag is
+taken through a spare buffer beside the completion unit: taken straight from
+the register's output, the 70 um wire slowed the drop counter's path by 12 ps
+at SS.
+
+The spare flop stays out of the scan chains. Joining one by metal would move
+a chain's order, its length in the stitching report that the shift test
+reads, and a shift hold path, for one bit. The cost is the stuck-at faults of
+the flop's next-state logic, which no scan flop observes; the read path ends
+in a scan flop (``ctl_rsp_rdata[2]``) and is observed with the bit at its
+reset value. The chain test itself is unchanged.
+
+The top's ECO of release 1.4 moves version bits 0 to 2 as given under The
+version field, and its timing reads the partition's ECO views.
