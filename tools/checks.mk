@@ -295,6 +295,27 @@ VIRUS_PORT      = $(PORT_SIGNOFF)/report.json
 check-virus-ir:
 	python3 scripts/virus_ir.py $(VIRUS_PORT) $(SPREAD_DIR) $(VIRUS_LIMIT_PCT)
 
+# PATHS OF RELEASE 1.4'S STATUS BIT
+# Setup and hold slack of the bit's set, clear and read paths, and of the
+# base's read data through the new gate, on the partition's ECO at SS and FF.
+ECO_PATHS_DIR = $(CHECK_DIR)/eco_paths
+eco_paths_run = ECO_CORNER=$(1) ECO_LIBS="$(call kit_libs,$(2)) $(MACRO_LIB)" ECO_NETLIST=$(PORT_FINAL)/6_final.v \
+  ECO_SPEF=$(PORT_FINAL)/6_final.spef ECO_SDC=constraints/qos_port.func.sdc ECO_OUT=$(ECO_PATHS_DIR)/$(1).txt \
+  $(STA) -no_splash -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$(1).log 2>&1
+
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(ECO_PATHS_DIR)
+	rm -f $(ECO_PATHS_DIR)/*.txt
+	status=0; \
+	($(call eco_paths_run,slow,SS)) & ($(call eco_paths_run,fast,FF)) & wait; \
+	for corner in slow fast; do \
+	  grep -h "^$$corner \|^FAIL" $(ECO_PATHS_DIR)/$$corner.log; \
+	  tail -1 $(ECO_PATHS_DIR)/$$corner.txt 2> /dev/null | grep -qx complete \
+	    || { echo "FAIL eco paths: $$corner did not finish, see $(ECO_PATHS_DIR)/$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
 # HAND-OFF VIEWS
 # Every file of each level's hand-off is there and not empty, each Liberty
 # view stands at its corner's voltage and temperature, and the clock-to-output
