@@ -23,7 +23,7 @@ FLOW_COMMON  = tools/tools.mk tools/repair.tcl flow/kit.mk flow/stage.sh flow/re
         cts-port grt-port route-port final-port views-port \
         cts-top grt-top route-top final-top top-final port-final eco-rtl synth-top-eco synth-port-eco \
         eco-port views-port-eco eco-top \
-        synth-top floorplan-top place-top ci-flow test-checks figures macro-lib handoff clean
+        synth-top floorplan-top place-top ci-flow test-checks figures do-figures macro-lib handoff clean
 
 all: report-port check-port top-final
 
@@ -362,14 +362,25 @@ macro-lib:
 	python3 flow/macro_lib.py $(MACRO_LIB) build/macro/$(MACRO_NAME).lib
 
 # FIGURES
-# Pictures of both routed levels for the documents, without the supply grid.
+# Pictures of both routed levels for the documents, without the supply grid,
+# a small one of the partition for the README, and the partition's ECO with
+# only the wires that the ECO stage routed again.
 figure = VIEW_LEFS="$(KIT_LEFS) $(2)" VIEW_DEF=$(call final_results,$(1))/6_final.def \
   VIEW_IMAGE=doc/figures/$(1)_final.png QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) -no_splash -exit flow/picture.tcl > $(call final_reports,$(1))/final_picture.log 2>&1
 
 figures: port-final top-final
+	$(MAKE) --no-print-directory do-figures
+do-figures:
 	$(call figure,qos_port,$(MACRO_LEF))
 	$(call figure,qos_regulator,$(PORT_VIEW_DIR)/qos_port.lef)
+	VIEW_PIXELS=950 VIEW_LEFS="$(KIT_LEFS) $(MACRO_LEF)" VIEW_DEF=$(call final_results,qos_port)/6_final.def \
+	VIEW_IMAGE=doc/figures/qos_port_small.jpg QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(call final_reports,qos_port)/small_picture.log 2>&1
+	$(if $(PORT_ECO_CHANGES),VIEW_PIXELS=1400 VIEW_ECO_LOG=build/flow/qos_port/logs/asap7/qos_port/eco/6_0_eco.log \
+	VIEW_LEFS="$(KIT_LEFS) $(MACRO_LEF)" VIEW_DEF=$(PORT_ECO)/6_final.def VIEW_IMAGE=doc/figures/qos_port_eco.jpg \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/eco_picture.tcl \
+	  > $(call reports,qos_port,eco)/eco_picture.log 2>&1 || { tail -5 $(call reports,qos_port,eco)/eco_picture.log; exit 1; })
 
 # CHECKS
 # The placed partition and the flow's settings against the floorplan and scan
