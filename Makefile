@@ -248,7 +248,8 @@ TOP_FINAL_STAMP  = build/flow/qos_regulator/$(if $(TOP_ECO_CHANGES),eco,final).s
 port-final: $(if $(PORT_ECO_CHANGES),views-port-eco,final-port)
 top-final: $(if $(TOP_ECO_CHANGES),eco-top,final-top)
 
-# $(1) level, $(2) its change lists, $(3) signal layers, $(4) clock layers
+# $(1) level, $(2) its change lists, $(3) signal layers, $(4) clock layers,
+# $(5) settings of the level's flow for the final steps
 define eco_recipe
 	rm -rf $(call results,$(1),eco) $(call reports,$(1),eco)
 	mkdir -p $(call results,$(1),eco) $(call reports,$(1),eco) build/flow/$(1)/logs/asap7/$(1)/eco
@@ -260,7 +261,7 @@ define eco_recipe
 	  || { tail -20 build/flow/$(1)/logs/asap7/$(1)/eco/6_0_eco.log; exit 1; }
 	grep "^ECO" build/flow/$(1)/logs/asap7/$(1)/eco/6_0_eco.log
 	cp $(call results,$(1))/5_route.sdc $(call results,$(1))/6_1_fill.sdc $(call results,$(1),eco)/
-	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(call orfs,$(1)) FLOW_VARIANT=eco $(5) do-6_final.sdc do-6_report do-gds
 endef
 
 eco-port: final-port
@@ -269,7 +270,7 @@ eco-port: final-port
 	  flow/eco.tcl flow/gds_pins.py flow/report_final.tcl flow/extract.tcl $(PORT_ROUTE) -- \
 	  $(MAKE) --no-print-directory do-eco-port
 do-eco-port:
-	$(call eco_recipe,qos_port,$(PORT_ECO_CHANGES),M2-M6,M4-M6)
+	$(call eco_recipe,qos_port,$(PORT_ECO_CHANGES),M2-M6,M4-M6,)
 	$(call final_recipe,qos_port,$(MACRO_LIB),eco,$(MACRO_LEF))
 
 views-port-eco: eco-port
@@ -279,13 +280,19 @@ views-port-eco: eco-port
 do-views-port-eco:
 	$(call views_recipe,qos_port,$(PORT_ECO_VIEW_DIR),constraints/qos_port.views.sdc,$(MACRO_LIB),,$(PORT_ECO))
 
+# The top's ECO streams out with the partition's final GDS and is reported
+# with its final views, in place of the base's that the top's base is built
+# with.
+TOP_ECO_PORT = PORT_GDS=$(CURDIR)/$(call final_results,qos_port)/6_final.gds \
+  PORT_VIEWS=$(CURDIR)/$(PORT_FINAL_VIEW_DIR)
+
 eco-top: final-top port-final
 	@test -n "$(TOP_ECO_CHANGES)" || { echo "eco-top: this release has no change list"; exit 1; }
 	$(STAGE) build/flow/qos_regulator/eco.stamp build/flow/qos_regulator/final.stamp $(PORT_FINAL_STAMP) \
 	  $(TOP_ECO_CHANGES) flow/eco.tcl flow/qos_regulator/final_rc.tcl flow/gds_pins.py flow/report_final.tcl \
 	  flow/extract.tcl $(TOP_ROUTE) -- $(MAKE) --no-print-directory do-eco-top
 do-eco-top:
-	$(call eco_recipe,qos_regulator,$(TOP_ECO_CHANGES),M2-M7,M4-M7)
+	$(call eco_recipe,qos_regulator,$(TOP_ECO_CHANGES),M2-M7,M4-M7,$(TOP_ECO_PORT))
 	$(call final_recipe,qos_regulator,$(PORT_FINAL_VIEW_DIR)/qos_port_CORNER.lib,eco,$(PORT_VIEW_DIR)/qos_port.lef)
 
 # HAND-OFF

@@ -278,14 +278,42 @@ set data [gate [spare $read_cluster inv_1] [list A $data_n] drop_seen_data]
 rewire $response_data $data
 
 # The flop takes the nearest leaf of the tree that clocks the control
-# registers on the free-running clock, a net whose every load is a register.
+# registers on the free-running clock: a net whose every load is a register
+# and whose drivers lead back to link_clk through buffers and inverters
+# alone, so that no leaf behind a clock gate is taken.
+proc free_running {net} {
+  while 1 {
+    if {[$net getBTerms] ne "" && [[lindex [$net getBTerms] 0] getName] eq "link_clk"} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return 0
+    }
+  }
+}
+
 proc leaf_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] findMTerm QN] eq "NULL"} {
       return 0
     }
   }
-  return [string match clknet_leaf_* [$net getName]]
+  return [free_running $net]
 }
 
 set leaf NULL

@@ -10,7 +10,7 @@ gds = "build/flow/qos_port/results/asap7/qos_port/eco/6_final.gds"
 [frozen]
 start = "build/flow/qos_port/results/asap7/qos_port/base/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*_flop"]
+except = ["spare_15_flop"]
 reason = "a release after the base changes metal and via masks alone; the spare flop that holds STATUS.DROP_SEEN joins a leaf of the control registers' clock tree"
 
 # Power on the workload at no more than the base's goal
