@@ -328,14 +328,16 @@ check-handoff:
 
 # SIGN-OFF
 # Each level's base through the sign-off command, and its release ECO where
-# there is one, then every check above on the final layouts. All of them run,
+# there is one with the partition ECO's proof and path report, then every
+# check above on the final layouts. All of them run,
 # and the target fails if any one failed. SIGNOFF_FLAGS passes options to the
 # command, such as --record.
 SIGNOFF_FLAGS =
 SIGNOFF_RUNS  = "signoff run signoff/qos_port.toml $(SIGNOFF_FLAGS)" \
   $(if $(PORT_ECO_CHANGES),"signoff run signoff/qos_port.toml -D variant=eco $(SIGNOFF_FLAGS)") \
   "signoff run signoff/qos_regulator.toml $(SIGNOFF_FLAGS)" \
-  $(if $(TOP_ECO_CHANGES),"signoff run signoff/qos_regulator.toml -D variant=eco $(SIGNOFF_FLAGS)")
+  $(if $(TOP_ECO_CHANGES),"signoff run signoff/qos_regulator.toml -D variant=eco $(SIGNOFF_FLAGS)") \
+  $(if $(PORT_ECO_CHANGES),"$(MAKE) --no-print-directory equiv-port-eco" "$(MAKE) --no-print-directory eco-paths")
 
 signoff: top-final port-final $(if $(PORT_ECO_CHANGES),synth-port-eco) $(if $(TOP_ECO_CHANGES),synth-top-eco) macro-lib
 	@status=0; \
