@@ -430,3 +430,113 @@ the faults that could be shown.
      - low
      - Withdrawn with the early capture (L2).
      - runs T12 to T15
+
+Release 1.4 drop status
+-----------------------
+
+The change that adds ``STATUS.DROP_SEEN`` by spare cells was reviewed by a
+reviewer who had no part in it, with the interface note, the RTL, model and
+bench patches, the change lists and the routed ECO of an early run. The
+reviewer traced the 22 gates and the flop through the routed netlist against
+the RTL patch, the reset tree's polarity from ``link_rst_n``, and the
+registers that the decode reads, and found the function right: STATUS from
+address bits 11, 10, 4, 3 and 2 with ``tenant_hit[0]``, which equals address
+bits 9 to 5 at zero whenever a request is valid, since both load together;
+a drop at the clearing write's edge leaves the bit set; only the link reset
+clears it. The first rows are the hazards that the change was built
+against, the rest the faults that the review could show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The top's ECO streamed out with the partition's base GDS, which the
+       top's flow configuration names for the base: the ``qos_port`` cell in
+       the top's release GDS had the base's M4 to M6 shapes, without the new
+       bit, while its netlist and views had it.
+     - high
+     - The ECO's final steps get the partition's final GDS and views.
+     - R6's merge log, and the M6 shape count of the partition cell in the
+       top's GDS against the partition's own
+   * - D2
+     - Nothing that ``make signoff`` ran checked the new gates: a list that
+       gave the hold gate the clear's inverse would have passed the cell
+       count, the frozen layers, timing and the RTL bench.
+     - medium
+     - ``make signoff`` runs ``make equiv-port-eco`` and ``make eco-paths``.
+     - R6
+   * - D3
+     - The bench wrote bit 2 at 1, with the bit set, only to STATUS and
+       EPOCH, so a decode that ignored the space or tenant field would have
+       passed.
+     - low
+     - Writes and reads of near-miss addresses with the bit set.
+     - ``ahb``
+   * - D4
+     - The change list's clock leaf needed only registers as loads, so a
+       leaf behind the settings' clock gate 1.6 um further away could have
+       been taken in another placement, and the bit would then update only
+       on settings writes.
+     - low
+     - The leaf must lead back to ``link_clk`` through buffers and
+       inverters alone.
+     - the change list, run R6
+   * - D5
+     - The text said the clock tree stays as it was, but the leaf that the
+       flop joins is routed again (3.4 to 6.0 fF), and its latest sink moves
+       from 268.9 to 272.8 ps at SS.
+     - low
+     - Stated in the specification and the integration notes.
+     - the flow's final timing, ``make check-measures``
+   * - D6
+     - The specification said scan observes the read path with the bit at
+       its reset value, but the read term's faults that need the bit at 1
+       can't be reached by scan either.
+     - low
+     - Corrected, with the faults that stay untested by scan.
+     - none (a coverage cost, listed)
+   * - D7
+     - The note said an access reaches ``ctl_req_valid`` a fixed number of
+       cycles after the slave takes it, but an access right behind another
+       waits for the handshake to return to idle (about ten link cycles).
+     - low
+     - The sentence holds for an idle bridge.
+     - ``ahb``
+   * - D8
+     - The README still gave 0x5153_0103, and the partition ECO's frozen
+       exception named every spare flop.
+     - low
+     - README of release 1.4; the exception names the one flop.
+     - R6's ``frozen`` check
+   * - D9
+     - A drop counted at the edge at which a clearing write lands must not be
+       lost.
+     - high
+     - The drop wins in the RTL and in the gates.
+     - ``ahb`` (race before, at and after the landing edge), ``make
+       equiv-port-eco``
+   * - D10
+     - The spare flop has no reset pin, and a flop with an unknown state
+       after reset would read unknown in STATUS.
+     - medium
+     - The reset is in its data path, from the reset tree.
+     - ``make check-xprop`` (STATUS read after reset), the proof from the
+       link reset
+   * - D11
+     - The drop flag's 70 um wire loaded the drop counter's register, the
+       partition's worst path (+27.3 to +15.1 ps at SS, run E3).
+     - medium
+     - A spare buffer beside the register drives the wire.
+     - the flow's final timing and the sign-off run of the ECO
+   * - D12
+     - The router moved 60 nets beside the 44 that the list changed (run
+       E4).
+     - medium
+     - Every other wire is fixed while the ECO routes.
+     - the ECO's ``nets_rerouted`` goal (44)

@@ -586,21 +586,35 @@ be tested, splice it into a chain.
      - 56.4
      - 31.7 um
 
-A release after the base is made in eco/: a patch to the RTL and model,
-which ``make eco-rtl`` applies to a copy, and a change list for the layout,
-which ``make eco-top`` applies to the top's routed base. The list finds cells
-and nets by name and rewires pins with plain database commands
-(``findInst``, ``findITerm``, ``disconnect``, ``connect``), and checks first
-that it finds the state it expects. The stage refuses a list that adds or
-removes a cell, routes again each net whose pins changed with every other
-wire loaded, and extracts and streams out the result as the flow variant
-``eco``. The ECO has its own sign-off run (``signoff run
-signoff/qos_regulator.toml -D variant=eco``) on the patched RTL and its own
-synthesis, and its ``[frozen]`` check holds the layout to the base (same cells
-in the same places, pins, pin order, outline and clock tree), so a pass there
-means that only metal and via masks changed. The Makefile names a release's
-patches and change lists (``TOP_ECO_PATCHES``, ``TOP_ECO_CHANGES``). Release
-1.2 has none, so its top is the base.
+A release after the base is made in eco/: patches to the RTL, model and
+bench, which ``make eco-rtl`` applies to a copy, and change lists for each
+level's layout, which ``make eco-port`` and ``make eco-top`` apply to the
+routed bases. A list finds registers by their RTL names, spares by cluster
+and role, and nets by what drives them, rewires pins with plain database
+commands (``findInst``, ``findITerm``, ``disconnect``, ``connect``), and
+checks first that it finds the state it expects. The stage refuses a list
+that adds or removes a cell and routes again only the nets whose pins
+changed, with every other wire fixed, then extracts and streams out the
+result as the flow variant ``eco``. Each ECO has its own sign-off run
+(``signoff run signoff/LEVEL.toml -D variant=eco``) on the patched RTL and
+its own synthesis, and its ``[frozen]`` check holds the layout to the base
+(same cells in the same places, pins, pin order, outline and clock tree), so
+a pass there means that only metal and via masks changed. The Makefile names
+a release's patches, change lists and name maps (``ECO_PATCHES``,
+``PORT_ECO_CHANGES``, ``PORT_ECO_NAMES``, ``TOP_ECO_CHANGES``).
+
+Release 1.4 is the first functional change from spare cells: the partition's
+``STATUS.DROP_SEEN`` takes one spare flop and 22 spare gates from five
+clusters, and the top's version field moves by three tie swaps. The flop
+that holds the bit keeps its spare name, ``spare_15_flop`` in the release
+run; eco/drop_seen.names maps it to the RTL register
+``u_control_regs.drop_seen`` for equivalence checks. It is clocked from a
+leaf of the partition's tree and stays out of the scan chains, so the
+chains' lengths and order are those of release 1.3. The partition's pins
+and abstract are unchanged, and its clock tree keeps its cells and wires but
+for the one leaf that the flop joins, which is routed again (the latest
+insertion at SS moves from 268.9 to 272.8 ps). The top's integration of the
+partition is that of release 1.3 with the ECO's GDS, netlist and views.
 
 The version register
 ~~~~~~~~~~~~~~~~~~~~
@@ -609,15 +623,18 @@ The version register
 bits 31:16 and the release in bits 15:0. Each version bit is driven by one of
 a pair of tie cells, ``u_ahb_slave.g_version[i].u_bit.u_high`` and ``u_low``,
 placed side by side, and a metal change moves a bit by wiring it to the other
-cell of its pair. Release 1.2 reads 0x5153_0102 from its RTL, a new base
-in every layer. Release 1.1 read 0x0101 by such a metal change of its base,
+cell of its pair. Release 1.4 reads 0x5153_0104 by such a metal change of
+release 1.3's base (bits 0 and 1 to their low ties, bit 2 to its high one).
+Release 1.3 read 0x0103 and release 1.2 0x0102 from their RTL, each a new
+base in every layer. Release 1.1 read 0x0101 by a metal change of its base,
 and release 1.0 read 0x0100.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels from the checkout and writes their views
-into ``build/handoff/LEVEL/``, none of which is committed. Each Liberty view
+``make handoff`` builds both levels from the checkout, with the release's
+ECOs, and writes their views into ``build/handoff/LEVEL/``, none of which is
+committed. Each Liberty view
 and its SPEF come from a session of their own with one corner loaded, because
 with several corners loaded the fast view takes the slow clock-to-output.
 The views are written from ``constraints/LEVEL.views.sdc``, which holds the
@@ -838,8 +855,20 @@ at SS and +1.0 ps at FF. The partition keeps its buffers where placement
 puts them, because at the pins they drive the wires inside the partition
 and its power rose over its goal (run R4). Its views stay optimistic, by up
 to 11.0 ps at SS (``req_in_desc[54]``) and 8.6 ps at FF (``ts_value[11]``),
-which is open. These inputs are driven by the top's registers with large
-hold slack, and the top's flat check times them on the wires. The check
+which is open. Release 1.4 could not change the base layers, so it tried
+writing the views with the input transition that the top presents at those
+pins (137 ps and 163 ps at SS), and with a driving cell on those inputs
+alone: the view writer tables each input arc over the pin's slew itself, and
+the views came out byte for byte the same. The error lies in the lumped pin
+capacitance: at ``req_in_desc[54]`` at SS the view has the driver take
+40.5 ps into 16.0 fF, where flat timing has it take 55.9 ps into the routed
+net.
+
+An integrator who times the top on the partition's views must therefore
+require 12 ps of hold slack at SS and 9 ps at FF on paths that end at the
+partition's ``req_in_desc`` and ``ts_value`` pins, beyond what the views
+report. These inputs are driven by the top's registers with large hold
+slack, and the top's own flat check times them on the wires. The check
 takes about 7.5 minutes, four sessions on one thread each.
 
 What is not signed off

@@ -533,8 +533,10 @@ A link-side access crosses into ``link_clk`` by a four-phase request and
 acknowledge with held address and data, so it takes several ``hclk`` wait
 states. Reads and writes take the same path: while the two clocks keep the
 same phase to each other, every access whose address phase the slave takes
-at a given ``hclk`` edge reaches the partition's ``ctl_req_valid`` the same
-number of ``link_clk`` cycles later, whether it reads or writes. That number changes
+at a given ``hclk`` edge with the bridge idle reaches the partition's
+``ctl_req_valid`` the same number of ``link_clk`` cycles later, whether it
+reads or writes. An access that follows another at once waits until the
+bridge's handshake has returned to idle. That number changes
 by one where the phase moves across the synchronizer's sampling edge. While the link domain is in reset (``TOP_STATUS.LINK_RESET`` set) a
 link-side access ends with an ERROR response without wait for the link side
 and has no effect. Within a partition, an offset that names no register reads

@@ -1459,10 +1459,21 @@ at SS.
 
 The spare flop stays out of the scan chains. Joining one by metal would move
 a chain's order, its length in the stitching report that the shift test
-reads, and a shift hold path, for one bit. The cost is the stuck-at faults of
-the flop's next-state logic, which no scan flop observes; the read path ends
-in a scan flop (``ctl_rsp_rdata[2]``) and is observed with the bit at its
-reset value. The chain test itself is unchanged.
+reads, and a shift hold path, for one bit. The cost is test coverage: scan
+can't set the flop, and no scan flop captures its next state, so the
+stuck-at faults of its next-state logic and the faults of the read term that
+need the bit at 1 (stuck-at 0 on the read strobe, the bit's read gate and
+the AOI22's bit leg) go untested by scan, and in capture the flop is an
+unknown source into ``ctl_rsp_rdata[2]`` until a link reset clears it. The
+functional bench covers these gates. The chain test itself is unchanged.
+
+The flop joins leaf 55 of the partition's tree, whose wire the stage routes
+again: its capacitance rises from 3.4 to 6.0 fF, the latest sink's insertion
+at SS from 268.9 to 272.8 ps and the partition's skew from 97.9 to 99.6 ps
+(run E6, the flow's final timing). The tree's cells and every other wire of
+it stay as in release 1.3, and at six places the new wire keeps only the
+default spacing beside the trunk's double-spaced wire, which the router
+writes as a taper.
 
 The top's ECO of release 1.4 moves version bits 0 to 2 as given under The
 version field, and its timing reads the partition's ECO views.
