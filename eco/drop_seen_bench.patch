@@ -32,7 +32,7 @@
      cycle++;
    end
  
-@@ -2117,6 +2126,259 @@
+@@ -2117,6 +2126,303 @@
      if (regs[3].drop_count != 2) fail($sformatf("bench counted %0d dropped completions", regs[3].drop_count));
      if (regs[4].discard_count != 3) fail($sformatf("bench counted %0d discarded descriptors", regs[4].discard_count));
      check_idle({3, 4}, {0, 2});
@@ -47,7 +47,7 @@
 +  localparam int DROP_DELAY       = 2;
 +  localparam int BRIDGE_DELAY_MIN = DROP_DELAY + 1;  // earliest aim after the slave's take
 +  localparam int BRIDGE_DELAY_MAX = 40;                // end of the search
-+  localparam int RACE_TRIES       = 8;                 // per partition
++  localparam int RACE_TRIES       = 10;                // per partition
 +  localparam int RACE_CYCLES_MAX  = 250;               // half the hclk phase walk through a link cycle
 +
 +  // Link cycles from the hclk edge at which the slave takes a partition
@@ -144,7 +144,9 @@
 +  // that misses its drop. The delay can only grow with the hclk phase until
 +  // the phase wraps, so equal bounds with no wrap give the write's delay
 +  // exactly. Otherwise the race is not judged and the delay is corrected.
-+  task automatic race_drop_seen(int port, int offset, logic [31:0] value, ref int hits[3]);
++  // 'seen' is the bit as the write finds it. 'hits' counts judged races by
++  // that value and by where the drop fell.
++  task automatic race_drop_seen(int port, int offset, bit seen, logic [31:0] value, ref int hits[6]);
 +    logic [31:0] data;
 +    logic [31:0] result;
 +    logic [31:0] expected;
@@ -164,8 +166,9 @@
 +      return;
 +    end
 +    lowest = int'(counted[0] - take[0]);
++    if (!seen) write_register(port, STATUS, 32'h0000_0004);
 +
-+    // the race, with the bit set, judged once the delay is known
++    // the race, judged once the delay is known
 +    timed_status(port, 1'b1, value, 1 + offset, data, take[1], phase[1], counted[1]);
 +    read_value(port, STATUS, result);
 +    check_status_rest(port, result);
@@ -186,20 +189,25 @@
 +    regs[port].drop_seen = counted[1] >= landing;
 +    void'(regs[port].expect_read(STATUS, 1'b1, expected));
 +    if (result !== expected) begin
-+      fail($sformatf("partition %0d STATUS %h, expected %h, with a drop counted %0d edges from the landing of a write of %h",
-+                     port, result, expected, counted[1] - landing, value));
++      fail($sformatf("partition %0d STATUS %h, expected %h, with DROP_SEEN %0d and a drop counted %0d edges from the landing of a write of %h",
++                     port, result, expected, seen, counted[1] - landing, value));
 +    end
-+    if (counted[1] < landing) hits[0]++;
-+    else if (counted[1] == landing) hits[1]++;
-+    else hits[2]++;
++    if (counted[1] < landing) hits[3 * seen]++;
++    else if (counted[1] == landing) hits[3 * seen + 1]++;
++    else hits[3 * seen + 2]++;
 +    regs[port].drop_seen = 1'b1;
 +  endtask
 +
 +  task automatic check_drop_seen();
 +    logic [31:0] data;
 +    bit          error;
-+    int          hits[3];
++    int          hits[6];
 +    int          races;
++    logic [31:0] expected;
++    logic [31:0] tokens[PORTS];  // tenant 0's TOKENS with the bit clear
++    int          rate;
++    logic [11:0] offsets[$];
++    logic [11:0] tenant_bits[4] = '{12'h044, 12'h084, 12'h104, 12'h204};
 +
 +    set_link(100, 126);
 +    set_sinks(100);
@@ -208,6 +216,7 @@
 +    for (int port = 0; port < port_count; port++) begin
 +      write_register(port, STATUS, 32'h0000_0004);
 +      check_register(port, STATUS, 1'b1);
++      read_value(port, state(0, TOKENS), tokens[port]);
 +      inject_drop(port);
 +    end
 +    wait_cycles(20);
@@ -224,28 +233,63 @@
 +      check_register(port, STATUS, 1'b1);
 +      check_register(port, STATUS, 1'b1);
 +
++      // or to an offset near STATUS, and reads there do not show it. The
++      // tenant field's other bits are taken one per partition.
++      rate = regs[port].settings[0].rate;
++      offsets = {12'h00C, 12'h014, 12'h024, state(0, TOKENS), setting(0, RATE), 12'hC04, tenant_bits[port % 4]};
++      foreach (offsets[index]) begin
++        logic [11:0] offset;
++        offset = offsets[index];
++
++        // An idle bucket may rest above BURST, as far as the model's slack,
++        // so TOKENS is held to its value with the bit clear as well.
++        if (offset == state(0, TOKENS)) begin
++          read_value(port, offset, data);
++          if (data !== tokens[port]) fail($sformatf("partition %0d TOKENS of tenant 0 read %h with DROP_SEEN set, %h with it clear",
++                                                    port, data, tokens[port]));
++          if (regs[port].expect_read(offset, 1'b1, expected) && (data < expected || data > expected + 32'(regs[port].read_slack(offset)))) begin
++            fail($sformatf("read of %h returned %h, expected %h", register_address(port, offset), data, expected));
++          end
++        end else begin
++          check_register(port, offset, 1'b1);
++        end
++
++        write_register(port, offset, 32'hFFFF_FFFF);
++        check_register(port, STATUS, 1'b1);
++        if (offset == setting(0, RATE)) write_register(port, offset, 32'(rate));
++      end
++
 +      // a write of 1 clears it, and other bits do not set it
 +      write_register(port, STATUS, 32'h0000_0004);
 +      check_register(port, STATUS, 1'b1);
 +      write_register(port, STATUS, 32'hFFFF_FFFB);
 +      check_register(port, STATUS, 1'b1);
++
++      // the next partition keeps its own
++      if (port + 1 < port_count) check_register(port + 1, STATUS, 1'b1);
 +    end
 +
 +    // a drop counted before, at and after the landing edge of the clearing
-+    // write, in every partition
++    // write, with the bit set and with it clear, in every partition
 +    find_bridge_delay(0);
 +    for (int port = 0; port < port_count; port++) begin
-+      hits = '{0, 0, 0};
++      hits = '{0, 0, 0, 0, 0, 0};
 +      races = 0;
 +      for (int offset = -1; offset <= 1; offset++) begin
-+        while (hits[offset + 1] == 0 && races < RACE_TRIES) begin
-+          race_drop_seen(port, offset, (races % 2 == 0) ? 32'h0000_0004 : 32'hFFFF_FFFF, hits);
++        while (hits[offset + 4] == 0 && races < RACE_TRIES) begin
++          race_drop_seen(port, offset, 1'b1, (races % 2 == 0) ? 32'h0000_0004 : 32'hFFFF_FFFF, hits);
 +          races++;
 +        end
 +      end
-+      $display("partition %0d: %0d races, STATUS requests %0d cycles after the take, drops counted before, at and after the landing: %0d %0d %0d",
-+               port, races, bridge_delay, hits[0], hits[1], hits[2]);
-+      if (hits[0] == 0 || hits[1] == 0 || hits[2] == 0) begin
++
++      // races with the bit clear, one place per partition in turn
++      while (hits[port % 3] == 0 && races < RACE_TRIES) begin
++        race_drop_seen(port, port % 3 - 1, 1'b0, (races % 2 == 0) ? 32'h0000_0004 : 32'hFFFF_FFFF, hits);
++        races++;
++      end
++      $display("partition %0d: %0d races, STATUS requests %0d cycles after the take, drops counted before, at and after the landing: %0d %0d %0d with DROP_SEEN set, %0d %0d %0d with it clear",
++               port, races, bridge_delay, hits[3], hits[4], hits[5], hits[0], hits[1], hits[2]);
++      if (hits[3] == 0 || hits[4] == 0 || hits[5] == 0 || hits[port % 3] == 0) begin
 +        fail($sformatf("partition %0d: no judged race with a drop counted before, at or after the landing edge", port));
 +      end
 +      check_register(port, DROP_COUNT, 1'b1);
@@ -292,7 +336,7 @@
    endtask
  
    // RUN: mbist
-@@ -2355,6 +2617,7 @@
+@@ -2355,6 +2661,7 @@
  
      errors = 0;
      cycle = 0;
@@ -300,7 +344,7 @@
      tenants = 16;
      scratch_model = '0;
      link_low_cycles = 0;
-@@ -2383,6 +2646,8 @@
+@@ -2383,6 +2690,8 @@
        sink_present_active[port] = 1'b0;
        issues_total[port] = 0;
        last_issue_cycle[port] = 0;
