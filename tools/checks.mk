@@ -65,7 +65,8 @@ check-scan: check-scan-port check-scan-top
 XPROP_DESIGN = $(if $(ECO_PATCHES),$(ECO_DIR)/qos_regulator.json,designs/qos_regulator.json)
 RELEASE_RTL  = $(if $(ECO_PATCHES),$(ECO_DIR)/source/rtl,rtl)
 
-check-xprop: $(if $(ECO_PATCHES),eco-rtl)
+check-xprop:
+	$(if $(ECO_PATCHES),$(MAKE) --no-print-directory eco-rtl)
 	mkdir -p $(XPROP_DIR)
 	tclsh flow/file_list.tcl $(XPROP_DESIGN) > $(XPROP_DIR)/rtl.f
 	{ sed $(foreach pair,$(XPROP_REPLACE),-e 's|^$(word 1,$(subst =, ,$(pair)))$$|$(word 2,$(subst =, ,$(pair)))|') \
@@ -85,7 +86,8 @@ check-xprop: $(if $(ECO_PATCHES),eco-rtl)
 # swaps RTL files as XPROP_REPLACE does.
 MBIST_DESIGN = $(if $(ECO_PATCHES),$(ECO_DIR)/qos_port.json,designs/qos_port.json)
 
-check-mbist: $(if $(ECO_PATCHES),eco-rtl)
+check-mbist:
+	$(if $(ECO_PATCHES),$(MAKE) --no-print-directory eco-rtl)
 	mkdir -p $(MBIST_DIR)
 	tclsh flow/file_list.tcl $(MBIST_DESIGN) > $(MBIST_DIR)/rtl.f
 	{ echo tests/checks/macro_fault_pkg.sv; \
@@ -339,7 +341,11 @@ SIGNOFF_RUNS  = "signoff run signoff/qos_port.toml $(SIGNOFF_FLAGS)" \
   $(if $(TOP_ECO_CHANGES),"signoff run signoff/qos_regulator.toml -D variant=eco $(SIGNOFF_FLAGS)") \
   $(if $(PORT_ECO_CHANGES),"$(MAKE) --no-print-directory equiv-port-eco" "$(MAKE) --no-print-directory eco-paths")
 
-signoff: top-final port-final $(if $(PORT_ECO_CHANGES),synth-port-eco) $(if $(TOP_ECO_CHANGES),synth-top-eco) macro-lib
+# The Makefile names a release's ECO after it includes this file, so the
+# ECO's synthesis is called from the recipe, where those names are known.
+signoff: top-final port-final macro-lib
+	$(if $(PORT_ECO_CHANGES),$(MAKE) --no-print-directory synth-port-eco)
+	$(if $(TOP_ECO_CHANGES),$(MAKE) --no-print-directory synth-top-eco)
 	@status=0; \
 	for step in $(SIGNOFF_RUNS) \
 	    "$(MAKE) --no-print-directory check-scan" "$(MAKE) --no-print-directory check-xprop" \
