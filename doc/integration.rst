@@ -874,10 +874,11 @@ takes about 7.5 minutes, four sessions on one thread each.
 What is not signed off
 ----------------------
 
-The partition's whole sign-off run in the release run R5 ended in SIGNOFF
-PASS. At the top every check passes but the sign-off's IR
-drop, which stands in ``signoff/pending``, so the run ends in SIGNOFF OPEN
-and the block is not signed off:
+In the release run R6 the partition's base and ECO sign-off runs ended in
+SIGNOFF PASS, the ECO's frozen table and goals among their checks. At the
+top every check of the base and the ECO passes but the sign-off's IR drop,
+which stands in ``signoff/pending``, so those runs end in SIGNOFF OPEN and
+the block is not signed off:
 
 .. list-table::
    :header-rows: 1
@@ -887,19 +888,22 @@ and the block is not signed off:
      - Limit
      - Cause and what stands in
    * - ``qos_regulator:ir``
-     - 2.36% (VDD), 2.66% (VSS) in R5's sign-off
+     - 2.36% (VDD), 2.66% (VSS) in R6's base sign-off, the same in the
+       ECO's
      - 1.9%
      - The sign-off command draws each partition's whole power from one node
        at its centre, where the worst node lies. The project's own check
-       with the current spread over the top's straps reads 1.186% and 1.157%, and
+       with the current spread over the top's straps reads 1.186% (VDD) and 1.157% (VSS), and
        stands in.
 
 The top's setup margin is +61.6 ps at SS and its hold margin +6.1 ps at FF
-(sign-off), and flat timing reads +27.3 ps and +6.1 ps. The top keeps 1,986 hold
-cells, 1,785 of them on input ports (1,755 on ``net_req``), because sign-off
-counts a port's minimum delay from the mean register arrival with no
-common-path credit (*Specification*, Hold at the network ports).
+(sign-off, base and ECO), and flat timing reads +27.3 ps and +6.1 ps. The top keeps
+1,986 hold cells, 1,785 of them on input ports (1,755 on ``net_req``),
+because sign-off counts a port's minimum delay from the mean register
+arrival with no common-path credit (*Specification*, Hold at the network
+ports).
 
 The hand-off views themselves are not checked by the sign-off command. The
 section on timing views against flat timing gives our own comparison, in
-which the partition's views stay optimistic at two input groups.
+which the partition's views stay optimistic at two input groups, with the
+margin to add there.

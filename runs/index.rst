@@ -376,3 +376,33 @@ cells without macros.
      - 0 and 0 (sign-off routing)
      - 215 and 1,986 hold cells
      - :doc:`t20_t30_release_1_3`
+   * - E1 to E3
+     - ``qos_port``, release 1.4's ECO on R5's base, first stage
+     - routed (E3)
+     - +15.1 / 0 (flow, E3)
+     - +22.0 / +8.6 (flow, E3)
+     - not read
+     - 2,433, 1,436, 0 (router)
+     - 0 cells added
+     - :doc:`r6_release_1_4`
+   * - E4 to E6
+     - ``qos_port``, drop flag buffered, other wires fixed, simple gates in
+       the state cluster
+     - routed, GDS
+     - +27.3 / 0 (flow, E6)
+     - +22.0 / +8.7 (flow, E6)
+     - not read
+     - 0, 1 to 8, 0 (router)
+     - 44 nets routed again (E6)
+     - :doc:`r6_release_1_4`
+   * - R6
+     - both levels, bases and ECOs, from a clean clone of 029b60e (release
+       1.4)
+     - routed, GDS, ECOs, whole sign-off of four runs (PASS, PASS, OPEN on
+       IR, OPEN on IR), own checks, hand-off
+     - +27.3 / 0 (both partition runs), +61.6 / 0 (both top runs)
+     - +8.5, +8.7, +6.1 and +6.1 (worst corner)
+     - not read
+     - 0 in every run (sign-off routing)
+     - 0 cells added; 44 and 6 nets routed again
+     - :doc:`r6_release_1_4`
