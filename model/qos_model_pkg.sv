@@ -24,7 +24,7 @@ package qos_model_pkg;
   localparam logic [11:0] TIMESTAMP   = 12'h008;
   localparam logic [11:0] SCRATCH     = 12'h00C;
 
-  localparam logic [31:0] TOP_ID_VALUE = 32'h5153_0103;
+  localparam logic [31:0] TOP_ID_VALUE = 32'h5153_0105;
 
   // PARTITION REGISTERS
   localparam logic [11:0] EPOCH         = 12'h000;
@@ -61,6 +61,7 @@ package qos_model_pkg;
   // STATUS bits
   localparam int STATUS_DRAIN      = 0;
   localparam int STATUS_MBIST_BUSY = 1;
+  localparam int STATUS_DROP_SEEN  = 2;
 
   // DESCRIPTOR FIELDS
   function automatic int desc_port(logic [127:0] desc);
@@ -164,6 +165,7 @@ package qos_model_pkg;
     int unsigned drop_count;
     int unsigned discard_count;
     bit drain;
+    bit drop_seen;
     bit mbist_done;
     bit mbist_started;
 
@@ -187,6 +189,7 @@ package qos_model_pkg;
       drop_count = 0;
       discard_count = 0;
       drain = 1'b1;
+      drop_seen = 1'b0;
       mbist_done = 1'b0;
       mbist_started = 1'b0;
     endfunction
@@ -217,6 +220,10 @@ package qos_model_pkg;
           mbist_started = 1'b1;
           mbist_done = 1'b0;
         end
+        return;
+      end
+      if (offset == STATUS) begin
+        if (data[STATUS_DROP_SEEN]) drop_seen = 1'b0;
         return;
       end
       tenant = tenant_of(offset, SETTINGS_BASE);
@@ -261,6 +268,7 @@ package qos_model_pkg;
         end
         STATUS: begin
           value[STATUS_DRAIN] = drain;
+          value[STATUS_DROP_SEEN] = drop_seen;
           return idle;
         end
         ISSUE_COUNT: begin
@@ -347,6 +355,11 @@ package qos_model_pkg;
         return 255 * SETTLE_CYCLES;
       end
       return 0;
+    endfunction
+
+    function void drop();
+      drop_count++;
+      drop_seen = 1'b1;
     endfunction
 
     function void completion(int tenant, int rtt);

@@ -27,7 +27,7 @@ module ahb_slave (
 
   // The version field (TOP_ID bits 15:0) comes from tie cells, so that a
   // metal-only change can move it.
-  localparam logic [15:0] VERSION = 16'h0103;
+  localparam logic [15:0] VERSION = 16'h0105;
   localparam logic [15:0] PRODUCT = 16'h5153;
 
   logic [15:0] version;
