@@ -41,3 +41,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports link_rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
+# hresetn also forces ahb_hreadyout high and ahb_hresp low through one gate
+# each while it is low, as AHB-Lite asks of a slave in reset. The pin has no
+# clock relation to hclk, so the path is bounded, not checked for setup: the
+# bound takes in the 1000 ps output budget, so the block has 500 ps and the
+# master sees both outputs right at every hclk edge that comes 1.5 ns or more
+# after the pin falls. The path keeps no hold check, like the pin's other
+# paths.
+set_max_delay 1500 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp}]

@@ -450,13 +450,20 @@ otherwise free. Uncontended, with credit and window, a descriptor accepted on
 the partition's west edge in cycle ``c`` is presented on ``link_req`` in cycle
 ``c + 6`` (``PORT_CYCLES``). The bound is 7 cycles.
 
-Each issued descriptor carries a tag. A tag is outstanding from the cycle the
-descriptor is issued until its completion is accepted. No two outstanding
-descriptors of one port share a tag, and which free tag is chosen is free. A
-port has at most 128 descriptors outstanding. The first completion that
-arrives with an outstanding tag ends that tag, whatever its order against
-other completions. The tag may be allocated again in the cycle after its
-completion is accepted on ``link_cpl``.
+Each issued descriptor carries a tag. A descriptor is issued at the edge at
+which ``link_req_valid`` and ``link_req_ready`` are both high, and its tag is
+outstanding from that edge until a completion with the tag is accepted on
+``link_cpl``. No two outstanding descriptors of one port share a tag, and
+which free tag is chosen is free. A port has at most 128 descriptors
+outstanding. A completion is judged at the edge at which it is accepted, by
+the tags outstanding before that edge, whatever happens to it after. The
+first completion that arrives with an outstanding tag therefore ends that
+tag, whatever its order against other completions, and a completion
+accepted at the edge that issues its tag is dropped. A tag presented on
+``link_req`` and not yet taken is not outstanding. A tag returns to the free
+tags when the completion that ended it leaves the partition's completion
+skid, so it may be allocated again in the cycle after that completion is
+accepted on ``link_cpl``, or later while ``cpl_out`` is stalled.
 
 The block's round trip of a descriptor is counted from the cycle before it is
 first presented on ``link_req`` to the cycle after its completion is accepted
@@ -568,10 +575,10 @@ Top registers (``haddr[15:12] = 8``)
      - ``TOP_ID``
      - hclk
      - RO
-     - 0x5153_0104
-     - block identifier (bits 31:16, 0x5153) and release (bits 15:0): 0x0104
-       in release 1.4, 0x0103 in release 1.3, 0x0102 in release 1.2, 0x0101
-       in release 1.1, 0x0100 in release 1.0
+     - 0x5153_0105
+     - block identifier (bits 31:16, 0x5153) and release (bits 15:0): 0x0105
+       in release 1.5, 0x0104 in release 1.4, 0x0103 in release 1.3, 0x0102
+       in release 1.2, 0x0101 in release 1.1, 0x0100 in release 1.0
    * - 0x004
      - ``TOP_STATUS``
      - hclk
@@ -616,7 +623,8 @@ Partition registers (``haddr[15:12] = p``)
      - RO, bit 2 W1C
      - 0x1
      - bit 0 ``DRAIN``, bit 1 ``MBIST_BUSY``, bit 2 ``DROP_SEEN`` (see Drop
-       status), bits 15:8 tags outstanding
+       status), bits 15:8 the number of tags outstanding (issued and not yet
+       ended by an accepted completion)
    * - 0x008
      - ``ISSUE_COUNT``
      - RO

@@ -145,9 +145,24 @@ is listed here with it.
   is reloaded or shared between agents can't do. The change is made in the
   metal and via masks alone, from the partition's spare cells, on release
   1.3's layouts (see Spare cells and metal-only changes), and ``TOP_ID``
-  moves to 0x0104 by its tie cells. rtl/, model/ and tb/tb.sv stay as
-  released in 1.3; the change stands as patches in eco/, which ``make
-  eco-rtl`` applies to a copy.
+  moves to 0x0104 by its tie cells. Release 1.5 takes the bit into rtl/,
+  model/ and tb/tb.sv.
+
+* Release 1.5 is a new base of both levels for two faults that new bench
+  tests found in the RTL. The partition judged a completion's tag against
+  the allocator's free vector when the completion left the ``link_cpl`` skid,
+  not at its acceptance. A completion whose tag waited untaken on
+  ``link_req``, one accepted in the cycle of its tag's allocation, and a
+  second completion of a tag whose first completion was still in the skid
+  were taken as good, ended a later owner's request and let the link see one
+  tag issued twice. ``STATUS`` bits 15:8 counted allocated tags, not issued
+  ones. The completion unit now judges each completion at acceptance (see
+  Tags and round trip), with no new register. The top's AHB slave held
+  ``ahb_hreadyout`` low for up to five ``hclk`` cycles after ``hresetn``
+  fell in a transfer's wait states, since only the synchronized reset
+  reached it. The pin now forces ``ahb_hreadyout`` high and ``ahb_hresp`` low
+  while it is low, and the path has a bound of its own (see Port budgets).
+  ``TOP_ID`` moves to 0x0105.
 
 The outlines fixed at the freeze are given under Floorplan: the partition's
 core is 167.508 x 83.700 um and the top's die 292.03 x 769.50 um. Release
@@ -175,9 +190,9 @@ Partition units
      - bank read, 4:1 bank mux, settlement, egress queue, tag allocation,
        tag-table write, east output register
    * - ``completion``
-     - ``link_cpl`` port register with a two-entry skid, tag check and
-       release, tag-table read, round trip, window release, completion out to
-       the west
+     - ``link_cpl`` port register with a two-entry skid, tag check at
+       acceptance and release, outstanding-tag count, tag-table read, round
+       trip, window release, completion out to the west
    * - ``aimd``
      - once per epoch, the window update of each tenant, one tenant per
        cycle
@@ -378,6 +393,24 @@ the allocation, so it always follows the completion's read of the same row.
 The ``link_cpl`` port register has a two-entry skid, so ``link_cpl_ready``
 comes from a register and completions run at one per cycle.
 
+A completion is judged when the skid accepts it, and the verdict travels
+with the entry. The outstanding tags are not kept as a set of their own.
+They are the allocated tags (those not in the free vector) less the tag that
+waits untaken in the east output register (``link_req_valid`` high) and the
+tag that an entry still in the skid has ended. The skid takes a completion
+only while it holds one entry or none, so that entry is its head. A
+completion is good, and ends its tag, when it arrives outside the drain with
+zero reserved bits and that test finds its tag outstanding. Its tag is
+released to the allocator when it leaves the skid, as before. A second
+completion of a tag that the first has ended in the skid is therefore
+dropped, even though the allocator still holds the tag, and so is a
+completion whose tag waits on ``link_req`` or is issued at the edge that
+accepts it. The test reads the free vector through a 128-to-1 multiplexer
+from the ``link_cpl_data`` pins, inside the east input budget.
+
+``STATUS`` bits 15:8 count the same tags: a counter rises with each transfer
+on ``link_req`` and falls with each good completion at its acceptance.
+
 Round trip and window
 ---------------------
 
@@ -410,12 +443,24 @@ by three flops in its own domain, then distributed through registered stages.
 ``qos_port`` receives the distributed link reset on its own ``link_rst_n``.
 
 A link reset alone clears the partitions, crossbar, merge, timestamp and the
-link side of the register bridge, ``STATUS.DROP_SEEN`` of release 1.4
-among them. A fabric reset alone clears the AHB slave
-and the fabric side of the bridge. The minimum lengths (64 ``link_clk``
+link side of the register bridge, ``STATUS.DROP_SEEN`` among them. A
+fabric reset alone clears the AHB slave and the fabric side of the bridge. The minimum lengths (64 ``link_clk``
 cycles, 32 ``hclk`` cycles) cover the synchronizers, the distribution stages
 and the return of the bridge handshake to idle. After a link reset each
 partition drains for 1,024 cycles, as the interface note describes.
+
+AHB-Lite wants ``ahb_hreadyout`` high with an OKAY response in every cycle in
+which ``hresetn`` is low, while the slave's own logic leaves and enters reset
+only through its synchronizer, up to five ``hclk`` edges after the pin. The
+pin therefore also reaches the two outputs through one gate each: while it
+is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low, and from its rise
+they follow the slave's logic again. The pin feeds no flop there, and the
+slave's own accept decision uses its internal ready. The path from the pin
+to the outputs has no clock relation, so it is bounded rather than timed:
+``set_max_delay 1500 -ignore_clock_latency`` with the 1.0 ns output budget
+inside it, which leaves 500 ps in the block, so the outputs are right at
+every ``hclk`` edge 1.5 ns or more after the pin falls. It keeps no hold
+check, like the pin's other paths.
 
 The register bridge is a four-phase request and acknowledge. Each side resets
 its copy of the other side's line to busy, so a new handshake starts only when
@@ -1261,8 +1306,7 @@ Scan
 ----
 
 Full scan: every flop but the synchronizers' first stages is a scan flop in
-a chain. Release 1.4's spare flop that holds ``STATUS.DROP_SEEN`` stays out
-of the chains (see Release 1.4). The partition has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), the top
+a chain. The partition has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), the top
 sixteen of its own, fifteen on ``link_clk`` and one on ``hclk``. Chains are
 stitched by location after global placement and hold about 1,500 flops or
 fewer each. ASAP7's scan flop has only an inverted output, so a chain inverts
@@ -1366,10 +1410,11 @@ Release 1.0 read 0x0100. Release 1.1 read 0x0101, as the layout of 1.0's
 successor base changed by wiring alone, with its RTL and model patched in a
 copy. Release 1.2 is a new base in every layer, so the field moves in rtl/
 and the model to 0x0102 (see RTL freeze), and the release carries no ECO of
-its own. Release 1.3 is again a new base and reads 0x0103. Release 1.4 reads
-0x0104 by a metal-only change of 1.3's top: bits 0 and 1 move to their low
-ties and bit 2 to its high one. Release 1.1's change list and patch build
-from that release's commit.
+its own. Release 1.3 is again a new base and reads 0x0103. Release 1.4 read
+0x0104 by a metal-only change of 1.3's top: bits 0 and 1 moved to their low
+ties and bit 2 to its high one. Release 1.5 is a new base of both levels and
+reads 0x0105 from rtl/. The change lists and patches of releases 1.1 and 1.4
+build from those releases' commits.
 
 The ECO stage
 ~~~~~~~~~~~~~
@@ -1412,68 +1457,10 @@ removed and no more nets routed again than the change lists change.
 Release 1.4
 ~~~~~~~~~~~
 
-``STATUS.DROP_SEEN`` is one flop and 22 gates from five spare clusters of
-the partition, with every other cell and wire of release 1.3 in place. The
-interface note gives the bit's behaviour; the gate-level form is:
-
-* next state = link reset released and (drop, or the bit and no clear)
-* clear = request valid and write and STATUS and write data bit 2
-* read data bit 2 = the base's read data bit 2, or (link reset released and
-  request valid and read and STATUS and the bit)
-
-STATUS is decoded from the request registers' address bits 11, 10, 4, 3 and
-2 and from the registered tenant compare ``tenant_hit[0]``, which holds
-address bits 9 to 5 at zero. The patched RTL decodes it the same way, so
-that the proof of the routed netlist against it pairs the new flop with its
-register directly.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster (nearest to)
-     - Cells used
-     - Function
-   * - request registers, west edge
-     - 2 NAND2, 2 NOR2, 1 INV
-     - valid with address bits 11 and 10 at zero, as read and as write
-   * - status read register
-     - 2 NAND2, 2 NOR2, 2 INV, AOI22
-     - tenant field zero, offset 0x004, and the read strobe
-   * - status read register, second
-     - 2 NAND2, 2 NOR2, 2 INV, SDFHx1
-     - clear, hold, set and reset of the bit, and the bit's flop
-   * - status read register, third
-     - NOR2, AOI22, INV
-     - the bit joined to the read data
-   * - drop register, completion unit
-     - BUF
-     - drives the drop flag over 70 um to the state cluster
-
-The cluster, the reset net and the clock leaf are chosen by query, and the
-routed run names each (run record of release 1.4). The flop's clock is the
-nearest leaf of the tree that clocks the control registers, and its reset is
-in its data path, since the spare flop has no reset pin. The drop flag is
-taken through a spare buffer beside the completion unit: taken straight from
-the register's output, the 70 um wire slowed the drop counter's path by 12 ps
-at SS.
-
-The spare flop stays out of the scan chains. Joining one by metal would move
-a chain's order, its length in the stitching report that the shift test
-reads, and a shift hold path, for one bit. The cost is test coverage: scan
-can't set the flop, and no scan flop captures its next state, so the
-stuck-at faults of its next-state logic and the faults of the read term that
-need the bit at 1 (stuck-at 0 on the read strobe, the bit's read gate and
-the AOI22's bit leg) go untested by scan, and in capture the flop is an
-unknown source into ``ctl_rsp_rdata[2]`` until a link reset clears it. The
-functional bench covers these gates. The chain test itself is unchanged.
-
-The flop joins leaf 55 of the partition's tree, whose wire the stage routes
-again: its capacitance rises from 3.4 to 6.0 fF, the latest sink's insertion
-at SS from 268.9 to 272.8 ps and the partition's skew from 97.9 to 99.6 ps
-(run E6, the flow's final timing). The tree's cells and every other wire of
-it stay as in release 1.3, and at six places the new wire keeps only the
-default spacing beside the trunk's double-spaced wire, which the router
-writes as a taper.
-
-The top's ECO of release 1.4 moves version bits 0 to 2 as given under The
-version field, and its timing reads the partition's ECO views.
+Release 1.4 built ``STATUS.DROP_SEEN`` from one spare flop and 22 spare
+gates in five clusters of the partition, and moved ``TOP_ID``'s version
+field by three tie swaps at the top, on release 1.3's routed layouts. Its
+patches, change lists and sign-off configurations stay in eco/ and build at
+commit 1fc2415 (run record of release 1.4). Release 1.5 is a new base whose
+RTL holds the bit as a register of ``control_regs``, stitched into a scan
+chain like every other flop, so the layouts of this checkout carry no ECO.

@@ -2,6 +2,7 @@
 module ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,           // hresetn as it enters the block
 
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
@@ -50,7 +51,9 @@ module ahb_slave (
   logic        write;
   logic [2:0]  size;
 
-  assign accept = ahb_hsel && ahb_hready && ahb_htrans[1] && ahb_hreadyout;
+  logic hreadyout_int;
+
+  assign accept = ahb_hsel && ahb_hready && ahb_htrans[1] && hreadyout_int;
 
   // REFUSAL DURING RESET
   // The slave leaves reset a few cycles after the pin, through its
@@ -67,8 +70,16 @@ module ahb_slave (
     refuse_second <= refuse_first;
   end
 
-  assign ahb_hreadyout = hreadyout_q && !refuse_first;
-  assign ahb_hresp     = hresp_q || refuse_first || refuse_second;
+  assign hreadyout_int = hreadyout_q && !refuse_first;
+
+  // RESET AT THE PORT
+  // AHB-Lite wants HREADYOUT high and an OKAY response in every cycle in
+  // which HRESETn is low. The pin's assertion reaches the two outputs straight
+  // and at once; its release goes through the synchronizer, like every other
+  // flop's reset, so the outputs follow the slave's logic again once it has
+  // left reset. The pin feeds no flop here.
+  assign ahb_hreadyout = hreadyout_int || !pin_rst_n;
+  assign ahb_hresp     = (hresp_q || refuse_first || refuse_second) && pin_rst_n;
 
   always_ff @(posedge clk) begin
     if (accept) begin

@@ -6,6 +6,9 @@ module completion #(
   input  logic         rst_n,
 
   // EAST PORT
+  input  logic         link_req_valid,
+  input  logic         link_req_ready,
+  input  logic [6:0]   link_req_tag,
   input  logic         link_cpl_valid,
   output logic         link_cpl_ready,
   input  logic [31:0]  link_cpl_data,
@@ -37,6 +40,7 @@ module completion #(
   output logic [31:0]  cpl_out_data,
 
   // COUNTERS
+  output logic [7:0]   tags_outstanding,
   output logic         accepted,
   output logic         dropped
 );
@@ -45,11 +49,13 @@ module completion #(
 
   // SKID
   // Each entry keeps the tag, the status, the timestamp of its acceptance and
-  // two flags: reserved bits set, and accepted during the drain. The round
-  // trip ends at acceptance, not when the entry leaves a backed-up skid.
+  // two flags: accepted during the drain, and the verdict that it ended its
+  // tag (outside the drain, with zero reserved bits and its tag outstanding).
+  // The round trip ends at acceptance, not when the entry leaves a backed-up
+  // skid.
   typedef struct packed {
     logic        discard;
-    logic        bad;
+    logic        ends;
     logic [1:0]  status;
     logic [6:0]  tag;
     logic [19:0] arrival;
@@ -61,14 +67,44 @@ module completion #(
   logic [1:0]  skid_count;
   logic [1:0]  skid_count_next;
   logic        head_valid;
+  logic        reserved_set;
   logic        push;
   logic        pop;
+  logic        outstanding;
+  logic        waiting_hit;
+  logic        head_hit;
 
+  assign reserved_set     = |link_cpl_data[31:9];
   assign incoming.discard = drain;
-  assign incoming.bad     = |link_cpl_data[31:9];
+  assign incoming.ends    = !drain && !reserved_set && outstanding;
   assign incoming.status  = link_cpl_data[8:7];
   assign incoming.tag     = link_cpl_data[6:0];
   assign incoming.arrival = ts_value;
+
+  // OUTSTANDING TAGS
+  // A tag is outstanding from its transfer on link_req until a completion
+  // with that tag is accepted. Each completion is judged at its acceptance,
+  // and the verdict travels with it through the skid. The allocator holds a
+  // tag from the load of the east output register until the completion that
+  // ended it leaves the skid, so the outstanding tags are the allocated ones
+  // less two kinds: the tag that waits in the output register, not yet taken
+  // by the link, and the tags that entries still in the skid have ended. A
+  // completion accepted at the edge that issues its tag, or at the edge that
+  // pops the entry which ended it, is judged before that edge: not
+  // outstanding. The skid takes a completion only while it holds one entry
+  // or none, so the head is the only entry to compare.
+  assign waiting_hit = link_req_valid && link_req_tag == incoming.tag;
+  assign head_hit    = head_valid && head.ends && head.tag == incoming.tag;
+  assign outstanding = !free_tags[incoming.tag] && !waiting_hit && !head_hit;
+
+  // STATUS bits 15:8 count the same tags.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tags_outstanding <= 8'd0;
+    end else begin
+      tags_outstanding <= tags_outstanding + 8'(link_req_valid && link_req_ready) - 8'(push && incoming.ends);
+    end
+  end
 
   assign head_valid      = skid_count != 2'd0;
   assign push            = link_cpl_valid && link_cpl_ready;
@@ -114,7 +150,7 @@ module completion #(
   end
 
   assign pop               = head_valid && !hold && out_credit;
-  assign good              = !head.discard && !head.bad && !free_tags[head.tag];
+  assign good              = head.ends;
   assign release_valid     = pop && good;
   assign release_tag       = head.tag;
   assign table_read_enable = release_valid;

@@ -26,7 +26,6 @@ module egress #(
   input  logic                  release_valid,
   input  logic [6:0]            release_tag,
   output logic [127:0]          free_tags,
-  output logic [7:0]            tags_outstanding,
   input  logic [19:0]           ts_value,
   output logic                  table_write_enable,
   output logic [6:0]            table_write_row,
@@ -262,13 +261,11 @@ module egress #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_tags        <= '1;
-      first            <= '{valid: 1'b1, index: 7'd0, mask: 128'd1};
-      tags_outstanding <= 8'd0;
+      free_tags <= '1;
+      first     <= '{valid: 1'b1, index: 7'd0, mask: 128'd1};
     end else begin
-      free_tags        <= free_next;
-      first            <= first_next;
-      tags_outstanding <= tags_outstanding + 8'(load) - 8'(release_valid);
+      free_tags <= free_next;
+      first     <= first_next;
     end
   end
 

@@ -210,7 +210,6 @@ module qos_port #(
     .release_valid      (release_valid),
     .release_tag        (release_tag),
     .free_tags          (free_tags),
-    .tags_outstanding   (tags_outstanding),
     .ts_value           (ts_value),
     .table_write_enable (table_write_enable),
     .table_write_row    (table_write_row),
@@ -227,6 +226,9 @@ module qos_port #(
   ) u_completion (
     .clk               (link_clk),
     .rst_n             (link_rst_n),
+    .link_req_valid    (link_req_valid),
+    .link_req_ready    (link_req_ready),
+    .link_req_tag      (link_req_tag),
     .link_cpl_valid    (link_cpl_valid),
     .link_cpl_ready    (link_cpl_ready),
     .link_cpl_data     (link_cpl_data),
@@ -245,6 +247,7 @@ module qos_port #(
     .cpl_out_valid     (cpl_out_valid),
     .cpl_out_ready     (cpl_out_ready),
     .cpl_out_data      (cpl_out_data),
+    .tags_outstanding  (tags_outstanding),
     .accepted          (completed),
     .dropped           (dropped)
   );

@@ -128,6 +128,7 @@ module qos_regulator (
   ahb_slave u_ahb_slave (
     .clk                   (hclk),
     .rst_n                 (fabric_reset_n[0]),
+    .pin_rst_n             (hresetn),
     .ahb_hsel              (ahb_hsel),
     .ahb_haddr             (ahb_haddr),
     .ahb_htrans            (ahb_htrans),
