@@ -1,11 +1,14 @@
-# Pins of each signal net, by name.
+# Pins of each signal net, by name and with their cell's master. The
+# incremental global route takes the wires off every net of a resized cell,
+# so a new master counts as a change.
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set names {}
     foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName]"
     }
     dict set pins [$net getName] [lsort $names]
   }
