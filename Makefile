@@ -208,13 +208,12 @@ do-final-top:
 # base in the order given here. The changed nets are routed again, and the
 # layout is extracted and streamed out as the flow variant eco.
 ECO_DIR          = build/eco
-# Release 1.4: STATUS.DROP_SEEN in the partition, and TOP_ID 0x5153_0104.
-# The patches apply in this order.
-ECO_PATCHES      = eco/release_1_4_version.patch eco/drop_seen_rtl.patch eco/drop_seen_model.patch \
-                   eco/drop_seen_bench.patch
-PORT_ECO_CHANGES = eco/drop_seen.tcl
-PORT_ECO_NAMES   = eco/drop_seen.names
-TOP_ECO_CHANGES  = eco/release_1_4_version.tcl
+# Release 1.5 is a new base of both levels and has no ECO. Release 1.4's
+# patches and change lists stay in eco/ and run at its commit (eco/README.rst).
+ECO_PATCHES      =
+PORT_ECO_CHANGES =
+PORT_ECO_NAMES   =
+TOP_ECO_CHANGES  =
 PORT_ECO         = $(call results,qos_port,eco)
 
 eco-rtl:

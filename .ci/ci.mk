@@ -2,7 +2,6 @@
 CI_DIR      := build/ci
 CI_VERDICTS  = $(CI_DIR)/verdicts.txt
 CI_BENCH     = lock,design,bench,mutants,coverage
-CI_ECO_BENCH = lock,design,bench
 PORT_PLACED  = build/flow/qos_port/results/asap7/qos_port/base/3_place.def
 PORT_TIMING  = build/flow/qos_port/reports/asap7/qos_port/base/place_timing.log
 TOP_SYNTH    = build/synth/qos_regulator/qos_regulator.v
@@ -24,7 +23,7 @@ ci_signoff = if [ -f signoff/$(1).toml ]; then signoff run signoff/$(1).toml -j 
   else echo "signoff/$(1).toml is missing"; false; fi
 
 # Four independent lanes run side by side on the machine's 15 cores: the
-# top's bench, the partition's bench with the ECO copy's and the memory test,
+# top's bench, the partition's bench and the memory test,
 # the partition's flow with its checks, and the top's early sign-off. The
 # benches' mutant runs take most of the time, so they get most of the cores.
 .PHONY: ci
@@ -36,8 +35,6 @@ ci:
 
 	@( $(call ci_step,bench-top,$(call ci_signoff,qos_regulator,6,--only $(CI_BENCH) --out $(CI_DIR)/qos_regulator.bench)) ) & \
 	( $(call ci_step,bench-port,$(call ci_signoff,qos_port,4,--only $(CI_BENCH) --out $(CI_DIR)/qos_port.bench)); \
-	  $(call ci_step,bench-eco,$(MAKE) --no-print-directory eco-rtl && \
-	    $(call ci_signoff,qos_regulator,4,-D variant=eco --only $(CI_ECO_BENCH) --out $(CI_DIR)/qos_regulator.eco)); \
 	  $(call ci_step,mbist,$(MAKE) --no-print-directory check-mbist) ) & \
 	( $(call ci_step,flow-port,$(MAKE) --no-print-directory ci-flow && $(ci_unmatched)); \
 	  $(call ci_step,test-checks,$(MAKE) --no-print-directory test-checks); \
@@ -49,4 +46,4 @@ ci:
 
 	@echo "total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"
 	@passed=$$(grep -c '^PASS' $(CI_VERDICTS)); failed=$$(grep -c '^FAIL' $(CI_VERDICTS)); \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -eq 9 ]
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -eq 8 ]

@@ -603,18 +603,9 @@ a pass there means that only metal and via masks changed. The Makefile names
 a release's patches, change lists and name maps (``ECO_PATCHES``,
 ``PORT_ECO_CHANGES``, ``PORT_ECO_NAMES``, ``TOP_ECO_CHANGES``).
 
-Release 1.4 is the first functional change from spare cells: the partition's
-``STATUS.DROP_SEEN`` takes one spare flop and 22 spare gates from five
-clusters, and the top's version field moves by three tie swaps. The flop
-that holds the bit keeps its spare name, ``spare_15_flop`` in the release
-run; eco/drop_seen.names maps it to the RTL register
-``u_control_regs.drop_seen`` for equivalence checks. It is clocked from a
-leaf of the partition's tree and stays out of the scan chains, so the
-chains' lengths and order are those of release 1.3. The partition's pins
-and abstract are unchanged, and its clock tree keeps its cells and wires but
-for the one leaf that the flop joins, which is routed again (the latest
-insertion at SS moves from 268.9 to 272.8 ps). The top's integration of the
-partition is that of release 1.3 with the ECO's GDS, netlist and views.
+Release 1.5 is a new base of both levels and has no ECO. Release 1.4's
+change lists and patches, the first functional change from spare cells,
+stay in eco/ and build at commit 1fc2415.
 
 The version register
 ~~~~~~~~~~~~~~~~~~~~
@@ -623,17 +614,18 @@ The version register
 bits 31:16 and the release in bits 15:0. Each version bit is driven by one of
 a pair of tie cells, ``u_ahb_slave.g_version[i].u_bit.u_high`` and ``u_low``,
 placed side by side, and a metal change moves a bit by wiring it to the other
-cell of its pair. Release 1.4 reads 0x5153_0104 by such a metal change of
-release 1.3's base (bits 0 and 1 to their low ties, bit 2 to its high one).
-Release 1.3 read 0x0103 and release 1.2 0x0102 from their RTL, each a new
-base in every layer. Release 1.1 read 0x0101 by a metal change of its base,
+cell of its pair. Release 1.5 reads 0x5153_0105 from its RTL, a new base in
+every layer. Release 1.4 read 0x5153_0104 by such a metal change of release
+1.3's base (bits 0 and 1 to their low ties, bit 2 to its high one). Release
+1.3 read 0x0103 and release 1.2 0x0102 from their RTL, each a new base in
+every layer. Release 1.1 read 0x0101 by a metal change of its base,
 and release 1.0 read 0x0100.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds both levels from the checkout, with the release's
-ECOs, and writes their views into ``build/handoff/LEVEL/``, none of which is
+ECOs where it has any, and writes their views into ``build/handoff/LEVEL/``, none of which is
 committed. Each Liberty view
 and its SPEF come from a session of their own with one corner loaded, because
 with several corners loaded the fast view takes the slow clock-to-output.

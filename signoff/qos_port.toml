@@ -1,7 +1,8 @@
 include = ["signoff/qos_port.limits.toml", "signoff/qos_port.$variant.toml"]
 name = "qos_port-$variant"
 
-# The base layout, or with -D variant=eco the release's metal-only ECO of it
+# The base layout, or with -D variant=NAME a release's metal-only ECO of it,
+# configured in signoff/qos_port.NAME.toml
 [vars]
 variant = "base"
 

@@ -2,7 +2,8 @@ include = ["signoff/qos_regulator.limits.toml", "signoff/qos_regulator.$variant.
 name = "qos_regulator-$variant"
 patience = 3
 
-# The base layout, or with -D variant=eco the release's metal-only ECO of it
+# The base layout, or with -D variant=NAME a release's metal-only ECO of it,
+# configured in signoff/qos_regulator.NAME.toml
 [vars]
 variant = "base"
 
