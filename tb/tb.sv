@@ -224,6 +224,24 @@ module tb;
   int     drop_total[PORTS];
   real    link_edge_ns;  // time of the last link_clk edge
 
+  // TAG VERDICT TRACKING
+  typedef struct {
+    logic [31:0] data;
+    longint      cycle;
+    bit          dropped;
+  } taken_t;
+
+  typedef struct {
+    int     tag;
+    longint cycle;
+  } issued_t;
+
+  longint  tag_end_cycle[PORTS][TAGS];  // cycle whose edge took the completion that ended the tag
+  bit      link_log_on;
+  taken_t  link_taken[PORTS][$];
+  issued_t link_issued[PORTS][$];
+  longint  cpl_delivered[PORTS];         // network completions, by the link port they came from
+
   function automatic bit in_drain();
     return (cycle - link_release_cycle) < DRAIN_CYCLES;
   endfunction
@@ -378,7 +396,10 @@ module tb;
 
     if (tag_table[port][tag].valid) begin
       fail($sformatf("link port %0d issued tag %0d while it is outstanding", port, tag));
+    end else if (tag_end_cycle[port][tag] == cycle) begin
+      fail($sformatf("link port %0d issued tag %0d at the edge that took its completion", port, tag));
     end
+    if (link_log_on) link_issued[port].push_back('{tag, cycle});
     tag_table[port][tag].valid = 1'b1;
     tag_table[port][tag].desc = desc;
     tag_table[port][tag].present_cycle = present_cycle;
@@ -417,10 +438,13 @@ module tb;
       regs[port].drop();
       drop_cycle[port] = cycle;
       drop_total[port]++;
+      if (link_log_on) link_taken[port].push_back('{completion.data, cycle, 1'b1});
       return;
     end
+    if (link_log_on) link_taken[port].push_back('{completion.data, cycle, 1'b0});
     desc = tag_table[port][tag].desc;
     tag_table[port][tag].valid = 1'b0;
+    tag_end_cycle[port][tag] = cycle;
     source = desc_port(desc);
     tenant = desc_tenant(desc);
     outstanding_bytes[port][tenant] -= desc_len(desc);
@@ -440,6 +464,7 @@ module tb;
     int          held;
     logic [31:0] expected;
     port = int'(data[2:0]);
+    cpl_delivered[port]++;
     if (cycle >= window_first && cycle < window_last) window_completions[source]++;
     if (expected_cpl[port][source].size() == 0) begin
       fail($sformatf("network port %0d got an unexpected completion %h", source, data));
@@ -465,6 +490,36 @@ module tb;
                        source, port, held, held_port, MERGE_PAIR_LIMIT));
       end
     end
+  endfunction
+
+  // A tag whose completion is taken at this edge may not be on link_req in
+  // this cycle, because it may be handed out again only in the next one.
+  function automatic bit tag_busy(int port, int tag);
+    return tag_table[port][tag].valid || tag_end_cycle[port][tag] == cycle;
+  endfunction
+
+  function automatic int tags_outstanding(int port);
+    int total;
+    total = 0;
+    for (int tag = 0; tag < tag_count; tag++) if (tag_table[port][tag].valid) total++;
+    return total;
+  endfunction
+
+  function automatic int queued_descriptors(int port);
+    int total;
+    total = 0;
+    for (int source = 0; source < port_count; source++) begin
+      for (int tenant = 0; tenant < code_count; tenant++) total += expected_desc[source][port][tenant].size();
+    end
+    return total;
+  endfunction
+
+  // completions taken on link_cpl and not yet delivered to the network
+  function automatic int undelivered(int port);
+    int total;
+    total = 0;
+    for (int source = 0; source < port_count; source++) total += expected_cpl[port][source].size();
+    return total;
   endfunction
 
   // CYCLE ENGINE
@@ -529,6 +584,15 @@ module tb;
         if (net_req_valid[source] && net_req_ready[source]) accept_descriptor(source);
       end
 
+      // A completion is judged before an issue at the same edge, so one that
+      // arrives with the issue of its tag is dropped.
+      for (int port = 0; port < port_count; port++) begin
+        if (link_cpl_valid[port] && link_cpl_ready[port]) begin
+          completion = link_pending[port].pop_front();
+          take_link_completion(port, completion);
+        end
+      end
+
       // link requests
       for (int port = 0; port < port_count; port++) begin
         desc = link_req_desc[port*128 +: 128];
@@ -538,6 +602,9 @@ module tb;
             link_present_cycle[port] = cycle;
             link_present_desc[port] = desc;
             link_present_tag[port] = link_req_tag[port*7 +: 7];
+            if (link_present_active[port] && !link_req_ready[port] && tag_busy(port, int'(link_present_tag[port]))) begin
+              fail($sformatf("link port %0d presented tag %0d while it is outstanding", port, link_present_tag[port]));
+            end
           end else if (desc !== link_present_desc[port] || link_req_tag[port*7 +: 7] !== link_present_tag[port]) begin
             fail($sformatf("link port %0d changed its descriptor before the transfer", port));
           end
@@ -548,14 +615,6 @@ module tb;
         end else if (link_present_active[port]) begin
           fail($sformatf("link port %0d dropped link_req_valid before the transfer", port));
           link_present_active[port] = 1'b0;
-        end
-      end
-
-      // link completions
-      for (int port = 0; port < port_count; port++) begin
-        if (link_cpl_valid[port] && link_cpl_ready[port]) begin
-          completion = link_pending[port].pop_front();
-          take_link_completion(port, completion);
         end
       end
 
@@ -628,18 +687,29 @@ module tb;
   end
 
   // AHB MONITOR
+  // The first reset starts from an unknown state and is judged once it has
+  // acted. Every later one is judged from its first edge, and once more
+  // just after the pin falls.
+  localparam real FALL_SAMPLE_NS = 0.05;
+
   int  hclk_low_cycles;
   int  hclk_high_cycles;
   bit  ahb_armed;
   bit  ahb_error_first;
+  int  fabric_reset_edges;  // edges judged with hresetn low
+  int  fabric_reset_falls;  // falls judged before the next edge
 
   always @(posedge hclk) begin
     if (!hresetn) begin
       hclk_low_cycles++;
       hclk_high_cycles = 0;
-      if (hclk_low_cycles > RESET_STAGES + 1) begin
+      if (ahb_armed || hclk_low_cycles > RESET_STAGES + 1) begin
         ahb_armed = 1'b1;
-        if (!ahb_hreadyout || ahb_hresp) fail("hreadyout low or hresp ERROR while the AHB slave is in reset");
+        fabric_reset_edges++;
+        if (!ahb_hreadyout || ahb_hresp) begin
+          fail($sformatf("hreadyout low or hresp ERROR while the AHB slave is in reset, edge %0d after hresetn fell",
+                         hclk_low_cycles));
+        end
       end
       ahb_error_first = 1'b0;
     end else begin
@@ -651,6 +721,16 @@ module tb;
         if (ahb_hresp && ahb_hreadyout && !ahb_error_first) fail("ERROR response without its first cycle");
         if (ahb_error_first && !(ahb_hresp && ahb_hreadyout)) fail("ERROR response not completed in its second cycle");
         ahb_error_first = ahb_hresp && !ahb_hreadyout;
+      end
+    end
+  end
+
+  always @(negedge hresetn) begin
+    if (ahb_armed) begin
+      #(FALL_SAMPLE_NS);
+      if (!hresetn) begin
+        fabric_reset_falls++;
+        if (!ahb_hreadyout || ahb_hresp) fail("hreadyout low or hresp ERROR right after hresetn fell");
       end
     end
   end
@@ -1472,10 +1552,19 @@ module tb;
     while (cycle < deadline && (issues_total[0] < 128 || cycle - last_issue_cycle[0] < 300)) @(posedge link_clk);
     read_value(0, STATUS, data);
     $display("link port 0 stopped after %0d issues, STATUS %h", issues_total[0], data);
-    if (data[15:8] != 8'd128) fail($sformatf("STATUS shows %0d tags outstanding, expected 128", data[15:8]));
+    // A completion taken on link_cpl ends its tag while it still waits in
+    // the partition, so STATUS may count fewer than the 128 tags in use.
+    // Every tag in use is outstanding or has a completion not yet delivered.
+    if (data[15:8] != 8'(tags_outstanding(0))) begin
+      fail($sformatf("STATUS shows %0d tags outstanding, expected %0d", data[15:8], tags_outstanding(0)));
+    end
+    if (tags_outstanding(0) + undelivered(0) < TAGS) begin
+      fail($sformatf("link port 0 stopped with %0d tags outstanding and %0d completions undelivered, fewer than %0d",
+                     tags_outstanding(0), undelivered(0), TAGS));
+    end
     issues_before = issues_total[0];
     wait_cycles(200);
-    if (issues_total[0] != issues_before) fail("link port 0 issued with every tag outstanding");
+    if (issues_total[0] != issues_before) fail("link port 0 issued with every tag in use");
 
     stop_sources();
     set_sinks(100);
@@ -2637,6 +2726,464 @@ module tb;
     check_counters();
   endtask
 
+  // RUN: tags, completion verdicts
+  // Completions on one partition judged against the tags outstanding at
+  // their acceptance: the tag of a descriptor that waits untaken on
+  // link_req, the cycles around the issue of the only free tag, and a second
+  // completion for a tag whose first one waits behind a held network port.
+  localparam int VERDICT_LINK    = 0;
+  localparam int VERDICT_SOURCE  = 2;
+  localparam int VERDICT_WAITING = 8;        // descriptors queued behind 128 outstanding tags
+  localparam int HOLD_LATENCY    = 1 << 30;  // the link keeps a completion until the run releases it
+  localparam int VERDICT_HOLD    = 300;      // cycles that the network port holds net_cpl_ready low
+
+  task automatic next_cycle();
+    @(posedge link_clk);
+    #(SKEW_NS);
+  endtask
+
+  // Puts a completion into the link model's queue, to be presented from
+  // cycle 'due' on. It goes behind every completion due no later and never
+  // ahead of one that is presented now.
+  function automatic void schedule_completion(int port, link_cpl_t completion);
+    int index;
+    if (completion.due <= cycle) fail($sformatf("link port %0d: completion %h scheduled for a past cycle", port, completion.data));
+    index = link_cpl_valid[port] ? 1 : 0;
+    while (index < link_pending[port].size() && link_pending[port][index].due <= completion.due) index++;
+    link_pending[port].insert(index, completion);
+  endfunction
+
+  function automatic void schedule_data(int port, logic [31:0] data, longint due);
+    link_cpl_t completion;
+    completion.data = data;
+    completion.due = due;
+    completion.stale = 1'b0;
+    schedule_completion(port, completion);
+  endfunction
+
+  // Takes the link model's latest completion for a tag out of its queue;
+  // returns 0 if it holds none.
+  function automatic bit unschedule(int port, int tag, output link_cpl_t completion);
+    for (int index = link_pending[port].size() - 1; index >= (link_cpl_valid[port] ? 1 : 0); index--) begin
+      if (!link_pending[port][index].stale && int'(link_pending[port][index].data[6:0]) == tag) begin
+        completion = link_pending[port][index];
+        link_pending[port].delete(index);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void return_completion(int port, int tag, longint due);
+    link_cpl_t completion;
+    if (!unschedule(port, tag, completion)) begin
+      fail($sformatf("link port %0d: the link model holds no completion for tag %0d", port, tag));
+      return;
+    end
+    completion.due = due;
+    schedule_completion(port, completion);
+  endfunction
+
+  function automatic void release_completions(int port);
+    for (int index = 0; index < link_pending[port].size(); index++) begin
+      if (link_pending[port][index].due > cycle) link_pending[port][index].due = cycle;
+    end
+  endfunction
+
+  // STATUS with bits 15:8 against the tags that the bench holds
+  // outstanding, and the completion counters. Called only while nothing is
+  // issued or completed on the port.
+  task automatic check_tag_counters(int port);
+    logic [31:0] data;
+    logic [31:0] expected;
+    read_value(port, STATUS, data);
+    void'(regs[port].expect_read(STATUS, 1'b1, expected));
+    expected[15:8] = 8'(tags_outstanding(port));
+    if (data !== expected) begin
+      fail($sformatf("partition %0d STATUS %h, expected %h with %0d tags outstanding", port, data, expected,
+                     tags_outstanding(port)));
+    end
+    check_register(port, ISSUE_COUNT, 1'b1);
+    check_register(port, CPL_COUNT, 1'b1);
+    check_register(port, DROP_COUNT, 1'b1);
+  endtask
+
+  // Waits until the port has taken 'count' completions since the log was
+  // cleared; a check that cannot see them fails.
+  task automatic wait_taken(int port, int count, int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (link_taken[port].size() < count && cycle < deadline) next_cycle();
+    if (link_taken[port].size() < count) begin
+      fail($sformatf("link port %0d took %0d of %0d completions", port, link_taken[port].size(), count));
+    end
+  endtask
+
+  task automatic wait_issues(int port, longint total, int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (issues_total[port] < total && cycle < deadline) next_cycle();
+    if (issues_total[port] < total) fail($sformatf("link port %0d issued %0d of %0d descriptors", port, issues_total[port], total));
+  endtask
+
+  // Fills the port to 'count' tags outstanding with their completions held
+  // by the link, and 'queued' descriptors waiting behind them.
+  task automatic hold_tags(int port, int count, int queued);
+    int missing;
+    link_latency[port] = HOLD_LATENCY;
+    link_ready_percent[port] = 100;
+    missing = count - tags_outstanding(port);
+    for (int index = 0; index < missing + queued; index++) send(VERDICT_SOURCE, port, index % tenants, 64, 1'b0);
+    wait_issues(port, issues_total[port] + missing, 2 * missing + 40);
+    wait_cycles(queued + 40);
+    if (tags_outstanding(port) != count || queued_descriptors(port) != queued) begin
+      fail($sformatf("link port %0d holds %0d tags outstanding and %0d descriptors queued, expected %0d and %0d", port,
+                     tags_outstanding(port), queued_descriptors(port), count, queued));
+    end
+    check_tag_counters(port);
+  endtask
+
+  // Case A: a descriptor presented on link_req with tag T and not taken.
+  // T is not outstanding, so a completion for it is dropped, and T stays
+  // with the waiting descriptor.
+  task automatic verdict_untaken();
+    int     port;
+    int     tag;
+    longint start;
+    longint present;
+    longint deadline;
+    longint delivered;
+    longint issues_before;
+
+    port = VERDICT_LINK;
+    link_ready_percent[port] = 0;
+    link_latency[port] = HOLD_LATENCY;
+    link_taken[port].delete();
+    link_issued[port].delete();
+    issues_before = issues_total[port];
+    delivered = cpl_delivered[port];
+
+    next_cycle();
+    start = cycle;
+    send(VERDICT_SOURCE, port, 1, 256, 1'b0);
+    deadline = cycle + 40;
+    while (!link_present_active[port] && cycle < deadline) next_cycle();
+    if (!link_present_active[port]) begin
+      fail($sformatf("link port %0d presented nothing with link_req_ready low", port));
+      return;
+    end
+    present = link_present_cycle[port];
+    tag = int'(link_present_tag[port]);
+    $display("untaken descriptor presented on tag %0d, %0d cycles after it was sent", tag, present - start);
+
+    // completion for the untaken tag, four cycles into the wait
+    schedule_data(port, link_completion(tag, 2'b01), present + 4);
+    wait_taken(port, 1, 40);
+    if (link_taken[port].size() == 1 && link_taken[port][0].cycle != present + 4) begin
+      fail($sformatf("completion for the untaken tag taken %0d cycles after the presentation, aimed at 4",
+                     link_taken[port][0].cycle - present));
+    end
+    wait_cycles(20);
+    check_tag_counters(port);
+    if (!link_present_active[port] || issues_total[port] != issues_before) fail("the untaken descriptor left link_req during the check");
+    if (cpl_delivered[port] != delivered) fail("a network completion left for the untaken descriptor");
+
+    // the link takes it on the same tag
+    link_ready_percent[port] = 100;
+    wait_issues(port, issues_before + 1, 20);
+    if (link_issued[port].size() != 1 || link_issued[port][0].tag != tag) fail($sformatf("the waiting descriptor was not issued on tag %0d", tag));
+    wait_cycles(20);
+    check_tag_counters(port);
+
+    // its own completion is good
+    return_completion(port, tag, cycle + 2);
+    wait_taken(port, 2, 40);
+    wait_cycles(20);
+    if (cpl_delivered[port] != delivered + 1) fail($sformatf("%0d network completions for the descriptor, expected 1", cpl_delivered[port] - delivered));
+    check_tag_counters(port);
+  endtask
+
+  // Case B: 127 tags held outstanding, so the next descriptor must take the
+  // one free tag. A completion for it is aimed at each of the four cycles
+  // before the issue, at the issue edge and at the edge after it.
+  task automatic verdict_issue_edge();
+    int         port;
+    int         free_tag;
+    int         latency;
+    int         offsets[6] = '{4, 3, 2, 1, 0, -1};  // issue edge less the completion's edge
+    longint     start;
+    longint     issue;
+    longint     issues_before;
+    longint     delivered;
+    link_cpl_t  completion;
+
+    port = VERDICT_LINK;
+    hold_tags(port, TAGS - 1, 0);
+    free_tag = -1;
+    for (int tag = 0; tag < tag_count; tag++) if (!tag_table[port][tag].valid) free_tag = tag;
+    if (free_tag < 0) return;
+
+    // latency from the network port to the issue on the free tag
+    next_cycle();
+    start = cycle;
+    issues_before = issues_total[port];
+    link_issued[port].delete();
+    send(VERDICT_SOURCE, port, 3, 64, 1'b1);
+    wait_issues(port, issues_before + 1, 40);
+    latency = int'(last_issue_cycle[port] - start);
+    if (link_issued[port].size() != 1 || link_issued[port][0].tag != free_tag) fail($sformatf("descriptor not issued on the free tag %0d", free_tag));
+    return_completion(port, free_tag, cycle + 2);
+    link_taken[port].delete();
+    wait_taken(port, 1, 40);
+    wait_cycles(20);
+
+    foreach (offsets[index]) begin
+      next_cycle();
+      start = cycle;
+      issue = start + latency;
+      issues_before = issues_total[port];
+      delivered = cpl_delivered[port];
+      link_issued[port].delete();
+      link_taken[port].delete();
+      send(VERDICT_SOURCE, port, 3 + index, 64, 1'b1);
+      schedule_data(port, link_completion(free_tag, 2'(index)), issue - offsets[index]);
+      wait_issues(port, issues_before + 1, 40);
+      wait_taken(port, 1, 40);
+      if (link_issued[port].size() != 1 || link_issued[port][0].tag != free_tag || link_issued[port][0].cycle != issue ||
+          link_taken[port].size() != 1 || link_taken[port][0].cycle != issue - offsets[index]) begin
+        fail($sformatf("completion aimed %0d edges before the issue on tag %0d, not reached", offsets[index], free_tag));
+        return;
+      end
+      $display("completion taken %0d edges before the issue of tag %0d, judged %s", offsets[index], free_tag,
+               link_taken[port][0].dropped ? "dropped" : "good");
+      if (link_taken[port][0].dropped != (offsets[index] >= 0)) fail("the bench's own verdict on the aimed completion is wrong");
+
+      // The descriptor's own completion is still held unless the aimed one
+      // was it.
+      if (offsets[index] < 0) void'(unschedule(port, free_tag, completion));
+      wait_cycles(20);
+      check_tag_counters(port);
+      if (offsets[index] >= 0) begin
+        return_completion(port, free_tag, cycle + 2);
+        wait_taken(port, 2, 40);
+        wait_cycles(20);
+      end
+      if (cpl_delivered[port] != delivered + 1) fail($sformatf("%0d network completions for the descriptor, expected 1", cpl_delivered[port] - delivered));
+    end
+  endtask
+
+  // Case C: all 128 tags outstanding and descriptors queued behind them.
+  // While the network port holds net_cpl_ready low, the link returns 'ahead'
+  // completions, then A for tag X and, 'gap' cycles later, B for X again. A
+  // ends X at its acceptance, so B is dropped unless X was issued again in
+  // between. 'hold_link' holds link_req_ready low from A until after B so
+  // that X cannot be.
+  task automatic verdict_duplicate(int ahead, int gap, bit hold_link);
+    int      port;
+    int      tags[$];
+    int      tag;
+    longint  base;
+    longint  issues_before;
+    longint  delivered;
+    int      drops_before;
+    int      reissued;
+    int      reissued_early;
+    taken_t  first;
+    taken_t  second;
+
+    port = VERDICT_LINK;
+
+    // enough queued for every tag that can be freed
+    for (int index = queued_descriptors(port); index < ahead + 2 + VERDICT_WAITING; index++) begin
+      send(VERDICT_SOURCE, port, index % tenants, 64, 1'b0);
+    end
+    wait_cycles(ahead + 2 + VERDICT_WAITING + 20);
+    if (tags_outstanding(port) != TAGS || queued_descriptors(port) < ahead + 2) begin
+      fail($sformatf("link port %0d: %0d tags outstanding and %0d descriptors queued before a duplicate", port,
+                     tags_outstanding(port), queued_descriptors(port)));
+      return;
+    end
+    for (int step = 0; step < tag_count; step++) begin
+      if (tags.size() <= ahead && tag_table[port][(step * 37) % TAGS].valid) tags.push_back((step * 37) % TAGS);
+    end
+    tag = tags[ahead];
+    issues_before = issues_total[port];
+    delivered = cpl_delivered[port];
+    drops_before = drop_total[port];
+    link_issued[port].delete();
+    link_taken[port].delete();
+
+    sink_ready_percent[VERDICT_SOURCE] = 0;
+    wait_cycles(4);
+    next_cycle();
+    base = cycle + 2;
+    for (int index = 0; index < ahead; index++) return_completion(port, tags[index], base + index);
+    return_completion(port, tag, base + ahead);
+    schedule_data(port, link_completion(tag, 2'b11), base + ahead + gap);
+    if (hold_link) begin
+      while (cycle < base + ahead - 1) next_cycle();
+      link_ready_percent[port] = 0;
+    end
+    wait_taken(port, ahead + 2, 100);
+    if (link_taken[port].size() < ahead + 2) return;
+    first = link_taken[port][ahead];
+    second = link_taken[port][ahead + 1];
+    if (first.data[6:0] != 7'(tag) || second.data[6:0] != 7'(tag) || second.cycle - first.cycle != gap) begin
+      fail($sformatf("second completion for tag %0d taken %0d cycles after the first, aimed at %0d", tag,
+                     second.cycle - first.cycle, gap));
+    end
+    reissued_early = 0;
+    for (int index = 0; index < link_issued[port].size(); index++) begin
+      if (link_issued[port][index].tag == tag && link_issued[port][index].cycle < second.cycle) reissued_early++;
+    end
+    wait_cycles(10);
+    link_ready_percent[port] = 100;
+    while (cycle < base + VERDICT_HOLD) next_cycle();
+    if (cpl_delivered[port] != delivered) fail("a network completion left while its port held net_cpl_ready low");
+
+    // release the network port
+    sink_ready_percent[VERDICT_SOURCE] = 100;
+    wait_cycles(60);
+    reissued = 0;
+    for (int index = 0; index < link_issued[port].size(); index++) if (link_issued[port][index].tag == tag) reissued++;
+    $display("%0d ahead, second completion for tag %0d %0d cycles after the first: %s, tag issued again %0d times (%0d before it), %0d network completions",
+             ahead, tag, second.cycle - first.cycle, second.dropped ? "dropped" : "good", reissued, reissued_early,
+             cpl_delivered[port] - delivered);
+    if (cpl_delivered[port] - delivered != ahead + 2 - (drop_total[port] - drops_before)) begin
+      fail($sformatf("%0d network completions for %0d good ones", cpl_delivered[port] - delivered,
+                     ahead + 2 - (drop_total[port] - drops_before)));
+    end
+    if (reissued != (second.dropped ? 1 : 2)) fail($sformatf("tag %0d issued %0d times after its first completion", tag, reissued));
+    if (issues_total[port] - issues_before != ahead + 1 + (second.dropped ? 0 : 1)) begin
+      fail($sformatf("link port %0d issued %0d descriptors on the %0d freed tags", port, issues_total[port] - issues_before,
+                     ahead + 1 + (second.dropped ? 0 : 1)));
+    end
+    check_tag_counters(port);
+  endtask
+
+  task automatic run_cpl_verdict();
+    int port;
+
+    port = VERDICT_LINK;
+    wait_drain_end();
+    set_link(100, 126);
+    set_sinks(100);
+    link_log_on = 1'b1;
+
+    // Held completions make round trips of thousands of cycles, which would
+    // cut every window to its minimum and stall the issue, so the targets
+    // are raised to the largest round trip.
+    for (int tenant = 0; tenant < tenants; tenant++) write_register(port, setting(tenant, RTT_TARGET), 32'd65535);
+
+    verdict_untaken();
+    verdict_issue_edge();
+
+    hold_tags(port, TAGS, VERDICT_WAITING);
+    for (int gap = 1; gap <= 7; gap++) verdict_duplicate(4, gap, 1'b0);
+    for (int gap = 1; gap <= 7; gap++) verdict_duplicate(12, gap, 1'b0);
+    verdict_duplicate(12, 1, 1'b1);
+    verdict_duplicate(12, 7, 1'b1);
+
+    link_latency[port] = 126;
+    release_completions(port);
+    quiesce();
+    link_log_on = 1'b0;
+    check_counters();
+  endtask
+
+  // RUN: resets, fabric reset in a wait state
+  // A fabric reset that falls while a partition access waits for the link
+  // side, 300 ps after a falling edge of hclk or 100 ps after a rising one,
+  // with a read and with a write in flight. The monitor holds the slave to
+  // hreadyout high and OKAY from the fall. This run makes sure that it
+  // judged every edge, and that the slave serves again after the reset.
+  task automatic reset_in_wait(bit write, int port, logic [11:0] offset, logic [31:0] value, int wait_edges,
+                               bit after_fall, real delay_ns);
+    logic [31:0] old_value;
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    bit          waiting;
+    int          edges_before;
+    int          falls_before;
+
+    void'(regs[port].expect_read(offset, 1'b0, old_value));
+    edges_before = fabric_reset_edges;
+    falls_before = fabric_reset_falls;
+    waiting = 1'b0;
+    aborted = 1'b0;
+    @(posedge hclk);
+    fork
+      begin
+        ahb_transfer(write, register_address(port, offset), value, 3'd2, 1'b1, data, error);
+        aborted = ahb_last_aborted;
+      end
+      begin
+        @(ahb_address_taken);
+        repeat (wait_edges) @(posedge hclk);
+        if (after_fall) @(negedge hclk);
+        else @(posedge hclk);
+        #(delay_ns);
+        waiting = !ahb_hreadyout;
+        hresetn = 1'b0;
+        ahb_idle();
+        repeat (HCLK_RESET_MIN) @(posedge hclk);
+        #(delay_ns);
+        hresetn = 1'b1;
+        @(posedge hclk);
+        first_cycle_access(value ^ 32'h5A5A_0000);
+      end
+    join
+
+    $display("fabric reset %s %0.2f ns after a %s edge of hclk, %0d edges into a %s: %0d edges judged", write ? "write" : "read",
+             delay_ns, after_fall ? "falling" : "rising", wait_edges, write ? "write" : "read", fabric_reset_edges - edges_before);
+    if (!waiting) fail($sformatf("%s of %h had ended when hresetn fell", write ? "write" : "read", register_address(port, offset)));
+    if (!aborted) fail("the master saw no reset in its data phase");
+    if (fabric_reset_edges - edges_before < HCLK_RESET_MIN) fail($sformatf("%0d hclk edges judged in reset", fabric_reset_edges - edges_before));
+    if (fabric_reset_falls != falls_before + 1) fail("the fall of hresetn was not judged");
+
+    // the slave serves again
+    check_register(TOP_TARGET, TOP_ID, 1'b0);
+    check_register(TOP_TARGET, SCRATCH, 1'b0);
+    if (write) begin
+      read_value(port, offset, data);
+      if (data === value) regs[port].write(offset, value);
+      else if (data !== old_value) fail($sformatf("%h reads %h after a fabric reset in its write, neither old %h nor new %h",
+                                                  register_address(port, offset), data, old_value, value));
+    end
+    check_register(port, offset, 1'b0);
+    check_register(port, EPOCH, 1'b0);
+  endtask
+
+  task automatic run_ahb_reset();
+    wait_drain_end();
+    set_link(100, 126);
+    set_sinks(100);
+    for (int source = 0; source < port_count; source++) start_source(source, DEST_RANDOM, 0, 1, 256, 2);
+
+    check_register(2, CONFIG, 1'b0);
+    $display("partition read takes %0d hclk cycles", ahb_last_waits);
+    reset_in_wait(1'b0, 2, CONFIG, '0, 0, 1'b1, 0.3);
+    reset_in_wait(1'b0, 2, CONFIG, '0, 1, 1'b0, 0.1);
+    reset_in_wait(1'b1, 5, setting(3, RATE), 32'h0000_00A5, 1, 1'b1, 0.3);
+    reset_in_wait(1'b1, 6, setting(2, BURST), 32'h0000_0A55, 0, 1'b0, 0.1);
+
+    // the other registers and the bench's access rules still hold
+    write_register(TOP_TARGET, SCRATCH, 32'h3C3C_5A5A);
+    check_register(TOP_TARGET, SCRATCH, 1'b0);
+    check_register(TOP_TARGET, TOP_STATUS, 1'b0);
+    expect_error(1'b0, register_address(2, CONFIG) | 16'h2, 3'd2, "misaligned address");
+    expect_error(1'b1, register_address(9, CONFIG), 3'd2, "unmapped target");
+    idle_transfer(HTRANS_IDLE);
+    for (int port = 0; port < port_count; port++) check_register(port, CONFIG, 1'b0);
+    quiesce();
+    check_counters();
+    if (lost_first_writes > 0) begin
+      fail($sformatf("%0d of %0d writes in the first cycle after a reset ended OKAY without effect",
+                     lost_first_writes, first_writes));
+    end
+  endtask
+
   // MAIN
   initial begin
     int     seed;
@@ -2674,6 +3221,8 @@ module tb;
     first_writes = 0;
     ahb_armed = 1'b0;
     ahb_error_first = 1'b0;
+    fabric_reset_edges = 0;
+    fabric_reset_falls = 0;
     latency_max = 0;
     latency_count = 0;
     window_first = -1;
@@ -2702,8 +3251,13 @@ module tb;
         outstanding_peak[port][tenant] = 0;
         rtt_cross_cycle[port][tenant] = -1;
       end
-      for (int tag = 0; tag < tag_count; tag++) tag_table[port][tag].valid = 1'b0;
+      for (int tag = 0; tag < tag_count; tag++) begin
+        tag_table[port][tag].valid = 1'b0;
+        tag_end_cycle[port][tag] = -1;
+      end
+      cpl_delivered[port] = 0;
     end
+    link_log_on = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -2729,9 +3283,9 @@ module tb;
       "latency":       run_latency();
       "single_tenant": run_single_tenant();
       "shares":        run_shares();
-      "tags":          run_tags();
+      "tags":          begin run_tags(); run_cpl_verdict(); end
       "aimd":          run_aimd();
-      "resets":        run_resets();
+      "resets":        begin run_resets(); run_ahb_reset(); end
       "ahb":           run_ahb();
       "mbist":         run_mbist();
       "random_dest":   run_random_dest();
