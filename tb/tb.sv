@@ -3094,7 +3094,7 @@ module tb;
   // RUN: resets, fabric reset in a wait state
   // A fabric reset that falls while a partition access waits for the link
   // side, 300 ps after a falling edge of hclk or 100 ps after a rising one,
-  // with a read and with a write in flight. The monitor holds the slave to
+  // with a read and with a write in flight, and in an ERROR response. The monitor holds the slave to
   // hreadyout high and OKAY from the fall. This run makes sure that it
   // judged every edge, and that the slave serves again after the reset.
   task automatic reset_in_wait(bit write, int port, logic [11:0] offset, logic [31:0] value, int wait_edges,
@@ -3155,6 +3155,57 @@ module tb;
     check_register(port, EPOCH, 1'b0);
   endtask
 
+  // A fabric reset that falls in the first cycle of an ERROR response, while
+  // the slave drives hresp high itself.
+  task automatic reset_in_error(bit after_fall, real delay_ns);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    bit          erroring;
+    int          edges_before;
+    int          falls_before;
+    int          count;
+
+    edges_before = fabric_reset_edges;
+    falls_before = fabric_reset_falls;
+    erroring = 1'b0;
+    aborted = 1'b0;
+    @(posedge hclk);
+    fork
+      begin
+        ahb_transfer(1'b0, register_address(2, CONFIG) | 16'h2, '0, 3'd2, 1'b1, data, error);
+        aborted = ahb_last_aborted;
+      end
+      begin
+        @(ahb_address_taken);
+        count = 0;
+        do begin
+          @(posedge hclk);
+          #(SKEW_NS);
+          count++;
+        end while (!ahb_hresp && count < 8);
+        if (after_fall) @(negedge hclk);
+        #(delay_ns);
+        erroring = ahb_hresp && !ahb_hreadyout;
+        hresetn = 1'b0;
+        ahb_idle();
+        repeat (HCLK_RESET_MIN) @(posedge hclk);
+        #(delay_ns);
+        hresetn = 1'b1;
+        repeat (RESET_STAGES + 2) @(posedge hclk);
+      end
+    join
+
+    $display("fabric reset %0.2f ns after a %s edge of hclk in an ERROR response: %0d edges judged", delay_ns,
+             after_fall ? "falling" : "rising", fabric_reset_edges - edges_before);
+    if (!erroring) fail("the misaligned read was not in the first cycle of its ERROR response when hresetn fell");
+    if (!aborted) fail("the master saw no reset in its data phase");
+    if (fabric_reset_edges - edges_before < HCLK_RESET_MIN) fail($sformatf("%0d hclk edges judged in reset", fabric_reset_edges - edges_before));
+    if (fabric_reset_falls != falls_before + 1) fail("the fall of hresetn was not judged");
+    check_register(TOP_TARGET, TOP_ID, 1'b0);
+    check_register(2, CONFIG, 1'b0);
+  endtask
+
   task automatic run_ahb_reset();
     wait_drain_end();
     set_link(100, 126);
@@ -3167,6 +3218,8 @@ module tb;
     reset_in_wait(1'b0, 2, CONFIG, '0, 1, 1'b0, 0.1);
     reset_in_wait(1'b1, 5, setting(3, RATE), 32'h0000_00A5, 1, 1'b1, 0.3);
     reset_in_wait(1'b1, 6, setting(2, BURST), 32'h0000_0A55, 0, 1'b0, 0.1);
+    reset_in_error(1'b1, 0.3);
+    reset_in_error(1'b0, 0.1);
 
     // the other registers and the bench's access rules still hold
     write_register(TOP_TARGET, SCRATCH, 32'h3C3C_5A5A);
