@@ -116,19 +116,42 @@ proc measure {} {
   set results [dict create]
   set inputs [data_inputs]
   set outputs [all_outputs]
+
+  # A path from an input straight to an output would enter both ports'
+  # figures, so it is timed on its own, as the delay from the one port to
+  # the other against a virtual clock, and cut before the ports' figures are
+  # read. The paths come worst first, so the first of each pair is its
+  # figure. Against the design's own clocks the timer crashed on such a path
+  # in the top's view.
+  set through 0
+  create_clock -name through -period 10000
+  set_input_delay 0 -clock through $inputs
+  set_output_delay 0 -clock through $outputs
+  foreach min_max {max min} {
+    set check [expr {$min_max eq "max" ? "late" : "early"}]
+    foreach path_end [find_timing_paths -from $inputs -to $outputs -path_delay $min_max \
+        -group_path_count 1000 -endpoint_path_count 1000] {
+      set start [get_full_name [get_property $path_end startpoint]]
+      set end [get_full_name [get_property $path_end endpoint]]
+      set key "$start>$end through $check"
+      if {![dict exists $results $key]} {
+        dict set results $key [expr {1e12 * [$path_end data_arrival_time]}]
+        incr through
+      }
+    }
+  }
+  unset_input_delay -clock through $inputs
+  unset_output_delay -clock through $outputs
+  delete_clock [get_clocks through]
+  if {$through} {
+    set_false_path -from $inputs -to $outputs
+  }
+
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     set period [get_property $clock period]
     set_input_delay 0 -clock $clock $inputs
     set_output_delay 0 -clock $clock $outputs
-
-    # A path from an input to an output would enter both ports' figures.
-    set through [find_timing_paths -from $inputs -to $outputs -path_delay min_max]
-    if {[llength $through]} {
-      set path [lindex $through 0]
-      fail "[llength $through] paths from an input to an output on $clock_name, such as to\
-        [get_full_name [$path pin]], which this check does not separate"
-    }
 
     sta::find_requireds
     foreach port $inputs {
@@ -336,6 +359,9 @@ if {[llength $unmatched]} {
 }
 
 proc port_group {name} {
+  if {[string match *>* $name]} {
+    return through
+  }
   if {[regexp {^(net_req|net_cpl|link_req|link_cpl|ahb|scan|req_in|cpl_out|ctl|ts)_} $name -> group]} {
     return $group
   }
