@@ -221,35 +221,35 @@ and the top 1.9%, so that 1.25 times virus power stays within 3%.
      - Limit
      - Run
    * - ``qos_port``, each copy
-     - 21.78 mW
-     - 31.1 mA
-     - 0.194%
-     - 0.188%
+     - 21.73 mW
+     - 31.0 mA
+     - 0.189%
+     - 0.198%
      - 0.5%
-     - R5, sign-off
+     - R7, sign-off
    * - ``qos_regulator`` with its partitions, sign-off
-     - 189.9 mW
+     - 189.4 mW
      - 271 mA
      - 2.36%
-     - 2.66%
+     - 2.65%
      - 1.9%
-     - R5, sign-off (open)
+     - R7, sign-off (open)
    * - ``qos_regulator``, partition current spread over the M7 straps
-     - 189.9 mW
+     - 189.4 mW
      - 271 mA
-     - 1.186%
-     - 1.157%
+     - 1.183%
+     - 1.155%
      - 1.9%
-     - R5, own spread-current check
+     - R7, own spread-current check
    * - whole block at 1.25 times virus power
-     - 237.3 mW
-     - 339 mA
-     - 1.725%
-     - 1.682%
+     - 236.7 mW
+     - 338 mA
+     - 1.715%
+     - 1.690%
      - 3%
-     - R5, own virus check
+     - R7, own virus check
 
-The top's own cells take 15.6 mW of the 189.9 mW (15.9 mW in R3). All of these are
+The top's own cells take 15.6 mW of the 189.4 mW (15.9 mW in R3). All of these are
 estimates in part: each macro is counted at the specification's 1.5 mW,
 because the register file has no characterized power, and its timing view is
 typical only.
@@ -257,7 +257,7 @@ typical only.
 .. list-table::
    :header-rows: 1
 
-   * - Worst node (R3; R5 reads the sign-off and spread figures above)
+   * - Worst node (R3; R7 reads the sign-off and spread figures above)
      - VDD
      - VSS
    * - ``qos_port``
@@ -335,7 +335,7 @@ must be clocked later by the top's insertion delay, because every port budget
 counts from the mean clock arrival at the top's own registers. The figures
 below are the earliest and the latest arrival at the top's clock sinks (min
 and max clock tree path, rising edge, 0 ps slew at the pin), read from the
-Liberty views of the release run R5, which are timed with the views' 5% OCV. A 40 ps slew
+Liberty views of the release run R7, which are timed with the views' 5% OCV. A 40 ps slew
 at the pin adds about 11 ps at SS, 10 ps at TT and 8 ps at FF.
 
 .. list-table::
@@ -347,40 +347,42 @@ at the pin adds about 11 ps at SS, 10 ps at TT and 8 ps at FF.
      - Latest (ps)
    * - ``link_clk``
      - SS
-     - 408.7
-     - 522.6
+     - 430.9
+     - 529.6
    * - ``link_clk``
      - TT
-     - 320.1
-     - 390.5
+     - 335.2
+     - 407.0
    * - ``link_clk``
      - FF
-     - 264.2
-     - 317.5
+     - 279.6
+     - 337.5
    * - ``hclk``
      - SS
-     - 152.5
-     - 159.5
+     - 120.4
+     - 128.3
    * - ``hclk``
      - TT
-     - 111.4
-     - 117.7
+     - 91.0
+     - 96.4
    * - ``hclk``
      - FF
-     - 87.3
-     - 94.0
+     - 74.7
+     - 78.9
 
-Inside each partition the tree from its ``link_clk`` pin takes 167.2 to
-240.7 ps at SS, 134.0 to 173.6 ps at TT and 109.5 to 136.3 ps at FF (the
-partition's views of R5). The top's ``link_clk`` runs
+Inside each partition the tree from its ``link_clk`` pin takes 184.5 to
+254.2 ps at SS, 144.4 to 191.0 ps at TT and 121.8 to 155.3 ps at FF (the
+partition's views of R7). The top's ``link_clk`` runs
 through a trunk of its own to one tap at each partition's clock pin, and the
 tree builder balances the spine's registers under each tap against the
 partition's pin plus its internal tree. Once the trees stand, a BUFx2 in
 front of each partition's clock pin clocks the partitions about 27 ps (SS)
 after the spine. The *Specification*, section "Clock distribution", derives
-the bounds (600 ps at SS, 360 ps at FF), and the project's own measure of R5
-reads 483.0 to 564.8 ps at the top's flops and 488.0 to 546.2 ps at the
-partitions' flops at SS, on the same extraction as sign-off's.
+the bounds (600 ps at SS, 360 ps at FF), and the project's own measure of R7
+reads 512.4 to 553.3 ps at the top's flops and 514.2 to 572.0 ps at the
+partitions' flops at SS, and 312.1 to 348.8 ps and 313.5 to 361.6 ps at FF,
+on the same extraction as sign-off's. The partitions' latest flop at FF is
+1.6 ps over the bound, which is open.
 
 Port budgets, drivers and loads
 -------------------------------
@@ -579,12 +581,12 @@ be tested, splice it into a chain.
      - 46
      - 552
      - 57.7
-     - 16.6 um
+     - 15.8 um
    * - ``qos_regulator``
-     - 45
-     - 540
-     - 56.4
-     - 31.7 um
+     - 44
+     - 528
+     - 55.2
+     - 31.8 um
 
 A release after the base is made in eco/: patches to the RTL, model and
 bench, which ``make eco-rtl`` applies to a copy, and change lists for each
@@ -690,8 +692,8 @@ Liberty in which the clock gates' arcs have no when condition, since with
 SE held at 1 the timer would pass no edge through them. The build's
 ``final_timing.rpt`` holds the worst setup and hold slack of every mode and
 corner, and the partition's Liberty views, the flat check and the clock
-measures read the same SPEF. In the release run R5 the two read the same
-worst slack, to 0.1 ps, in every mode and corner of both levels.
+measures read the same SPEF. In the release run R7 the two read the same
+worst setup and hold slack of each level to 0.05 ps.
 
 Timing views against flat timing
 --------------------------------
@@ -706,6 +708,10 @@ Every input is set at 0 ps against its clock, driven by a
 ``BUFx2_ASAP7_75t_R``, and every output drives 10 fF. The clock uncertainty
 is set to zero in both, because the arcs hold none. We read each input's
 setup and hold requirement and each output's late and early clock-to-output.
+A path from an input straight to an output (at the top, ``hresetn`` to
+``ahb_hreadyout`` and ``ahb_hresp``) is timed apart, as its longest and
+shortest delay against a virtual clock, and cut before the ports' own
+figures are read.
 
 Both timings count from the edge at the clock port. The view's arcs carry the
 level's insertion delay only while the clock is propagated: with an ideal
@@ -841,36 +847,42 @@ driver, the partition's view was optimistic by at most 0.1 ps and the top's
 by 0.9 ps, so the arcs themselves are right and the error lies at the
 boundary.
 
-Since release 1.3 the top's west inputs have their buffers at their pins,
-and in the release run R5 the top's views are within +1.1 ps of flat timing
-at SS and +1.0 ps at FF. The partition keeps its buffers where placement
-puts them, because at the pins they drive the wires inside the partition
-and its power rose over its goal (run R4). Its views stay optimistic, by up
-to 11.0 ps at SS (``req_in_desc[54]``) and 8.6 ps at FF (``ts_value[11]``),
-which is open. Release 1.4 could not change the base layers, so it tried
-writing the views with the input transition that the top presents at those
-pins (137 ps and 163 ps at SS), and with a driving cell on those inputs
-alone: the view writer tables each input arc over the pin's slew itself, and
-the views came out byte for byte the same. The error lies in the lumped pin
-capacitance: at ``req_in_desc[54]`` at SS the view has the driver take
-40.5 ps into 16.0 fF, where flat timing has it take 55.9 ps into the routed
-net.
+Since release 1.3 the top's west inputs have their buffers at their pins.
+The partition keeps its buffers where placement puts them, because at the
+pins they drive the wires inside the partition and its power rose over its
+goal (run R4). In the release run R7 the partition's views stay optimistic,
+by up to 11.8 ps at SS and 8.3 ps at FF, on the hold of ``ts_value`` (R5:
+11.0 ps at ``req_in_desc[54]`` and 8.6 ps), which is open. Release 1.4
+tried writing the views with the input transition that the top presents at
+those pins (137 ps and 163 ps at SS), and with a driving cell on those
+inputs alone: the view writer tables each input arc over the pin's slew
+itself, and the views came out byte for byte the same. The error lies in
+the lumped pin capacitance: at ``req_in_desc[54]`` at SS the view of R5 had
+the driver take 40.5 ps into 16.0 fF, where flat timing has it take 55.9 ps
+into the routed net.
+
+The top's FF view passes (largest +2.7 ps). Its SS view is within 3.2 ps
+but for bit 70 of each partition's request (``link_req_desc[70 + 128 n]``),
+whose earliest clock-to-output it gives up to 5.4 ps later than flat
+timing, which is open; where the difference arises was not traced. The
+paths from ``hresetn`` to ``ahb_hreadyout`` and ``ahb_hresp`` agree within
+0.2 ps in their view.
 
 An integrator who times the top on the partition's views must therefore
 require 12 ps of hold slack at SS and 9 ps at FF on paths that end at the
 partition's ``req_in_desc`` and ``ts_value`` pins, beyond what the views
-report. These inputs are driven by the top's registers with large hold
+report, and one who times the chip on the top's views 6 ps of hold slack
+at SS on paths that start at ``link_req_desc[70 + 128 n]``. These inputs are driven by the top's registers with large hold
 slack, and the top's own flat check times them on the wires. The check
 takes about 7.5 minutes, four sessions on one thread each.
 
 What is not signed off
 ----------------------
 
-In the release run R6 the partition's base and ECO sign-off runs ended in
-SIGNOFF PASS, the ECO's frozen table and goals among their checks. At the
-top every check of the base and the ECO passes but the sign-off's IR drop,
-which stands in ``signoff/pending``, so those runs end in SIGNOFF OPEN and
-the block is not signed off:
+In the release run R7 the partition's sign-off ended in SIGNOFF PASS. At
+the top every check passes but the sign-off's IR drop, which stands in
+``signoff/pending``, so that run ends in SIGNOFF OPEN and the block is not
+signed off:
 
 .. list-table::
    :header-rows: 1
@@ -880,20 +892,21 @@ the block is not signed off:
      - Limit
      - Cause and what stands in
    * - ``qos_regulator:ir``
-     - 2.36% (VDD), 2.66% (VSS) in R6's base sign-off, the same in the
-       ECO's
+     - 2.36% (VDD), 2.65% (VSS) in R7's sign-off
      - 1.9%
      - The sign-off command draws each partition's whole power from one node
        at its centre, where the worst node lies. The project's own check
-       with the current spread over the top's straps reads 1.186% (VDD) and 1.157% (VSS), and
-       stands in.
+       with the current spread over the top's straps reads 1.183% (VDD)
+       and 1.155% (VSS), and stands in.
 
-The top's setup margin is +61.6 ps at SS and its hold margin +6.1 ps at FF
-(sign-off, base and ECO), and flat timing reads +27.3 ps and +6.1 ps. The top keeps
-1,986 hold cells, 1,785 of them on input ports (1,755 on ``net_req``),
-because sign-off counts a port's minimum delay from the mean register
-arrival with no common-path credit (*Specification*, Hold at the network
-ports).
+The top's setup margin is +25.9 ps at SS, on the link completions into the
+partitions, and its hold margin +6.7 ps at FF (sign-off); flat timing reads
++20.5 ps and +7.4 ps. The top keeps 1,139 hold cells, 1,052 of them on
+input ports (1,018 on ``net_req``), because sign-off counts a port's
+minimum delay from the mean register arrival with no common-path credit
+(*Specification*, Hold at the network ports). The partitions' latest flop
+is 361.6 ps from the top's clock pin at FF, 1.6 ps over the project's own
+bound (see Clock distribution above).
 
 The hand-off views themselves are not checked by the sign-off command. The
 section on timing views against flat timing gives our own comparison, in

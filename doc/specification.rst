@@ -94,6 +94,10 @@ design as it stands. Nothing was added or left out to meet the plan:
   holds 37,927 cells and macros (215 hold cells, against 670 in R3), and the
   top 56,472 (1,986 hold cells, against 4,676), so the block holds 8 x
   37,927 + 56,472, or 359,888.
+* Release 1.5 synthesizes the partition to 33,816 cells (5,491 registers)
+  and the top to 38,806. The routed partition of the release run R7 holds
+  38,367 cells and macros (247 hold cells) and the top 56,770 (1,139 hold
+  cells), so the block holds 8 x 38,367 + 56,770, or 363,706.
 
 RTL freeze
 ----------
@@ -713,6 +717,13 @@ A wider clustering diameter for those trees (40 um, run T19) moved the
 latest flop 14 ps earlier but put more than 4,400 of the top's flops over
 540 ps. Sign-off's own measure of the same registers is the port skew.
 
+Release 1.5's partition tree is longer, 250 to 286 ps at SS and 143 to
+172 ps at FF against the 227 to 251 ps and 130 to 146 ps above, and the
+release run R7 reads 512 to 553 ps and 312 to 349 ps at the top's flops.
+The partitions' latest flop reaches 572 ps at SS and 361.6 ps at FF, 1.6 ps
+over the bound, which is open; trees that met it cost the partition's power
+goal or the top's setup margin (run record of release 1.5).
+
 Partition clock offset
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -865,12 +876,13 @@ only (``set_input_delay -min -10`` against sign-off's 0). The steps after
 detailed routing (flow/hold_eco.tcl) work on the routed layout extracted as
 sign-off extracts it: they take out, round by round, the hold buffer of each
 chain that keeps the trim margin without it, then repair hold to the routed
-margin, and route again only the nets whose pins changed.
+margin, and route again only the nets whose pins or cells changed.
 
 The network ports' need above stays: the hold cells on input ports are the
-top's largest group. The west inputs' buffers stand at their pins (see
-Timing views in the integration notes), so each network bit's wire to its
-pin stage is driven inside the level.
+top's largest group, 1,052 of the 1,139 in the release run R7 (1,018 on
+``net_req``), within release 1.3's aim of 1,600. The west inputs' buffers
+stand at their pins (see Timing views in the integration notes), so each
+network bit's wire to its pin stage is driven inside the level.
 
 Port budgets
 ------------
@@ -1380,7 +1392,7 @@ level's cells:
   which the spine's control paths, mostly one register to the next within
   the spine, can take more easily than its port paths. In the 58 um spine
   of release 1.2 the same logic covers 45 squares, so 45 clusters or 540
-  cells (run T18).
+  cells (run T18), and 44 squares in release 1.5 (run T32).
 
 .. figure:: figures/qos_port_spares.svg
 

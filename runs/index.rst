@@ -406,3 +406,69 @@ cells without macros.
      - 0 in every run (sign-off routing)
      - 0 cells added; 44 and 6 nets routed again
      - :doc:`r6_release_1_4`
+   * - P17
+     - ``qos_port``, release 1.5, issued tags in a 128-bit vector
+     - placement (floorplan check failed: 56.1% against 53% within 3 points)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 34,898 synthesized, 5,621 registers
+     - :doc:`r7_release_1_5`
+   * - P18
+     - ``qos_port``, release 1.5, verdict from the allocator's state
+     - routed, GDS (R7's partition)
+     - +23.9 / 0
+     - +22.5 / +10.0
+     - not read
+     - 0 (sign-off routing, R7)
+     - 33,825 synthesized, 5,491 registers
+     - :doc:`r7_release_1_5`
+   * - T31
+     - ``qos_regulator`` on P18
+     - detailed route (stopped: four nets left unrouted by the routed hold
+       repair)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`r7_release_1_5`
+   * - T32
+     - ``qos_regulator`` on P18, resized cells' nets routed again
+     - routed, GDS (R7's top)
+     - +25.9 / 0
+     - +15.7 / +6.7
+     - not read
+     - 0 (sign-off routing, R7)
+     - 1,139 hold cells
+     - :doc:`r7_release_1_5`
+   * - R7
+     - both levels, from a clean clone of e6c8d65, sign-offs again at
+       b48881e (release 1.5)
+     - routed, GDS, whole sign-off at both levels (PASS, OPEN on IR), own
+       checks, hand-off
+     - +23.9 / 0 and +25.9 / 0
+     - +10.0 and +6.7 (worst corner)
+     - not read
+     - 0 and 0 (sign-off routing)
+     - 247 and 1,139 hold cells
+     - :doc:`r7_release_1_5`
+   * - P19, T33
+     - both levels, partition tree of BUFx6f and larger
+     - routed, GDS
+     - +18.8 / 0 and +15.2 / 0 (flow)
+     - +25.1 / +9.1 and +24.4 / +3.3 (flow)
+     - not read
+     - not read
+     - partition 22.003 mW, over its goal
+     - :doc:`r7_release_1_5`
+   * - P20, T34
+     - both levels, partition leaves BUFx4, tree BUFx6f and larger
+     - routed, GDS
+     - +27.9 / 0 and +2.7 / 0 (flow); flat -6.7 ps at SS
+     - +25.9 / +8.7 and +25.2 / +5.6 (flow)
+     - not read
+     - not read
+     - partition 21.767 mW; top 1,283 hold cells
+     - :doc:`r7_release_1_5`
