@@ -152,20 +152,14 @@ is listed here with it.
   moves to 0x0104 by its tie cells. Release 1.5 takes the bit into rtl/,
   model/ and tb/tb.sv.
 
-* Release 1.5 is a new base of both levels for two faults that new bench
-  tests found in the RTL. The partition judged a completion's tag against
-  the allocator's free vector when the completion left the ``link_cpl`` skid,
-  not at its acceptance. A completion whose tag waited untaken on
-  ``link_req``, one accepted in the cycle of its tag's allocation, and a
-  second completion of a tag whose first completion was still in the skid
-  were taken as good, ended a later owner's request and let the link see one
-  tag issued twice. ``STATUS`` bits 15:8 counted allocated tags, not issued
-  ones. The completion unit now judges each completion at acceptance (see
-  Tags and round trip), with no new register. The top's AHB slave held
-  ``ahb_hreadyout`` low for up to five ``hclk`` cycles after ``hresetn``
-  fell in a transfer's wait states, since only the synchronized reset
-  reached it. The pin now forces ``ahb_hreadyout`` high and ``ahb_hresp`` low
-  while it is low, and the path has a bound of its own (see Port budgets).
+* Release 1.5 is a new base of both levels, for two faults that the
+  bench's ``tags`` and ``resets`` runs found. The completion unit judges
+  each link completion at its acceptance against the tags issued and not
+  yet ended (see Tags and round trip), and ``STATUS`` bits 15:8 count the
+  same tags; judged when it left the skid, against the allocator's free
+  tags, a completion could end a later owner's request. The AHB slave holds
+  ``ahb_hreadyout`` high and ``ahb_hresp`` low straight from the ``hresetn``
+  pin, as AHB-Lite asks in every cycle of reset (see Resets and drain).
   ``TOP_ID`` moves to 0x0105.
 
 The outlines fixed at the freeze are given under Floorplan: the partition's
@@ -404,8 +398,8 @@ waits untaken in the east output register (``link_req_valid`` high) and the
 tag that an entry still in the skid has ended. The skid takes a completion
 only while it holds one entry or none, so that entry is its head. A
 completion is good, and ends its tag, when it arrives outside the drain with
-zero reserved bits and that test finds its tag outstanding. Its tag is
-released to the allocator when it leaves the skid, as before. A second
+zero reserved bits and that test finds its tag outstanding. Its tag
+returns to the allocator when it leaves the skid. A second
 completion of a tag that the first has ended in the skid is therefore
 dropped, even though the allocator still holds the tag, and so is a
 completion whose tag waits on ``link_req`` or is issued at the edge that

@@ -19,30 +19,23 @@ levels at full size (R7).*
 
 ## Release 1.5
 
-Release 1.5 mends two faults in the RTL and lays both levels out anew.
+Release 1.5 is a new base of both levels.
 
 - A link completion is judged at its acceptance on `link_cpl`, against the
   tags issued on `link_req` and not yet ended, and the verdict travels with
-  it through the completion skid. Before, a completion was judged against
-  the allocator's free tags when it left the skid, so one whose tag waited
-  untaken on `link_req`, one accepted in the cycle of its tag's allocation,
-  and a second completion of a tag whose first still waited in the skid
-  were taken as good, and the link could see a tag issued twice. `STATUS`
-  bits 15:8 now count issued tags not yet ended. The partition derives the
-  set from state it already holds and has no new register.
+  it through the completion skid. `STATUS` bits 15:8 count the same tags.
+  The partition derives the set from state it already holds and has no new
+  register.
 - While `hresetn` is low the AHB slave holds `ahb_hreadyout` high and
-  `ahb_hresp` low from the pin's fall, where it had stayed low for up to
-  five `hclk` cycles in a transfer's wait states. The path from the pin has
-  a bound of its own in the constraints, with its reason.
-- Release 1.4's `STATUS.DROP_SEEN`, made then in metal from spare cells,
-  is in the RTL, model and bench, and `TOP_ID` reads 0x5153_0105.
-- The bench's `tags` and `resets` runs test each case. Each case fails on
-  the RTL before the mend and passes after it (runs/r7_release_1_5.rst).
-- `make check-views` times a path from an input straight to an output, which
-  the top now has, on its own.
-- The top's routed hold repair routes again the nets of a cell it resizes;
-  a comment of the top's final stage gives the M8 and M9 resistance in the
-  platform's unit.
+  `ahb_hresp` low from the pin's fall. The path from the pin has a bound of
+  its own in the constraints, with its reason.
+- Release 1.4's `STATUS.DROP_SEEN` is in the RTL, model and bench, and
+  `TOP_ID` reads 0x5153_0105.
+- The bench's `tags` and `resets` runs test each case, and each case fails
+  on the RTL of release 1.4 (runs/r7_release_1_5.rst).
+- The top's routed hold repair routes again the nets of a cell that it
+  resizes, and `make check-views` times a path from an input straight to an
+  output, which the top now has, on its own.
 
 Release 1.4's patches and change lists stay in eco/ and build at commit
 1fc2415; this checkout's layouts carry no ECO.
