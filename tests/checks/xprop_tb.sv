@@ -102,6 +102,7 @@ module xprop_tb;
   int issued = 0;
   int watched = 0;
   logic [31:0] status_read;
+  logic failed;
   always @(negedge link_clk) begin
     if (watching) begin
       issued += $countones(link_req_valid & link_req_ready);
@@ -156,15 +157,23 @@ module xprop_tb;
     while (ahb_hreadyout !== 1'b1) @(negedge hclk);
     status_read = ahb_hrdata;
 
+    // Every failed condition is reported, so that one does not hide another.
     repeat (WATCHED_CYCLES - DRAIN_CYCLES - 16) @(posedge link_clk);
-    if ($isunknown(status_read)) begin
-      $error("STATUS of partition 0 reads %h after reset", status_read);
-    end else if (unknown_link != 0 || unknown_fabric != 0) begin
+    failed = 1'b0;
+    if (unknown_link != 0 || unknown_fabric != 0) begin
       $error("control outputs unknown after reset: %0d link_clk cycles, %0d hclk cycles",
              unknown_link, unknown_fabric);
-    end else if (issued != 8) begin
+      failed = 1'b1;
+    end
+    if ($isunknown(status_read)) begin
+      $error("STATUS of partition 0 reads %h after reset", status_read);
+      failed = 1'b1;
+    end
+    if (issued != 8) begin
       $error("%0d descriptors issued, 8 expected", issued);
-    end else begin
+      failed = 1'b1;
+    end
+    if (!failed) begin
       $display("xprop: no control output unknown in %0d link_clk cycles after reset, %0d descriptors issued, STATUS %h",
                watched, issued, status_read);
     end
