@@ -152,8 +152,8 @@ is listed here with it.
   moves to 0x0104 by its tie cells. Release 1.5 takes the bit into rtl/,
   model/ and tb/tb.sv.
 
-* Release 1.5 is a new base of both levels, for two faults that the
-  bench's ``tags`` and ``resets`` runs found. The completion unit judges
+* Release 1.5 is a new base of both levels, for two faults that cases of
+  the bench's ``tags`` and ``resets`` runs show. The completion unit judges
   each link completion at its acceptance against the tags issued and not
   yet ended (see Tags and round trip), and ``STATUS`` bits 15:8 count the
   same tags; judged when it left the skid, against the allocator's free
