@@ -1,12 +1,12 @@
-Release 1.5: completions judged at acceptance, HREADYOUT in fabric reset (runs P17, P18, T31, T32, R7)
-=====================================================================================================
+Release 1.5: completions judged at acceptance, HREADYOUT in fabric reset (runs P17 to P20, T31 to T34, R7)
+==========================================================================================================
 
 Release 1.5 is a new base of both levels for two faults in the RTL, each
-shown by bench cases written from the interface note. The partition judged a link
-completion against the allocator's free tags when the completion left its
-``link_cpl`` skid, and the top's AHB slave let ``ahb_hreadyout`` stay low
-for five ``hclk`` cycles after ``hresetn`` fell in a transfer's wait
-states. The release also takes release 1.4's ``STATUS.DROP_SEEN`` into the
+shown by bench cases written from the interface note. The partition judged
+a link completion against the allocator's free tags when the completion
+left its ``link_cpl`` skid, and the top's AHB slave let ``ahb_hreadyout``
+stay low for five ``hclk`` cycles after ``hresetn`` fell in a transfer's
+wait states. The release also takes release 1.4's ``STATUS.DROP_SEEN`` into the
 RTL and reads ``TOP_ID`` 0x5153_0105.
 
 The faults
