@@ -106,7 +106,8 @@ R7 built both levels from an empty build folder on a clean clone of commit
 e6c8d65, with the locked copy beside it, through ``make signoff
 SIGNOFF_FLAGS=--record``. The partition's final DEF and the top's
 synthesized netlist are byte for byte those of P18 and T32. Both sign-offs
-passed as below, and every own check but the clock measures (above). The
+passed as below, and every own check but the clock measures (see the
+partition's clock tree, below). The
 clone was then brought to commit b48881e, which adds the ERROR-response
 case to the bench and changes no input of a layout stage, and both
 sign-offs ran again on the same build with ``--record``:
@@ -200,6 +201,62 @@ The partition's figure is release 1.3's open item. The top's eight figures
 are bit 70 of each partition's request, 0.3 to 0.4 ps over the tolerance;
 R6's top views passed (+1.1 ps). The ``hresetn`` paths agree within 0.2 ps.
 
+The partition's clock tree (P19, P20, T33, T34)
+-----------------------------------------------
+
+R7's own clock measure failed one bound: the partitions' latest flop is
+361.6 ps at FF from the top's pin, against the 360 ps that the
+specification derives::
+
+    FAIL chip_partition_insertion_ps at fast: 313.5 to 361.6 ps at the partitions' flops from the top's link_clk pin, limit 360 ps
+
+The partition's own tree takes 142.7 to 171.5 ps at FF (250.0 to 286.0 ps
+at SS), where the derivation took 130 to 146 ps. Its latest path runs
+through a BUFx4 on the fourth level that takes 59 ps at FF with its input
+wire. Two trees were tried on the same placement, each with the top built
+on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition tree
+     - Partition's tree at FF
+     - Partition power
+     - Top setup at SS (flow)
+     - Chip insertion at FF
+   * - P18, T32 (R7)
+     - BUFx4 to BUFx12f, as before
+     - 142.7 to 171.5 ps
+     - 21.726 mW
+     - +25.9 ps
+     - 361.6 ps (fail)
+   * - P19, T33
+     - BUFx6f to BUFx12f
+     - 134.2 to 150.1 ps
+     - 22.003 mW, over the 21.81 mW goal
+     - +15.2 ps
+     - 323.8 ps; the top's aim met (517.5 and 322.4 ps)
+   * - P20, T34
+     - BUFx4 at the leaves, BUFx6f to BUFx12f above
+     - 135.2 to 155.0 ps
+     - 21.767 mW
+     - +2.7 ps, flat timing -6.7 ps
+     - 337.4 ps; the top's aim met at SS (528.9 ps), not at FF (337.7 ps)
+
+P19's larger leaf buffers cost 0.28 mW of clock power. In T34 the top put
+two hold buffers on ``link_req_ready[5]`` in front of ``u_port5``, whose
+view asks 219.5 ps of setup there, and flat timing across both levels read
+the path 9 ps worse than the views:
+
+::
+
+    FAIL flat slow func: negative slack
+    setup_wns_ps -6.7
+
+R7's tree therefore stands, and the bound at FF is open by 1.6 ps
+(``signoff/pending``).
+
 Before and after
 ----------------
 
@@ -261,59 +318,3 @@ What failed or went unchecked
   specification, that the allocated tags less the waiting tag and the tag
   ended in the skid are exactly the outstanding ones; it is checked by the
   bench's cases and its assertions in every run, not by a proof.
-
-The partition's clock tree (P19, P20, T33, T34)
------------------------------------------------
-
-R7's own clock measure failed one bound: the partitions' latest flop is
-361.6 ps at FF from the top's pin, against the 360 ps that the
-specification derives::
-
-    FAIL chip_partition_insertion_ps at fast: 313.5 to 361.6 ps at the partitions' flops from the top's link_clk pin, limit 360 ps
-
-The partition's own tree takes 142.7 to 171.5 ps at FF (250.0 to 286.0 ps
-at SS), where the derivation took 130 to 146 ps. Its latest path runs
-through a BUFx4 on the fourth level that takes 59 ps at FF with its input
-wire. Two trees were tried on the same placement, each with the top built
-on it:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Partition tree
-     - Partition's tree at FF
-     - Partition power
-     - Top setup at SS (flow)
-     - Chip insertion at FF
-   * - P18, T32 (R7)
-     - BUFx4 to BUFx12f, as before
-     - 142.7 to 171.5 ps
-     - 21.726 mW
-     - +25.9 ps
-     - 361.6 ps (fail)
-   * - P19, T33
-     - BUFx6f to BUFx12f
-     - 134.2 to 150.1 ps
-     - 22.003 mW, over the 21.81 mW goal
-     - +15.2 ps
-     - 323.8 ps; the top's aim met (517.5 and 322.4 ps)
-   * - P20, T34
-     - BUFx4 at the leaves, BUFx6f to BUFx12f above
-     - 135.2 to 155.0 ps
-     - 21.767 mW
-     - +2.7 ps, flat timing -6.7 ps
-     - 337.4 ps; the top's aim met at SS (528.9 ps), not at FF (337.7 ps)
-
-P19's larger leaf buffers cost 0.28 mW of clock power. In T34 the top put
-two hold buffers on ``link_req_ready[5]`` in front of ``u_port5``, whose
-view asks 219.5 ps of setup there, and flat timing across both levels read
-the path 9 ps worse than the views:
-
-::
-
-    FAIL flat slow func: negative slack
-    setup_wns_ps -6.7
-
-R7's tree therefore stands, and the bound at FF is open by 1.6 ps
-(``signoff/pending``).
