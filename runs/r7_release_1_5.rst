@@ -197,6 +197,15 @@ view. The views then read::
     FAIL views qos_regulator slow: 8 figures optimistic beyond 5.0 ps, worst link_req_desc[838] early by +5.4 ps (flat 648.5, view 653.9)
     PASS views qos_regulator fast: 5658 figures, none optimistic beyond 5.0 ps (largest +2.7 ps)
 
+``make check-cases`` then ran to its end on R7's build at commit 070904e:
+each bad input failed its check with the message expected (12 cases, the
+measures' six rules and the hand-off's three texts among them). It had
+first stopped at the four-state test's case, whose log gave ``STATUS of
+partition 0 reads 0000xx00`` but not the expected ``control outputs unknown
+after reset``: the STATUS count now follows ``link_req_valid``, which the
+case leaves without reset, and the test reported only its first failed
+condition. It now reports each one.
+
 The partition's figure is release 1.3's open item. The top's eight figures
 are bit 70 of each partition's request, 0.3 to 0.4 ps over the tolerance;
 R6's top views passed (+1.1 ps). The ``hresetn`` paths agree within 0.2 ps.

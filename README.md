@@ -57,7 +57,9 @@ are the ones given.
   and virus IR checks pass. The clock measures fail on one bound: the
   partitions' latest flop at FF is 361.6 ps from the top's pin, against
   the 360 ps that the specification derives (open, below).
-  `make handoff` passes. `make check-views` fails at both levels: the
+  `make handoff` passes, and `make check-cases` ran to its end with every
+  bad input failing its check as expected. `make check-views` fails at both
+  levels: the
   partition's views at `ts_value` hold (+11.8 ps at SS, open since
   release 1.3) and the top's SS view at `link_req_desc[70 + 128 n]` (+5.4 ps,
   new), against 5 ps.
