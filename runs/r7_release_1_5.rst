@@ -198,8 +198,8 @@ view. The views then read::
     PASS views qos_regulator fast: 5658 figures, none optimistic beyond 5.0 ps (largest +2.7 ps)
 
 ``make check-cases`` then ran to its end on R7's build at commit 070904e:
-each bad input failed its check with the message expected (12 cases, the
-measures' six rules and the hand-off's three texts among them). It had
+each of its 12 bad inputs failed its check with the message expected, and
+the measures' six rules and the hand-off's three texts were each found. It had
 first stopped at the four-state test's case, whose log gave ``STATUS of
 partition 0 reads 0000xx00`` but not the expected ``control outputs unknown
 after reset``: the STATUS count now follows ``link_req_valid``, which the
