@@ -9,7 +9,7 @@ nothing here is part of the build or of CI any longer.
 
 They run at commit 1fc2415, where the Makefile names them, with ``make
 signoff``, ``make eco-port``, ``make eco-top`` and ``make equiv-port-eco``
-(runs/r6_release_1_4.rst).
+(the run record of release 1.4).
 
 .. list-table::
    :header-rows: 1
