@@ -472,3 +472,12 @@ cells without macros.
      - not read
      - partition 21.767 mW; top 1,283 hold cells
      - :doc:`r7_release_1_5`
+   * - S1
+     - ``qos_port`` and ``qos_regulator`` RTL of release 1.5
+     - simulation of the interface note's cycles and limits
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`s1_interface_cycles`
