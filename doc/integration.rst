@@ -324,7 +324,9 @@ Clocks
      - 10 ns
      - AHB-Lite slave, fabric side of the bridge
 
-The two clocks are asynchronous. Both must run while either reset is asserted.
+The two clocks are asynchronous. ``hclk`` is timed at 2.0 ns and may run at
+any lower frequency. Either clock may stop and restart while no reset is
+asserted. Both must run while either reset is asserted.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -453,8 +455,9 @@ Resets
 
 Both reset pins are asynchronous and active low. Each is synchronized by three
 flops in its own clock domain and distributed through two registered stages,
-so a reset reaches the logic on the fifth rising edge of its clock after the
-pin changes, in either direction.
+so a reset reaches the reset inputs of the logic at the fifth rising edge of
+its clock after the pin changes, in either direction, and the logic takes it
+at the sixth.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +466,7 @@ pin changes, in either direction.
      - Least length
      - Clears alone
    * - ``link_rst_n``
-     - 64 ``link_clk`` cycles
+     - 64 ``link_clk`` cycles, and two ``hclk`` cycles where that is longer
      - partitions, crossbar, completion merge, timestamp, link side of the
        register bridge
    * - ``hresetn``
@@ -481,8 +484,8 @@ slave's logic leaves reset a transfer ends with ERROR and has no effect.
 After a link reset each partition drains for 1,024 cycles. It issues nothing,
 and accepts and discards every completion, so the link layer must return the
 completions of requests issued before the reset within those cycles. The
-*Interface* note, section "Clocks and resets", and the *Specification*,
-section "Resets and drain", give the exact cycles.
+*Interface* note, sections "Clocks and resets" and "Link drain", gives the
+exact cycles.
 
 Scan
 ----
@@ -527,7 +530,8 @@ Memory test through the registers
 
 Each partition runs a March C- test of its nine macros in parallel, started
 and read over AHB-Lite. Partition p's registers lie at ``haddr[15:12] = p``
-in the block's 64 KB window.
+in the block's 64 KB window. The test clears the queues and the tag table, so
+it is started only on an idle port, which the first three steps establish.
 
 .. list-table::
    :header-rows: 1
@@ -535,6 +539,18 @@ in the block's 64 KB window.
    * - Step
      - Access
      - Address
+   * - stop
+     - the network offers no descriptor for link port p from here until the
+       end of the test
+     -
+   * - queues
+     - read every ``QUEUE_LEVEL``, pass after pass, until two passes in a
+       row return 0 in every read
+     - 0xp814 + 0x20·t
+   * - idle
+     - then read ``STATUS`` and every ``OUTSTANDING``, which must return 0
+       in ``STATUS`` bits 0 and 15:8 and in every ``OUTSTANDING``
+     - 0xp004, 0xp80C + 0x20·t
    * - start
      - write 0x1 to ``MBIST_CTRL``
      - 0xp018
@@ -546,14 +562,22 @@ in the block's 64 KB window.
        first failing macro
      - 0xp01C
 
+The ingress can hold two descriptors behind a full queue, which reach their
+own queues only when that queue drains, possibly after their own queue was
+read. After one pass of zeros no queue can be full, so the ingress is empty,
+and the second pass sees every queue empty. A picked descriptor counts in
+``OUTSTANDING`` until its completion has been processed, so those reads come
+after the queues. A test started during the
+drain after a link reset would refuse the drain's completions and count
+them as drops later.
+
 A failing macro is numbered 0 to 7 for the queue banks (bank b low half 2b,
 high half 2b+1) and 8 for the tag table. ``STATUS`` bit 1 (``MBIST_BUSY``)
 shows the test too. The test makes 1,280 accesses to each macro, one each
-``link_clk`` cycle. While it runs the partition accepts and issues nothing,
-and the queues and the tag table are lost, so software starts it only on an
-idle port with no tags outstanding. The eight partitions may be tested at the
-same time. Each access crosses into ``link_clk`` through the register bridge
-and takes several ``hclk`` wait states. The *Interface* note, sections
+``link_clk`` cycle. While it runs the partition takes no descriptor and no
+completion. The eight partitions may be tested at the same time. Each access
+crosses into ``link_clk`` through the register bridge and takes several
+``hclk`` wait states. The *Interface* note, sections
 "Register bridge" and "Partition registers", gives the register map.
 
 Spare cells and metal-only changes

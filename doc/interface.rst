@@ -24,7 +24,7 @@ Clocks and resets
      - partitions, crossbar, completion merge, timestamp, link side of the
        register bridge
    * - ``hclk``
-     - clock, 500 MHz
+     - clock, up to 500 MHz
      - AHB-Lite slave and the fabric side of the register bridge
    * - ``link_rst_n``
      - reset, active low
@@ -33,40 +33,65 @@ Clocks and resets
      - reset, active low
      - resets everything on ``hclk``
 
-The two clocks are asynchronous to each other. Both clocks must run while
-either reset is asserted, because every reset is synchronized by three flops
-in its own domain and then distributed through registered stages.
+The two clocks are asynchronous to each other. ``hclk`` may run at any
+frequency up to 500 MHz. Either clock may stop and restart while no reset is
+asserted, and traffic and register accesses resume where they stopped. Both
+clocks must run while either reset is asserted, because every reset is
+synchronized by three flops in its own domain and then distributed through
+registered stages.
 
 Each reset may be asserted and released at any time, alone or together with
-the other. The minimum assertion length is 64 cycles of ``link_clk`` for
-``link_rst_n`` and 32 cycles of ``hclk`` for ``hresetn``. Shorter pulses are
-not supported.
+the other. ``link_rst_n`` must stay low for at least 64 cycles of
+``link_clk`` and at least two cycles of ``hclk``, and ``hresetn`` for at
+least 32 cycles of ``hclk``. The second bound on ``link_rst_n`` is the longer
+one only while ``hclk`` runs below 31.25 MHz. A shorter link reset can pass
+unseen on the ``hclk`` side, and a register access crossing to the link side
+at that time then never ends.
 
-A reset reaches the logic on the fifth rising edge of its clock after the
-pin changes, in both directions: three synchronizer stages and two
-distribution stages. From then until the fifth edge after the pin rises,
-every link-side port is closed (``net_req_ready``, ``link_cpl_ready``,
-``net_cpl_valid`` and ``link_req_valid`` are low). While ``hresetn`` is low
-the AHB slave holds ``ahb_hreadyout`` high with an OKAY response, as AHB-Lite
-requires. From the rise of ``hresetn`` until the slave's logic leaves reset,
-a transfer presented to the slave ends with a two-cycle ERROR response and
-has no effect, so no transfer is taken while the logic behind it is in
-reset.
-``net_req_ready`` rises one cycle after the link logic leaves reset.
-``TOP_STATUS.LINK_RESET`` stays set for 16 ``link_clk`` cycles after the link
-logic leaves reset, so it covers the partitions' own reset stages.
+A reset reaches the reset inputs of the logic at the fifth rising edge of its
+clock after the pin changes, in both directions (three synchronizer stages and
+two distribution stages), and the logic takes it at the sixth. Edges are
+counted here from the first rising edge after the pin changes.
+
+* Every link-side port is closed (``net_req_ready``, ``link_cpl_ready``,
+  ``net_cpl_valid`` and ``link_req_valid`` low) from the sixth edge after
+  ``link_rst_n`` falls. ``net_req_ready`` and ``link_cpl_ready`` rise at the
+  sixth edge after it rises, so the first transfers can take place at the
+  seventh. ``link_req_valid`` stays low through the drain below.
+* The link side's reset state, which ``TOP_STATUS.LINK_RESET`` shows, is set
+  at the sixth edge after ``link_rst_n`` falls and cleared at the 21st edge
+  after it rises, so that it also covers the partitions' reset stages. The
+  register follows each change at the fourth ``hclk`` edge after it, or at the
+  fifth where the change falls close to an ``hclk`` edge.
+* While ``hresetn`` is low the AHB slave holds ``ahb_hreadyout`` high with an
+  OKAY response, as AHB-Lite requires. Its logic takes the reset at the sixth
+  ``hclk`` edge after the pin falls and leaves it at the sixth after the pin
+  rises. A transfer whose address phase ends at one of the first five edges
+  after the rise gets a two-cycle ERROR response at once and has no effect,
+  so no transfer is taken while the logic behind it is in reset.
 
 Link drain
 ~~~~~~~~~~
 
 A link reset frees every tag, but the link layer may still return
-completions of requests issued before the reset. For the first 1,024 cycles
-after the link reset has reached a partition (``DRAIN_CYCLES``), the partition
-issues nothing, accepts every completion on ``link_cpl`` and discards it
-without counting it. Descriptors are accepted on the west edge during the
-drain and wait in their queues. The link layer must deliver every completion
-of a request issued before a link reset within 1,024 cycles after the reset
-ends. The status bit ``STATUS.DRAIN`` is set during the drain.
+completions of requests issued before the reset. Each partition therefore
+drains for 1,024 cycles (``DRAIN_CYCLES``). Counting as edge 1 the first
+rising edge at which the partition samples its ``link_rst_n`` high (the sixth
+edge after the pin rises), with cycle n ending at edge n:
+
+* ``STATUS.DRAIN`` is set in cycles 1 to 1,024, and a register read whose
+  request is on ``ctl_req_valid`` in cycle 1,024 or later returns it as 0.
+* ``link_cpl_ready`` rises in cycle 2. A completion accepted at edges 2 to
+  1,024 is discarded and not counted, and one accepted from edge 1,025 on is
+  judged as usual.
+* The partition issues nothing during the drain. The first pick can be made
+  in cycle 1,025, so ``link_req_valid`` rises in cycle 1,029 at the earliest.
+* Descriptors are accepted on the west edge during the drain and wait in
+  their queues.
+
+The link layer must deliver every completion of a request issued before a
+link reset by edge 1,024. A memory test holds ``link_cpl_ready`` low while it
+runs, so software must not start one during the drain.
 
 A link reset alone does not reset the AHB side. A fabric reset alone does not
 reset the link side: a register write that had already crossed to the link
@@ -502,12 +527,21 @@ completions for every other network port wait behind it until port ``n`` takes
 a completion. A partition whose next completion is for another port is not
 held.
 
+With ``cpl_out_ready`` low a partition accepts up to six completions with
+outstanding tags before ``link_cpl_ready`` falls: four go into its completion
+queue and two wait in the ``link_cpl`` skid. A dropped completion takes no
+place in the queue, so dropped completions are still accepted while the
+queue has room, and wait in the skid only behind a full queue.
+
 The network must not make one port's ``net_cpl_ready`` wait for a completion
 on another port. That completion can stand behind one for the waiting port in
 the same partition, and neither would then move.
 
-A full tenant queue holds ``req_in_ready`` low until a place frees, which also
-holds the descriptors of other tenants behind it on that port.
+A descriptor whose tenant queue is full waits at the head of the ingress and
+holds every descriptor behind it, of any tenant. ``req_in_ready`` falls once
+the two-entry ingress skid is full, so a port takes up to two descriptors
+beyond a full queue (44 of one tenant with 42 entries a queue). While no such
+descriptor waits, other tenants' descriptors are taken.
 
 Register bridge
 ~~~~~~~~~~~~~~~
@@ -516,7 +550,11 @@ The AHB-Lite slave serves one transfer at a time. Only word transfers are
 supported: a transfer with ``ahb_hsize`` other than 2, or with
 ``ahb_haddr[1:0]`` not zero, ends with an ERROR response and has no effect.
 IDLE and BUSY transfers get a zero-wait OKAY response. A burst is served as a
-sequence of single transfers.
+sequence of single transfers. An access on the ``hclk`` side ends after one
+wait state. A decode ERROR (the cases above and ``haddr[15:12]`` above 8),
+and the ERROR for a link-side access while the link domain is in reset, also
+follow one wait state. The read data of a transfer that ends with ERROR have
+no meaning.
 
 ``ahb_haddr[15:12]`` selects the target:
 
@@ -542,12 +580,20 @@ states. Reads and writes take the same path: while the two clocks keep the
 same phase to each other, every access whose address phase the slave takes
 at a given ``hclk`` edge with the bridge idle reaches the partition's
 ``ctl_req_valid`` the same number of ``link_clk`` cycles later, whether it
-reads or writes. An access that follows another at once waits until the
-bridge's handshake has returned to idle. That number changes
-by one where the phase moves across the synchronizer's sampling edge. While the link domain is in reset (``TOP_STATUS.LINK_RESET`` set) a
+reads or writes. That number changes by one where the phase moves across
+the synchronizer's sampling edge. An access that follows another at once
+waits until the bridge's handshake has returned to idle.
+
+While the link domain is in reset (``TOP_STATUS.LINK_RESET`` set) a
 link-side access ends with an ERROR response without wait for the link side
-and has no effect. Within a partition, an offset that names no register reads
-as zero and ignores writes, with an OKAY response.
+and has no effect. An access that is already crossing when the link reset
+arrives still ends. It ends with OKAY if the link side completed it before
+its logic took the reset, and a read then returns the register's value from
+before the reset. Otherwise it ends with ERROR. A write may have landed in
+either case, and the reset then returns the register to its reset value.
+
+Within a partition, an offset that names no register reads as zero and
+ignores writes, with an OKAY response.
 
 Accesses are carried out in the order they end on the AHB bus. A register
 write takes effect before the response of the next access to the same
@@ -598,8 +644,9 @@ Top registers (``haddr[15:12] = 8``)
      - 0
      - no function
 
-Other offsets in the top block read as zero and ignore writes, with an OKAY
-response. A write to ``TIMESTAMP`` is ignored with an OKAY response.
+Every other offset in the top block is served on the ``hclk`` side. It reads
+as zero and ignores writes with an OKAY response, also while the link domain
+is in reset. A write to ``TIMESTAMP`` is ignored with an OKAY response.
 
 Partition registers (``haddr[15:12] = p``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -617,7 +664,9 @@ Partition registers (``haddr[15:12] = p``)
      - RW
      - 256
      - bits 15:0, the window update period in cycles; writes below 256 are
-       raised to 256
+       raised to 256. A write applies to the epoch under way from the cycle
+       after it lands. That epoch ends once it has run ``EPOCH`` cycles, or
+       at the edge after the write lands if it had already run as many
    * - 0x004
      - ``STATUS``
      - RO, bit 2 W1C
@@ -649,14 +698,21 @@ Partition registers (``haddr[15:12] = p``)
      - ``MBIST_CTRL``
      - RW
      - 0
-     - write bit 0 as 1 to start the memory test; reads bit 0 as busy
+     - a write with bit 0 set starts the memory test, and other bits are
+       ignored. A start while the test runs is ignored, and nothing stops a
+       running test. Reads bit 0 as busy. The test is started only on an
+       idle port (see Memory test through the registers in the integration
+       notes)
    * - 0x01C
      - ``MBIST_STATUS``
      - RO
      - 0
      - bit 0 ``DONE``, bit 1 ``FAIL``, bits 11:8 the first failing macro
        (0 to 7 the queue banks, bank ``b`` low half ``2b``, high half
-       ``2b+1``; 8 the tag table)
+       ``2b+1``; 8 the tag table). A start clears it. ``DONE`` is set at the
+       edge at which ``MBIST_CTRL`` bit 0 falls. ``FAIL`` and the macro are
+       set at the first mismatch and kept until the next start. Where several
+       macros fail in that compare, the lowest number is given
    * - 0x020
      - ``CONFIG``
      - RO
@@ -699,12 +755,17 @@ Tenant settings, at ``0x400 + 0x20·t``:
      - ``BURST``
      - 15:0
      - 4096
-     - token bucket ceiling in bytes
+     - token bucket ceiling in bytes. From 512 on, a backlogged tenant
+       reaches ``RATE``, or one descriptor a cycle where that is less. A
+       smaller bucket can hold it below: with 256-byte descriptors, ``RATE``
+       511 and ``BURST`` 0 give 128 bytes a cycle, and with 17-byte
+       descriptors, ``RATE`` 5 and ``BURST`` 100 give 3.4 (run S1)
    * - +0x0C
      - ``WIN_MIN``
      - 15:0
      - 256
-     - lowest window in bytes; writes below 256 are raised to 256
+     - lowest window that a decrease leaves, in bytes; writes below 256 are
+       raised to 256
    * - +0x10
      - ``WIN_MAX``
      - 15:0
@@ -737,7 +798,8 @@ Tenant status, at ``0x800 + 0x20·t``:
      - RW
      - 15:0
      - 65535
-     - current window in bytes; a write sets it
+     - current window in bytes; a write sets it. A window of 0 stops the
+       tenant
    * - +0x04
      - ``TOKENS``
      - RO
@@ -771,8 +833,61 @@ Tenant status, at ``0x800 + 0x20·t``:
 
 A settings write and a pick, completion or window update of the same tenant
 in the same cycle both take effect: the write lands on the settings, and the
-state update uses the old settings in that cycle. A ``WINDOW`` write wins over
-an epoch update of that tenant in the same cycle or already in flight.
+state update uses the old settings in that cycle. A ``WINDOW`` write counts
+for the pick from the cycle after it lands, and a ``RATE``, ``BURST`` or
+``QUANTUM`` write one cycle later.
+
+The epoch update of tenant t lands at the (3 + t)-th edge after the edge
+that ends the epoch. It samples the tenant's window, ``RTT_AVG`` and
+``WIN_MIN``, ``WIN_MAX``, ``AIMD`` and ``RTT_TARGET`` two edges before it
+lands. A ``WINDOW`` write landing at that sampling edge or later cancels the
+update, and a settings write or a change of ``RTT_AVG`` landing there or
+later counts from the next epoch.
+
+Counters and status timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register read whose request is on ``ctl_req_valid`` in cycle T returns the
+state of cycle T+1, after the edge that ends cycle T. An event in cycle C
+happens at the edge that ends C (a transfer, with valid and ready high at
+that edge). With the path free, each count and state change lands at a fixed
+edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Changes
+     - At the edge that ends
+   * - transfer on ``link_req`` in cycle I
+     - ``STATUS`` bits 15:8 rise
+     - I
+   * -
+     - ``ISSUE_COUNT``
+     - I+1
+   * - good completion accepted on ``link_cpl`` in cycle C
+     - ``STATUS`` bits 15:8 fall
+     - C
+   * -
+     - ``CPL_COUNT``
+     - C+2
+   * -
+     - ``OUTSTANDING`` and ``RTT_AVG`` of its tenant
+     - C+3
+   * - dropped completion accepted on ``link_cpl`` in cycle C
+     - ``DROP_COUNT`` and ``STATUS.DROP_SEEN``
+     - C+2
+   * - descriptor for a tenant at or above ``TENANTS`` accepted on
+       ``req_in`` in cycle A
+     - ``DISCARD_COUNT``
+     - A+1
+
+A good completion accepted in cycle C is presented on ``cpl_out`` in cycle
+C+4. An older completion in the ``link_cpl`` skid, a full completion queue
+(``cpl_out_ready`` low) or a running memory test delays the changes at C+2
+and later and the completion on ``cpl_out``, never their order. A descriptor
+waiting at the head of the ingress for a full queue, or a running memory
+test, delays ``DISCARD_COUNT``.
 
 Drop status
 ~~~~~~~~~~~
@@ -782,7 +897,7 @@ since it last cleared the bit, without keeping the last ``DROP_COUNT``. It
 is new in release 1.4; earlier releases read bit 2 as zero.
 
 * The bit is set at the clock edge at which ``DROP_COUNT`` counts a dropped
-  completion, and holds until it is cleared.
+  completion (see the table above), and holds until it is cleared.
 * A write to ``STATUS`` with bit 2 of the write data at 1 clears it. A write
   with bit 2 at 0 leaves it as it is, and the other bits of a write to
   ``STATUS`` have no effect.
@@ -791,17 +906,8 @@ is new in release 1.4; earlier releases read bit 2 as zero.
   A drop counted at an earlier edge is cleared by the write. A drop counted
   at the edge at which the write lands leaves the bit set, so that no drop
   goes unseen, and so does a drop at any later edge.
-* A read whose request is on ``ctl_req_valid`` in cycle T returns the bit as
-  it stands in cycle T+1, after the edge that ends cycle T, as it returns
-  every partition register.
 * A link reset clears the bit, as it clears ``DROP_COUNT``. A fabric reset
   alone does not reach it.
-
-With the completion skid empty and the completion path not held, a completion
-that is accepted on ``link_cpl`` in cycle C (valid and ready high at the edge
-that ends C) and dropped is counted at the edge that ends cycle C+2. A
-backed-up skid, a full completion queue toward ``cpl_out`` or a running
-memory test delays the count, never the order of drops.
 
 Partition control port
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -323,6 +323,8 @@ The arbiter takes one decision per cycle over the registered vectors:
 * A pick also needs port credit (below), no drain and no memory test in
   progress.
 
+After reset the rotating order starts at tenant 0.
+
 Quanta go only to ready tenants, so a tenant held back by its tokens or its
 window collects no credit. The deficit stays within ``-256 < deficit <=
 QUANTUM + 256``. ``QUANTUM`` is at least 256, so a tenant picked on a round
@@ -429,8 +431,17 @@ tenants in order, one per cycle:
 * if ``rtt_avg <= RTT_TARGET``, ``window = min(window + AI_STEP, WIN_MAX)``;
 * otherwise ``window = max(window - (window >> MD_SHIFT), WIN_MIN)``.
 
-``WIN_MIN`` is at least 256, so a tenant can always issue. A ``WINDOW`` write
-cancels an update of that tenant that is already in flight.
+A window of 0 stops a tenant, and any other window lets it issue. The
+window becomes 0 by a ``WINDOW`` write of 0, or by an epoch update while
+``WIN_MAX`` is 0 and ``RTT_AVG`` is at or below ``RTT_TARGET``, because
+``WIN_MIN`` bounds only the decrease. It stays at 0 while ``RTT_AVG`` is at
+or below ``RTT_TARGET`` and ``AI_STEP`` or ``WIN_MAX`` is 0, and a stopped
+tenant gets no completions to move ``RTT_AVG``. With ``RATE`` 0 a tenant is
+picked only while its tokens are zero or more, so it stops once they are
+spent. ``BURST`` alone never stops a tenant. A stopped tenant's queue fills,
+and its next descriptor then holds the port's west edge. A ``WINDOW`` write
+made while the update of that tenant is under way cancels the update, at the
+edges that the interface note gives.
 
 Resets and drain
 ----------------
@@ -442,17 +453,18 @@ by three flops in its own domain, then distributed through registered stages.
 
 A link reset alone clears the partitions, crossbar, merge, timestamp and the
 link side of the register bridge, ``STATUS.DROP_SEEN`` among them. A
-fabric reset alone clears the AHB slave and the fabric side of the bridge. The minimum lengths (64 ``link_clk``
-cycles, 32 ``hclk`` cycles) cover the synchronizers, the distribution stages
-and the return of the bridge handshake to idle. After a link reset each
-partition drains for 1,024 cycles, as the interface note describes.
+fabric reset alone clears the AHB slave and the fabric side of the bridge.
+The minimum lengths (64 ``link_clk`` cycles, 32 ``hclk`` cycles) cover the
+synchronizers, the distribution stages and the return of the bridge handshake
+to idle. After a link reset each partition drains for 1,024 cycles, as the
+interface note describes.
 
 AHB-Lite wants ``ahb_hreadyout`` high with an OKAY response in every cycle in
-which ``hresetn`` is low, while the slave's own logic leaves and enters reset
-only through its synchronizer, up to five ``hclk`` edges after the pin. The
-pin therefore also reaches the two outputs through one gate each: while it
-is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low, and from its rise
-they follow the slave's logic again. The pin feeds no flop there, and the
+which ``hresetn`` is low, while the slave's own logic enters and leaves reset
+only through its synchronizer, at the sixth ``hclk`` edge after the pin
+changes. The pin therefore also reaches the two outputs through one gate
+each: while it is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low, and
+from its rise they follow the slave's logic again. The pin feeds no flop there, and the
 slave's own accept decision uses its internal ready. The path from the pin
 to the outputs has no clock relation, so it is bounded rather than timed:
 ``set_max_delay 1500 -ignore_clock_latency`` with the 1.0 ns output budget
@@ -465,18 +477,34 @@ its copy of the other side's line to busy, so a new handshake starts only when
 both lines have been seen low. The held address, control, write data and read
 data registers have no reset and change only when a new handshake may start,
 so a reset on one side never presents a half-cleared request to the other.
-The link reset state is synchronized into ``hclk``; while it is set,
-link-side accesses end with ERROR.
+The link reset state is synchronized into ``hclk``. While it is set,
+link-side accesses end with ERROR, and an access waiting for the link side
+is cut short with ERROR. The ``hclk`` side must see it, because the link side's
+copy of the request line comes out of reset as busy and serves no request
+raised before or during the reset. The state lasts the reset plus 15
+``link_clk`` cycles, so a link reset also lasts at least two ``hclk``
+cycles, which is longer than 64 ``link_clk`` cycles only below 31.25 MHz.
 
 Memory test
 -----------
 
 ``MBIST_CTRL`` starts a March C- test of all nine macros in parallel, with
 all-zero and all-one backgrounds: up (w0); up (r0, w1); up (r1, w0); down (r0,
-w1); down (r1, w0); up (r0). The test owns the macros' ports while it runs,
-and the port accepts and issues nothing. Queue and tag-table contents are lost,
-so software runs it only on an idle port. ``MBIST_STATUS`` holds the result
-until the next start.
+w1); down (r1, w0); up (r0). The test owns the macros' ports while it runs.
+The port then takes no descriptor and no completion (``req_in_ready`` and
+``link_cpl_ready`` are low) and picks nothing, but the east output register
+may still issue and the completion queue still drains to ``cpl_out``.
+``MBIST_STATUS`` holds the result until the next start.
+
+Queue and tag-table contents are lost, and the test leaves every row at
+zero. A descriptor still queued at the start would be issued afterwards as
+tenant 0 with length 1, and a completion still in the ``link_cpl`` skid would
+return as one of tenant 0. Software therefore starts the test only on an idle
+port: no descriptor for the port is offered from before the checks until the
+test has ended, every queue is empty, ``STATUS.DRAIN`` and ``STATUS`` bits
+15:8 read 0, and every tenant's ``OUTSTANDING`` reads 0. Memory test
+through the registers, in the integration notes, gives the order of the
+reads that shows this.
 
 The sign-off bench runs the test only on fault-free macros, where it passes
 whatever it reads. We therefore have a testbench of our own,

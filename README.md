@@ -157,6 +157,18 @@ while `hresetn` is low can see the slave's refusal cut short when the pin
 rises. Both levels are over their planned sizes, as the specification's
 Sizes section derives.
 
+The interface note gives the cycles of resets, the drain, counters, window
+updates and the memory test, and the limits of a window and a bucket, as
+measured on the RTL in run S1 (runs/s1_interface_cycles.rst). Its
+testbenches were scratch work and are not in the repository, so CI does not
+check these figures. Three rules that S1 brought out have no guard in the
+design, and software and the chip must keep them: a link reset lasts at
+least two `hclk` cycles as well as 64 `link_clk` cycles, or a register
+access crossing at that time can hang (seen with `hclk` at 10 MHz); the memory
+test is started only on an idle port, or queued descriptors and waiting
+completions come out as tenant 0; and it is not started during the drain,
+whose completions it would refuse and later count as drops.
+
 ## Layout of the repository
 
 | Folder | Contents |
