@@ -107,7 +107,7 @@ and 30 ps setup and 8 ps hold uncertainty.
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 98.99% lines, 98.89% branches, mutants 96.7% and 95%; top 98.90% lines, 98.93% branches, mutants 93.3% and 95% | R7 |
 | Planned size | partition about 26,000 instances, top about 16,000 | partition 38,367 cells and macros after routing, top 56,770, block 363,706 (specification, Sizes) | R7 |
 | Spare cells (own targets, derived in the specification) | about 1 to 2% of each level's cells, a cluster near every register of the control logic | partition 46 clusters, reach 15.8 um (limit 20); top 44 clusters, reach 31.8 um (limit 40) (own check) | R7 |
-| CI time | about 20 minutes | 926 s on a fresh clone of 03202a9 with an empty HOME, 8 of 8 passed (beside `make check-cases`; 894 s at b48881e) | commit 03202a9 |
+| CI time | about 20 minutes | 953 s on a fresh clone of 97cc676 with an empty HOME, 8 of 8 passed (926 s at 03202a9, 894 s at b48881e) | commit 97cc676 |
 
 ## What is closed and what is open
 
