@@ -130,7 +130,8 @@ Open (each stands in signoff/pending with its figure and cause):
   partition's whole power from one node at its centre, where the worst node
   lies. The project's own check with each partition's power spread over the
   top's straps stands in (1.183% and 1.155%). The row's reason starts with
-  'tool:'; it was tried again in R7 and fails as before.
+  'tool:'. It was tried again in R7, and once more on R7's layout at commit
+  bdee5a8 (the IR group alone), with the same figures.
 - The partitions' latest flop at FF is 361.6 ps from the top's clock pin,
   1.6 ps over the bound of 360 ps that the specification derives, because
   the partition's own tree is up to 25 ps longer at FF than the derivation
